@@ -1,0 +1,469 @@
+Vaslui-SCL specification
+========================
+
+Vaslui-SCL doubles the width and height of a 10-bit luma image with learned
+filters. Each input pixel is classified by the structure tensor of its 5x5
+neighbourhood into one of 128 buckets, and each of its four output pixels
+(one 2x2 quad) is made by a filter of ``TAPS`` signed taps chosen by bucket and
+output phase. The block runs at 1.06 GHz (943 ps) on ASAP7 and is built
+hierarchically: one slice, ``vaslui_slice``, is hardened and placed eight
+times, as ``u_slice0`` to ``u_slice7``, beside a spine of top logic in
+``vaslui``.
+
+Ports, packet formats, TAP registers and the outcome of requests that meet
+are given in the Vaslui-SCL interface manual. This manual gives the function
+exactly enough for a bit-exact model, and the plan that the layout follows.
+The reference model in ``model/`` follows it.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``TAPS``
+     - 21 (13 to 21 accepted)
+     - filter taps; 17 or more keep all six filter RAMs in use
+   * - stripes
+     - 8
+     - one a slice
+   * - stripe width ``SW``
+     - width / 8, at most 480
+     - input columns of a stripe
+   * - output credits
+     - 16
+     - places of each slice's FIFO in ``out_pack``
+
+Frames and lines
+----------------
+
+A frame is a frame-start beat followed by ``height`` lines of ``width / 2``
+pixel pairs, left to right. Width and height are those in force when the
+frame starts (Configuration timing). Columns are numbered 0 to width - 1 and
+lines 0 to height - 1. A pixel pair outside a frame is discarded and sets
+error bit 5. A frame start before the last pair of the current frame ends
+that frame with the lines received in full as its height; a partial line is
+dropped, and error bit 6 is set. A frame with no complete line makes no
+output.
+
+Stripes
+~~~~~~~
+
+Stripe s (0 to 7) makes the output of columns s x SW to s x SW + SW - 1. Its
+line buffer holds local columns j = 0 to SW + 3, which are image columns
+s x SW - 2 + j. Columns left of 0 take the value of column 0, and columns
+right of width - 1 take that of column width - 1. A pixel pair near a stripe
+edge is written to both stripes that need it, in the same cycle. Stripe 0's
+first pair is written as four columns (two copies of column 0, then columns
+0 and 1), and stripe 7's last pair as four (columns width - 2 and width - 1,
+then two copies of column width - 1).
+
+Line slots
+~~~~~~~~~~
+
+Each slice keeps six lines of its stripe. Lines are numbered globally from
+reset, across frames, and global line g is written to slot g mod 6. The top
+holds the first pair of a line at the input until every slice has issued the
+last window of every row that reads the line last held in that slot, so a
+line never overwrites one still needed.
+
+Line-buffer organization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Local column j is stored in bank j mod 4 (``u_lb0`` to ``u_lb3``) at address
+j div 4. Bits 10t + 9 to 10t of the word hold slot t, for t = 0 to 5. Bits
+63:60 are never written. A column is written by a masked write of one slot
+and read as a whole word, all six slots at once.
+
+Rows and windows
+----------------
+
+Input row r of a frame of height H is filtered from lines r - 2 to r + 2,
+each clamped to 0 to H - 1, so rows near the top and bottom edges repeat the
+first or last line. The top's row sequencer sends each slice one row command
+a row, with the five slots of these lines. Rows are sent in order, starting
+with row 0 of the frame, and row r is sent once line min(r + 2, H - 1) has
+begun to enter stripe 7, or for a frame cut short once the frame has ended.
+
+A window is the 5x5 neighbourhood of one input pixel. Its taps p(y, x), with
+y and x from -2 to 2, are taken from local columns i to i + 4 for window i
+(0 to SW - 1) and from the five slots of the row. A slice reads its line
+buffer once a window, reading the window's rightmost column (its issue
+read). A row starts with five reads of columns 0 to 4, back to back; the last
+of them is window 0's issue read. Window i + 1 is issued no earlier than four
+cycles after window i. A window is issued only while the slice holds an
+output credit, the slice's ``hold`` is low, and, where the row's newest line
+is still being written into its slot, its column has been written.
+
+Structure tensor
+----------------
+
+All values below are integers. Pixels are unsigned 10-bit.
+
+Gradients, for y and x from -1 to 1:
+
+- gx(y, x) = p(y, x + 1) - p(y, x - 1)
+- gy(y, x) = p(y + 1, x) - p(y - 1, x)
+
+Weights w(y, x) are 4 at the centre, 2 at its four edge neighbours and 1 at
+the corners (sum 16). The tensor terms are
+
+- A = sum of w x gx^2, 0 to 16,744,464 (24 bits)
+- B = sum of w x gx x gy, signed (25 bits)
+- C = sum of w x gy^2, 0 to 16,744,464 (24 bits)
+
+Normalization
+~~~~~~~~~~~~~
+
+With T = A + C, let k = max(0, bitlength(T) - 12), where bitlength(0) = 0, so
+k is 0 to 13. Then
+
+- a = A >> k, c = C >> k, b = B >>> k (arithmetic shift, rounding towards
+  minus infinity)
+- a + c < 4096, and -2048 <= b <= 2047
+
+Eigen-analysis
+~~~~~~~~~~~~~~
+
+- x = a - c, y = 2b
+- d = x^2 + y^2, at most 2^25
+- q = floor(sqrt(d)), 0 to 5793, by one pipelined integer square root
+- the eigenvalues are (a + c +- q) / 2 at the normalized scale
+
+Bucket
+~~~~~~
+
+The angle octant n (0 to 7) is that of the vector (x, y): octant n holds the
+directions from 45n degrees up to but not including 45(n + 1) degrees, and
+(0, 0) is in octant 0. As integer tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Octant
+     - Condition
+   * - 0
+     - x = y = 0, or y >= 0 and x > y
+   * - 1
+     - y > 0, x > 0 and y >= x
+   * - 2
+     - y > 0, x <= 0 and y > -x
+   * - 3
+     - y > 0, x < 0 and y <= -x
+   * - 4
+     - y <= 0, x < 0 and -y < -x
+   * - 5
+     - y < 0, x < 0 and -y >= -x
+   * - 6
+     - y < 0, x >= 0 and -y > x
+   * - 7
+     - y < 0, x > 0 and -y <= x
+
+Strength class: E = (a + c + q) << k, about twice the larger eigenvalue at
+full scale. The class is the number of i in 0 to 2 with (E >> 8) >= Si.
+
+Coherence class: the number of i in 0 to 2 with 256 x q > Ki x (a + c). A
+flat window (a + c = 0) is class 0.
+
+bucket = 16 x octant + 4 x strength + coherence, 0 to 127.
+
+Filters
+-------
+
+Phase ph = 2 x dy + dx is the output pixel (2r + dy, 2c + dx) of the window at
+row r and image column c. Its filter is f = 4 x bucket + ph.
+
+Taps t = 0 to TAPS - 1 take window positions in this order, the first TAPS of
+the 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - (y, x)
+   * - 0
+     - (0, 0)
+   * - 1 to 4
+     - (-1, 0), (0, -1), (0, 1), (1, 0)
+   * - 5 to 8
+     - (-1, -1), (-1, 1), (1, -1), (1, 1)
+   * - 9 to 12
+     - (-2, 0), (0, -2), (0, 2), (2, 0)
+   * - 13 to 20
+     - (-2, -1), (-2, 1), (-1, -2), (-1, 2), (1, -2), (1, 2), (2, -1), (2, 1)
+
+The output pixel is
+
+- s = sum over t of h(f, t) x p(t), with h signed 8-bit
+- o = (s + 64) >>> 7, clamped to 0 to 1023
+
+Filter storage
+~~~~~~~~~~~~~~
+
+Filter f is held as a coefficient vector of 8 x TAPS bits, tap t in bits
+8t + 7 to 8t. Lane k (0 to 2) holds bits 64k + 63 to 64k, zero beyond the
+vector. Group g = f bit 0 (phase bit 0), and the RAM of group g and lane k
+holds the filter at address {bucket, f bit 1}. The four phases of a window
+are read on consecutive cycles, so each RAM is read on every other cycle. A
+lane word whose bits all lie beyond the vector (lane 2 with TAPS of 16 or
+fewer) is not stored.
+
+Output order
+------------
+
+Each slice sends one quad a window, in window order. ``out_pack`` keeps a
+FIFO of 16 quads a slice and sends two quads of one stripe a beat,
+round-robin over stripes 0 to 7: for each input row r, for k = 0 to SW/2 - 1,
+for s = 0 to 7, the beat holds stripe s's quads of columns s x SW + 2k and
+s x SW + 2k + 1. ``out_sof`` is high on the first beat of row 0 of a frame,
+and ``out_eol`` on the last beat of each row.
+
+When ``out_pack`` sends a beat, two of that slice's FIFO places are free and
+the slice gets two credits back by ``quad_free``. Since every window holds a
+credit from issue, its quad always finds a place.
+
+Latency
+-------
+
+A window's latency runs from its issue read to the cycle its quad is on the
+slice's ``quad_valid``. It is at most 36 cycles and is fixed, because
+nothing after issue can stall. The pipeline, as built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - line-buffer read and capture
+     - 2
+   * - window registers, slot select
+     - 1
+   * - gradients, tensor products, weighted sums
+     - 5
+   * - normalization, discriminant, square root
+     - 9
+   * - bucket comparisons
+     - 2
+   * - filter address, RAM read, coefficient register
+     - 3
+   * - multiply, adder tree, round and clamp
+     - 6
+   * - remaining three phases of the quad
+     - 3
+   * - quad register
+     - 1
+   * - total
+     - 32
+
+The figures are replaced by the measured pipeline in the RTL's
+latency assertion and the project's latency script.
+
+Throughput
+----------
+
+A 3840-pixel line takes 1920 cycles at the input, and a row of a 480-pixel
+stripe takes 1920 cycles of one output pixel each, after four priming reads.
+The peak is 8 pixels a cycle, 8484 Mpixel/s. The sustained rate must be at
+least 8450 Mpixel/s, so the gaps between rows must total at most 7 cycles a
+row. Rows are sent ahead into each slice's pending-row register, so a slice
+starts each row as soon as the previous one has issued its last window, and
+the gap is the four priming cycles.
+
+Configuration timing
+--------------------
+
+A geometry packet takes effect at the next frame start. A threshold packet is
+copied at the next frame start into that frame's thresholds, which the top
+writes to every slice ahead of the frame's first row command; each slice uses
+them from the first window of that row. Of several packets before one frame
+start, the last wins.
+
+A filter load must come between frames. Its header holds ``in_ready`` low
+until every slice is idle, which after a frame's last line is about 5,800
+cycles at full width. Filter writes then go to all slices, and no row starts
+until the packet ends. A filter load that starts while a frame still expects
+lines is discarded and sets error bit 4.
+
+A malformed packet sets its error bit (interface manual). Geometry and
+threshold packets take effect only when complete and of the right length. A
+filter load writes each filter as its last word arrives; trailing words of a
+partial filter are dropped. A header, frame start or pixel pair while a
+packet still expects payload ends that packet (error bit 2) and is then
+taken as usual.
+
+Resets
+------
+
+``rst_n`` is asynchronous. Both of its edges pass a two-stage synchronizer in
+``clk_rst``, then a two-stage reset pipeline to every unit of the spine and
+every slice, so that all logic enters and leaves reset on the same edge, four
+or five rising edges of ``clk`` after ``rst_n`` changes. Every flop except the
+synchronizers and the TAP has a synchronous reset. Every clock-gate enable is
+ORed with reset, so gated flops are reset too.
+
+``in_ready`` and ``out_valid`` are flops cleared by that same reset, so no
+transfer is accepted while the logic behind them is in reset, and beats
+accepted before are lost. ``rst_n`` clears the packet decoder, the geometry
+and thresholds (to the values in the interface manual), the error flags, the
+stripe router, the row sequencer, the slices' rows, windows, pipelines and
+credits, and ``out_pack``. It leaves the filter RAMs, the line buffers, the
+TAP, the BIST request, done and fail unchanged. A BIST run in progress stops.
+
+The minimum ``rst_n`` pulse is 4 cycles of ``clk``: one cycle of sampling
+uncertainty in the synchronizer, one for the latch of each clock gate, one
+edge in reset at every flop, and one so that the BIST request's edge
+detector is reset while its synchronized input is stable.
+
+``trst_n`` resets the TAP asynchronously: the state machine to
+Test-Logic-Reset, the instruction to IDCODE, and the BIST request, done and
+fail to 0. Its minimum pulse is one ``tck`` period (10 ns), with ``tms`` high
+while it is released. It does not reset the ``clk`` domain; a BIST run then
+in progress finishes but does not set done.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Core clock
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - ``tck`` through ``clk_mux``
+     - scan shift; the TAP and synchronizers are not on chains
+   * - ``bist``
+     - 0
+     - 0
+     - ``clk``
+     - March C- at speed, macros on the BIST ports
+
+Scan chains are stitched by placement, one per slice with a segment of the
+spine, on ``scan_in[n]`` and ``scan_out[n]``. Clock gates take ``scan_en`` on
+their test enable.
+
+Memory BIST
+-----------
+
+The host writes BIST_CTRL with 1 (after 0, if it was 1). The request crosses
+into ``clk`` through a synchronizer and its rising edge starts a run. On the
+start, ``in_ready`` falls, slices stop issuing windows, the windows in flight
+leave, and a beat already offered on ``out_valid`` completes. Then the quads
+left in ``out_pack``, the pixel pairs held in the router and the slices, the
+round-robin pointer and the credits are cleared, the frame is abandoned, and
+every slice runs March C- on its ten macros at once:
+
+1. ascending, write 0
+2. ascending, read 0 and write 1
+3. ascending, read 1 and write 0
+4. descending, read 0 and write 1
+5. descending, read 1 and write 0
+6. ascending, read 0
+7. line buffers only: ascending, masked write of 1 to slots 0, 2 and 4
+   (mask 0x03FF003FF003FF), then read expecting those slots at 1 and the
+   rest at 0
+
+Each read compares all 64 bits. A macro fails if any compare misses. When
+every slice has ended, the ``clk`` side sets done and holds the fail bits
+until the next start. The TAP side detects the synchronized done, copies the
+fail bits as qualified data, and shows them in BIST_STATUS until the next
+start or ``trst_n``. After BIST the filters and line buffers hold test
+patterns: pixel pairs are discarded until the next frame start, and the host
+must load filters first.
+
+Clocks
+------
+
+``clk`` and ``tck`` enter on the west edge at the spine. ``clk_mux`` at the
+root passes ``tck`` when ``test_mode`` is high, so scan shift uses the same
+tree. The trunk runs along the spine to the die centre, and an H-tree in the
+spine reaches the eight slice clock pins, which lie at the same place on each
+slice's spine edge. The TAP runs on raw ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - top trunk and H-tree
+     - 300 ps
+   * - inside a slice
+     - 250 ps
+   * - insertion delay to any flop or SRAM, at SS
+     - at most 600 ps (577 ps with the 5% late derate)
+   * - skew over the whole block, flat
+     - at most 100 ps
+
+Every SRAM clock pin is gated by its access enable (``ce_in``, ``ren_in``,
+``wen_in``), because the macros' Liberty charges 2.69 pJ every clock cycle.
+
+Port budgets
+------------
+
+Every ``in_`` port has 470 ps outside the block and every ``out_`` port
+380 ps, in either direction, against the mean clock arrival at the port
+registers. Test ports have 4 ns against ``tck``. A slice port has 40% of the
+period outside the slice, since a flop drives and captures it on both sides.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle. Slices sit in two rows of four beside a
+horizontal spine, the lower row mirrored about the x axis so that every
+slice's ports face the spine. Stripe s is placed in column s div 2, the upper
+row for even s. Input, clock and test pins are on the west edge at the spine,
+output on the east edge.
+
+Slice size: 10 macros of 5,337 um2 (four line buffers of 8.36 x 33.6 um, six
+filter RAMs of 16.72 x 42.0 um), and about 3,700 um2 of standard cells once
+scan, the clock tree and repair are in. At 52% utilization the core is
+(3,700 + 5,337) / 0.52 = 17,400 um2, 140 x 125 um. With channels of 10 um
+and margins of 5 um, the die is 600 x 300 um and the spine 40 um high. These
+numbers are reset from the placed slice.
+
+In the slice as placed in the upper row (ports on the south edge), the six
+filter RAMs sit flush with the north edge as three lane pairs whose pins face
+a shared channel with the lane mux; each lane's multipliers lie in the band
+below its pair and the adder tree in the middle; the four line buffers stand
+on the south edge in the west half beside ``lb_write`` and ``window``; and
+``grad_tensor`` and ``eigen_hash`` take the south-east quarter, with
+``quad_out`` at the south edge next to the output pins. Macros keep R0 or MY,
+because their pins are on M4 along one vertical edge.
+
+Power grid and power
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+   * - slice
+     - M1 and M2 rails, M5 vertical and M6 horizontal straps; the M6 straps
+       are the supply pins; M5 crosses every macro's M4 rails
+   * - top
+     - the spine as a slice, M7 straps from M6 to M8, M8 and M9 meshes for
+       power only
+
+Bumps form a 50 um array over the outline, VDD and VSS alternating in a
+checkerboard, each feeding the M9 straps under its pad. Static drop is
+linear in current, so 3% at 1.25 times peak power is 2.4% at peak, shared as
+1.6% for the top and 0.8% inside a slice.
+
+Peak power is the sustained workload on full-rate noise texture. SRAM power
+follows the rule of 2.5 mW at one access a cycle, scaled by access rate:
+1.25 mW for a filter RAM and about 0.3 mW for a line-buffer bank (a read and
+a write every four cycles). The power report is checked macro by macro
+against the rule.

@@ -1,0 +1,26 @@
+# Vaslui-SCL slice, hardened once and placed eight times, ASAP7
+kind = "block"
+kit = "asap7"
+cells = 52000                      # twice the 26,000-cell estimate
+
+[limits]
+ir_drop_pct = 0.8                  # the slice's share of 2.4% at peak, fed from its own M6 pins
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "tck"                       # scan shift clock, entering on the slice's clk port
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"                      # targets hold at SS, 0.63 V, 100 C
