@@ -198,7 +198,7 @@ reset.
    * - ``pix_wide``
      - in
      - 1
-     - the beat carries four columns (image edges), ``pix_col`` a multiple of 4
+     - the beat carries four columns (image edges), each in its own bank
    * - ``pix_data``
      - in
      - 40
@@ -307,8 +307,9 @@ Slice command rules
 - The top sends a row command only while it holds the slice's row credit.
   There is one credit, returned by ``row_taken``.
 - The top sends the frame's two threshold writes before that frame's
-  ``row_first`` command. The slice applies them from the first window of
-  that row, so earlier windows still in flight keep the old thresholds.
+  ``row_first`` command. The slice copies them when that row starts and
+  applies the copy from the row's first window, so windows still in flight
+  keep the old thresholds and a later write cannot reach them.
 - A slice starts the pending row as soon as the active one has issued its
   last window and ``hold`` is low.
 - A window is issued only while the slice holds an output credit. The slice
@@ -437,8 +438,8 @@ Requests that meet
      - shadowed; used from the next frame on. Of two packets before one
        frame start, the later wins
    * - frame start before the last line of the current frame
-     - the current frame ends with the lines received in full as its
-       height; a partial line is dropped; error bit 6
+     - a partial line is completed with copies of its last pixel, and the
+       frame ends with the lines begun as its height; error bit 6
    * - BIST start during traffic
      - ``in_ready`` falls, no further window is issued, windows in flight
        leave, a beat already offered completes; the rest of the frame is

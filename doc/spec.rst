@@ -45,9 +45,10 @@ pixel pairs, left to right. Width and height are those in force when the
 frame starts (Configuration timing). Columns are numbered 0 to width - 1 and
 lines 0 to height - 1. A pixel pair outside a frame is discarded and sets
 error bit 5. A frame start before the last pair of the current frame ends
-that frame with the lines received in full as its height; a partial line is
-dropped, and error bit 6 is set. A frame with no complete line makes no
-output.
+that frame early and sets error bit 6. A partial line is first completed by
+the block with copies of its last received pixel, as at the right image edge,
+because rows already sent to the slices may read it. The frame's height is
+then the number of lines begun. A frame with no line begun makes no output.
 
 Stripes
 ~~~~~~~
@@ -277,8 +278,10 @@ Configuration timing
 
 A geometry packet takes effect at the next frame start. A threshold packet is
 copied at the next frame start into that frame's thresholds, which the top
-writes to every slice ahead of the frame's first row command; each slice uses
-them from the first window of that row. Of several packets before one frame
+writes to every slice ahead of the frame's first row command. A slice keeps
+the written values apart until that row starts, then holds them for the row's
+first window, from which they apply. A frame of one line can so follow
+another without either taking the other's thresholds. Of several packets before one frame
 start, the last wins.
 
 A filter load must come between frames. Its header holds ``in_ready`` low
@@ -363,7 +366,8 @@ start, ``in_ready`` falls, slices stop issuing windows, the windows in flight
 leave, and a beat already offered on ``out_valid`` completes. Then the quads
 left in ``out_pack``, the pixel pairs held in the router and the slices, the
 round-robin pointer and the credits are cleared, the frame is abandoned, and
-every slice runs March C- on its ten macros at once:
+every slice runs March C- on its ten macros at once. BIST changes neither the
+geometry, the thresholds, the error flags nor a packet still open:
 
 1. ascending, write 0
 2. ascending, read 0 and write 1

@@ -1,0 +1,133 @@
+Vaslui-SCL design review
+========================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. Each row gives a failing case that they could show, its severity, the
+fix made to the plan, and the test or run that covers it. Rows S1 to S3 come
+from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With back-to-back frames, a filter load or a new frame's thresholds
+       and height land while the previous frame's last rows are still being
+       filtered (up to about 5,800 cycles after its last line).
+     - serious
+     - Thresholds and height are copied per frame and apply from each
+       slice's first row of the next frame. A filter load holds
+       ``in_ready`` low until every slice is idle.
+     - top bench run ``test=config_change``; slice bench run
+       ``test=config``
+   * - R2
+     - After a long output stall, windows wait in the slice and exceed the
+       36-cycle latency; stripe 7's quads also wait for their turn in
+       ``out_pack``.
+     - serious
+     - A window is issued only with an output credit, so each quad has a
+       reserved place in its 16-quad FIFO in ``out_pack`` and the latency
+       after issue is fixed (S1).
+     - RTL latency assertions, top bench run ``test=stalls``, the latency
+       script
+   * - R3
+     - A synchronous reset does not reach flops behind a closed clock gate,
+       so a BIST mode flop can stay set after reset.
+     - serious
+     - Every clock-gate enable is ORed with reset; the latch cycle counts in
+       the minimum reset length.
+     - four-state reset simulation; top bench run ``test=reset_mid``
+   * - R4
+     - BIST started in mid-frame lets slices read macros that March C- is
+       writing, or sends quads made from March patterns.
+     - serious
+     - On start, ``in_ready`` falls and no window is issued; the March runs
+       once the slices and ``out_pack`` are drained and flushed; the frame
+       is abandoned and pixel pairs are discarded until the next frame
+       start.
+     - top bench run ``test=bist_mid``; slice bench run ``test=bist``
+   * - R5
+     - The macros' Liberty charges each SRAM a clock every cycle, so about
+       40 mW of SRAM power per slice would be judged against an 8.75 mW
+       rule.
+     - serious
+     - Every SRAM clock pin is gated by its access enable; the power report
+       is checked macro by macro against the rule.
+     - sign-off power report against the specification's SRAM rule
+   * - R6
+     - Rows that wait for a full line at stripe 7 and start with one read
+       every four cycles give at most 8414 Mpixel/s.
+     - serious
+     - A row is sent once its newest line has begun to enter stripe 7, reads
+       chase the writes column by column, rows start with five
+       back-to-back reads, and the next row waits in a pending register.
+     - top bench run ``test=workload`` (FIGURE mpixel_per_s, locked goal
+       8450)
+   * - R7
+     - A masked write and a read of the same line-buffer word meet in one
+       cycle, and the macro does not define the result.
+     - minor
+     - ``lb_write`` holds the write one cycle; the regfile model gives X on
+       such a collision.
+     - top bench run ``test=workload`` with the X-producing model
+   * - R8
+     - Stripe 0's first pair and stripe 7's last pair need four columns in
+       one cycle.
+     - minor
+     - Four-column writes at the image edges, one column a bank.
+     - top bench run ``test=edges``; slice bench runs ``test=edge0`` and
+       ``test=edge7``
+   * - R9
+     - A beat is accepted on the edge at which reset asserts.
+     - minor
+     - ``in_ready`` and ``out_valid`` are flops cleared by the block's
+       synchronized reset, on the same edge as the logic behind them (S3).
+     - top bench run ``test=reset_mid``
+   * - R10
+     - ``rst_n`` during a TAP status read reports done without fail.
+     - minor
+     - Done and fail are cleared only by the next start or ``trst_n``.
+     - top bench run ``test=reset_cdc``
+   * - R11
+     - The core was sized from synthesized area, which would put the routed
+       slice near 57% utilization.
+     - minor
+     - The first floorplan is sized from the expected placed area; the
+       outline is reset from measured area at RTL freeze.
+     - the project's utilization check on the routed slice
+   * - R12
+     - The cell limits are twice the estimates.
+     - none
+     - Not changed: synthesis settings alone move the count by half; the
+       size is steered by ``TAPS`` and reported against the estimates.
+     - cell counts in the run table
+   * - S1
+     - With credits taken only at the FIFO, a 200-cycle output stall leaves
+       nine windows inside the slice for the rest of the stall, well over
+       36 cycles; a 5-quad FIFO with credits taken at issue halves the rate.
+     - serious
+     - Credits are taken at issue and the FIFO holds the whole loop from
+       issue to credit return: 16 quads a slice.
+     - top bench run ``test=stalls`` with the RTL latency assertions
+   * - S2
+     - BIST started after an odd number of windows of a row leaves one quad
+       in each FIFO, so ``out_pack`` never empties and BIST never runs; a
+       pixel pair held behind a read never issued has the same effect.
+     - serious
+     - On start, in-flight windows leave and an offered beat completes;
+       then remaining quads and held pixel pairs are discarded and the
+       pointer and credits are reset before the March.
+     - top bench run ``test=bist_mid``
+   * - S3
+     - Gating ``in_ready`` and ``out_valid`` with a reset that asserts
+       asynchronously changes them between clock edges, so the neighbours
+       can see a beat as accepted that the block refused.
+     - serious
+     - ``rst_n`` is synchronized on both edges; ``in_ready`` and
+       ``out_valid`` are plain flops cleared by the synchronized reset.
+     - top bench run ``test=reset_mid``; the crossing check on ``rst_n``
