@@ -275,7 +275,8 @@ reset.
    * - ``idle``
      - out
      - 1
-     - no row pending or active and no window in flight
+     - no window in flight and, unless ``hold`` is high, no row pending or
+       active
    * - ``bist_start``
      - in
      - 1

@@ -242,25 +242,24 @@ nothing after issue can stall. The pipeline, as built:
      - 2
    * - window registers, slot select
      - 1
-   * - gradients, tensor products, weighted sums
+   * - gradients, tensor products, weighted sums (one window row of
+       products a cycle, since windows are at least four cycles apart)
      - 5
    * - normalization, discriminant, square root
-     - 9
+     - 6
    * - bucket comparisons
-     - 2
+     - 1
    * - filter address, RAM read, coefficient register
      - 3
    * - multiply, adder tree, round and clamp
-     - 6
-   * - remaining three phases of the quad
-     - 3
-   * - quad register
-     - 1
+     - 2
+   * - remaining three phases of the quad, quad register
+     - 4
    * - total
-     - 32
+     - 24
 
-The figures are replaced by the measured pipeline in the RTL's
-latency assertion and the project's latency script.
+The total is the RTL's ``WINDOW_LATENCY``, which its assertions check on
+every window, and the project's latency script measures it in simulation.
 
 Throughput
 ----------
@@ -303,9 +302,11 @@ Resets
 ``rst_n`` is asynchronous. Both of its edges pass a two-stage synchronizer in
 ``clk_rst``, then a two-stage reset pipeline to every unit of the spine and
 every slice, so that all logic enters and leaves reset on the same edge, four
-or five rising edges of ``clk`` after ``rst_n`` changes. Every flop except the
-synchronizers and the TAP has a synchronous reset. Every clock-gate enable is
-ORed with reset, so gated flops are reset too.
+or five rising edges of ``clk`` after ``rst_n`` changes. Only the TAP's flops
+have an asynchronous reset, because no ASAP7 scan flop has one. Control flops
+and every valid have a synchronous reset; datapath registers that are only
+read along with a valid have none. Every clock-gate enable is ORed with
+reset, so gated flops are reset too.
 
 ``in_ready`` and ``out_valid`` are flops cleared by that same reset, so no
 transfer is accepted while the logic behind them is in reset, and beats
