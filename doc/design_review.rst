@@ -1,10 +1,10 @@
 Vaslui-SCL design review
 ========================
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it. Each row gives a failing case that they could show, its severity, the
-fix made to the plan, and the test or run that covers it. Rows S1 to S3 come
-from a second reading of the plan.
+Before design work the plan was read against the requirements by readers
+who had no part in it, looking for faults that a concrete case shows. Each
+row gives such a case, its severity, the fix made to the plan, and the test
+or run that covers it. Rows S1 to S3 come from a second reading of the plan.
 
 .. list-table::
    :header-rows: 1

@@ -316,10 +316,12 @@ stripe router, the row sequencer, the slices' rows, windows, pipelines and
 credits, and ``out_pack``. It leaves the filter RAMs, the line buffers, the
 TAP, the BIST request, done and fail unchanged. A BIST run in progress stops.
 
-The minimum ``rst_n`` pulse is 4 cycles of ``clk``: one cycle of sampling
-uncertainty in the synchronizer, one for the latch of each clock gate, one
-edge in reset at every flop, and one so that the BIST request's edge
-detector is reset while its synchronized input is stable.
+The minimum ``rst_n`` pulse is 2 cycles of ``clk``: one cycle of sampling
+uncertainty in the synchronizer and one edge in reset at every flop. The
+clock gates add no cycle, because each gate's latch passes the reset-ORed
+enable during the low phase before that edge, and the BIST request's edge
+detector is set on the same edge. The reset pipeline delays both edges
+alike, so it does not lengthen the minimum.
 
 ``trst_n`` resets the TAP asynchronously: the state machine to
 Test-Logic-Reset, the instruction to IDCODE, and the BIST request, done and
@@ -367,8 +369,9 @@ start, ``in_ready`` falls, slices stop issuing windows, the windows in flight
 leave, and a beat already offered on ``out_valid`` completes. Then the quads
 left in ``out_pack``, the pixel pairs held in the router and the slices, the
 round-robin pointer and the credits are cleared, the frame is abandoned, and
-every slice runs March C- on its ten macros at once. BIST changes neither the
-geometry, the thresholds, the error flags nor a packet still open:
+every slice runs March C- on its ten macros at once. A packet still open is
+ended without an error flag, so that no filter write can meet the March.
+BIST changes neither the geometry, the thresholds nor the error flags:
 
 1. ascending, write 0
 2. ascending, read 0 and write 1

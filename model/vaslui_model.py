@@ -544,6 +544,7 @@ class Vaslui:
             self.emit_received()
             self.segments.append([])
             self.frame = None
+            self.packet = None
             self.filters = [None] * FILTERS
         elif code == DRAIN:
             self.drain_errors.append(self.errors)

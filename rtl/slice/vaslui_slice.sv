@@ -494,8 +494,19 @@ module vaslui_slice #(
     a_latency_bound: assert (WINDOW_LATENCY <= 36);
   end
 
-  // a reset pulse lasts three cycles or more, so one of these samples sees any reset since the issue
-  a_quad_follows: assert property (@(posedge clk) disable iff (!rst_q) $past(win_issue, WINDOW_LATENCY) && $past(rst_q, WINDOW_LATENCY) && $past(rst_q, 3) && $past(rst_q, 6) && $past(rst_q, 9) && $past(rst_q, 12) && $past(rst_q, 15) && $past(rst_q, 18) && $past(rst_q, 21) && $past(rst_q, 24) && $past(rst_q, 27) && $past(rst_q, 30) && $past(rst_q, 33) |-> quad_valid);
+  // cycles since reset, read only by the assertions, so that a reset between issue and quad of any length is seen
+  logic [5:0] since_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      since_reset <= '0;
+    end
+    else if (since_reset != 6'd63) begin
+      since_reset <= since_reset + 6'd1;
+    end
+  end
+
+  a_quad_follows: assert property (@(posedge clk) disable iff (!rst_q) since_reset > 6'(WINDOW_LATENCY) && $past(win_issue, WINDOW_LATENCY) |-> quad_valid);
   a_quad_preceded: assert property (@(posedge clk) disable iff (!rst_q) quad_valid |-> $past(win_issue, WINDOW_LATENCY));
 
 endmodule
