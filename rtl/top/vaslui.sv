@@ -288,9 +288,7 @@ module vaslui #(
   );
 
   // slices; out_pack reads only stripe 0's frame starts and stripe 7's line ends
-  vaslui_slice #(
-    .TAPS (TAPS)
-  ) u_slice0 (
+  vaslui_slice u_slice0 (
     .clk        (core_clk),
     .rst_n      (unit_rst_n[RESET_SLICE+0]),
     .pix_valid  (pix_valid[0]),
@@ -325,9 +323,7 @@ module vaslui #(
     .scan_out   (scan_out[0])
   );
 
-  vaslui_slice #(
-    .TAPS (TAPS)
-  ) u_slice1 (
+  vaslui_slice u_slice1 (
     .clk        (core_clk),
     .rst_n      (unit_rst_n[RESET_SLICE+1]),
     .pix_valid  (pix_valid[1]),
@@ -362,9 +358,7 @@ module vaslui #(
     .scan_out   (scan_out[1])
   );
 
-  vaslui_slice #(
-    .TAPS (TAPS)
-  ) u_slice2 (
+  vaslui_slice u_slice2 (
     .clk        (core_clk),
     .rst_n      (unit_rst_n[RESET_SLICE+2]),
     .pix_valid  (pix_valid[2]),
@@ -399,9 +393,7 @@ module vaslui #(
     .scan_out   (scan_out[2])
   );
 
-  vaslui_slice #(
-    .TAPS (TAPS)
-  ) u_slice3 (
+  vaslui_slice u_slice3 (
     .clk        (core_clk),
     .rst_n      (unit_rst_n[RESET_SLICE+3]),
     .pix_valid  (pix_valid[3]),
@@ -436,9 +428,7 @@ module vaslui #(
     .scan_out   (scan_out[3])
   );
 
-  vaslui_slice #(
-    .TAPS (TAPS)
-  ) u_slice4 (
+  vaslui_slice u_slice4 (
     .clk        (core_clk),
     .rst_n      (unit_rst_n[RESET_SLICE+4]),
     .pix_valid  (pix_valid[4]),
@@ -473,9 +463,7 @@ module vaslui #(
     .scan_out   (scan_out[4])
   );
 
-  vaslui_slice #(
-    .TAPS (TAPS)
-  ) u_slice5 (
+  vaslui_slice u_slice5 (
     .clk        (core_clk),
     .rst_n      (unit_rst_n[RESET_SLICE+5]),
     .pix_valid  (pix_valid[5]),
@@ -510,9 +498,7 @@ module vaslui #(
     .scan_out   (scan_out[5])
   );
 
-  vaslui_slice #(
-    .TAPS (TAPS)
-  ) u_slice6 (
+  vaslui_slice u_slice6 (
     .clk        (core_clk),
     .rst_n      (unit_rst_n[RESET_SLICE+6]),
     .pix_valid  (pix_valid[6]),
@@ -547,9 +533,7 @@ module vaslui #(
     .scan_out   (scan_out[6])
   );
 
-  vaslui_slice #(
-    .TAPS (TAPS)
-  ) u_slice7 (
+  vaslui_slice u_slice7 (
     .clk        (core_clk),
     .rst_n      (unit_rst_n[RESET_SLICE+7]),
     .pix_valid  (pix_valid[7]),
@@ -583,5 +567,10 @@ module vaslui #(
     .scan_in    (scan_in[7]),
     .scan_out   (scan_out[7])
   );
+
+  // the slices are hardened with their own default TAPS, which the packet decoder must match
+  initial begin
+    a_taps: assert (TAPS == u_slice0.TAPS);
+  end
 
 endmodule

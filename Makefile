@@ -1,0 +1,170 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+THREADS := 4
+VT_LIST := RVT LVT
+MACROS := fakeram_256x64 fakeregfile_128x64
+# DFFHQx4 and DFFLQx4 have no scan twin, and the thin cells crowd the pins
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+export DONT_USE
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+SLICE := build/vaslui_slice
+TOP := build/vaslui
+
+# rtl files and the flow's constraints, as signoff reads them
+json_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))" 2>/dev/null)
+json_sdc = $(shell python3 -c "import json; print(json.load(open('$(1)'))['flow']['sdc'][0])" 2>/dev/null)
+SLICE_FILES ?= $(call json_files,designs/vaslui_slice.json)
+TOP_FILES ?= $(call json_files,designs/vaslui.json)
+SLICE_SDC ?= $(call json_sdc,designs/vaslui_slice.json)
+TOP_SDC ?= $(call json_sdc,designs/vaslui.json)
+SDC_MODE ?= func
+export SDC_MODE
+
+FLOW_COMMON := flow/common.tcl flow/checks.tcl
+SLICE_SETTINGS := flow/settings/vaslui_slice.tcl
+TOP_SETTINGS := flow/settings/vaslui.tcl
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-views slice-equivalence \
+        top-synth top-floorplan top-pdn top-place place ci ci-flow images check-floorplan bumps FORCE
+
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-pdn: $(SLICE)/pdn.odb
+slice-place: $(SLICE)/place.odb
+slice-views: $(SLICE)/views/vaslui_slice.lef
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-place: $(TOP)/place.odb
+place: slice-place top-place
+
+# content stamps
+# $(call stamp,FILE,INPUT_FILES,WORDS) rewrites FILE only when the hash of the
+# input files and words changes, so a stage runs again only then
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) < /dev/null | sed 's/ .*//'; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# layout stage environment
+slice_env = LEVEL=vaslui_slice BUILD_DIR=$(SLICE) VT_LIST="$(VT_LIST)" THREADS=$(THREADS) \
+  MACROS="$(MACROS)" BLOCK_VIEWS="" SDC=$(SLICE_SDC)
+top_env = LEVEL=vaslui BUILD_DIR=$(TOP) VT_LIST="$(VT_LIST)" THREADS=$(THREADS) \
+  MACROS="" BLOCK_VIEWS="$(SLICE_VIEWS)" SDC=$(TOP_SDC)
+
+# slice synthesis
+$(eval $(call stamp,$(SLICE)/stamps/synth,$(SLICE_FILES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(MACROS) $(SDC_MODE) $(DONT_USE)))
+$(SLICE)/synth.v: $(SLICE)/stamps/synth
+	@test -n "$(SLICE_FILES)" -a -n "$(SLICE_SDC)" || { echo "designs/vaslui_slice.json names no RTL files or constraints"; exit 1; }
+	mkdir -p $(SLICE)/synth
+	printf '%s\n' $(SLICE_FILES) > $(SLICE)/synth/files.f
+	$(call synthesize,vaslui_slice,$(SLICE)/synth,$(SLICE_SDC),$(SLICE)/synth/files.f,$(MACROS))
+	cp $(SLICE)/synth/vaslui_slice.v $@
+	$(call cell_report,$(SLICE)/synth,26000,$(SLICE)/cells.txt)
+
+# slice layout
+$(eval $(call stamp,$(SLICE)/stamps/floorplan,$(SLICE)/synth.v $(SLICE_SDC) flow/floorplan_slice.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE)))
+$(SLICE)/floorplan.odb: $(SLICE)/stamps/floorplan
+	mkdir -p $(SLICE)/logs
+	$(slice_env) NETLIST=$(SLICE)/synth.v $(call layout,flow/floorplan_slice.tcl,$(SLICE)/logs/floorplan.log)
+
+$(eval $(call stamp,$(SLICE)/stamps/pdn,$(SLICE)/floorplan.odb $(SLICE_SDC) flow/pdn_slice.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE)))
+$(SLICE)/pdn.odb: $(SLICE)/stamps/pdn
+	$(slice_env) $(call layout,flow/pdn_slice.tcl,$(SLICE)/logs/pdn.log)
+
+$(eval $(call stamp,$(SLICE)/stamps/place,$(SLICE)/pdn.odb $(SLICE_SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/summary.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(SLICE)/place.odb: $(SLICE)/stamps/place
+	$(slice_env) $(call layout,flow/place.tcl,$(SLICE)/logs/place.log)
+	$(call placement_overflow,$(SLICE)/logs/place.log,$(SLICE)/place_summary.txt)
+	cat $(SLICE)/place_summary.txt
+
+# slice views for the top, one corner a session
+SLICE_VIEWS := $(SLICE)/views/vaslui_slice.lef $(SLICE)/views/vaslui_slice_ss.lib
+$(eval $(call stamp,$(SLICE)/stamps/views,$(SLICE)/place.odb $(SLICE_SDC) flow/views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST)))
+$(SLICE)/views/vaslui_slice.lef: $(SLICE)/stamps/views
+	mkdir -p $(SLICE)/views
+	$(slice_env) CORNER=SS $(call layout,flow/views.tcl,$(SLICE)/logs/views_ss.log)
+	$(slice_env) CORNER=FF $(call layout,flow/views.tcl,$(SLICE)/logs/views_ff.log)
+$(SLICE)/views/vaslui_slice_ss.lib: $(SLICE)/views/vaslui_slice.lef
+
+# slice equivalence, placed netlist against the rtl
+SLICE_LIBERTY = $(foreach vt,$(VT_LIST),$(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(firstword $(VT_LIST))_SS_nldm_220123.lib $(foreach macro,$(MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
+$(eval $(call stamp,$(SLICE)/stamps/equivalence,$(SLICE)/place.odb $(SLICE_FILES) flow/eq_netlist.tcl tools/equivalence.sh,$(VT_LIST)))
+$(SLICE)/equivalence.pass: $(SLICE)/stamps/equivalence
+	rm -f $@
+	$(slice_env) $(call layout,flow/eq_netlist.tcl,$(SLICE)/logs/eq_netlist.log)
+	$(call equivalence,vaslui_slice,$(SLICE)/equivalence,$(SLICE)/eq_netlist.v,$(SLICE)/synth/stages,$(SLICE)/synth/files.f,$(SLICE_LIBERTY))
+	touch $@
+slice-equivalence: $(SLICE)/equivalence.pass
+
+# top synthesis, the slice a black box
+$(eval $(call stamp,$(TOP)/stamps/synth,$(TOP_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(TOP)/synth.v: $(TOP)/stamps/synth
+	@test -n "$(TOP_FILES)" -a -n "$(TOP_SDC)" || { echo "designs/vaslui.json names no RTL files or constraints"; exit 1; }
+	mkdir -p $(TOP)/synth
+	printf '%s\n' $(TOP_FILES) > $(TOP)/synth/files.f
+	$(call synthesize,vaslui,$(TOP)/synth,$(TOP_SDC),$(TOP)/synth/files.f,,vaslui_slice)
+	cp $(TOP)/synth/vaslui.v $@
+	$(call cell_report,$(TOP)/synth,12000,$(TOP)/cells.txt)
+
+# top layout
+$(eval $(call stamp,$(TOP)/stamps/floorplan,$(TOP)/synth.v $(SLICE_VIEWS) $(TOP_SDC) flow/floorplan_top.tcl $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE)))
+$(TOP)/floorplan.odb: $(TOP)/stamps/floorplan
+	mkdir -p $(TOP)/logs
+	$(top_env) NETLIST=$(TOP)/synth.v $(call layout,flow/floorplan_top.tcl,$(TOP)/logs/floorplan.log)
+
+$(eval $(call stamp,$(TOP)/stamps/pdn,$(TOP)/floorplan.odb $(TOP_SDC) flow/pdn_top.tcl floorplan/bumps.csv $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE)))
+$(TOP)/pdn.odb: $(TOP)/stamps/pdn
+	$(top_env) $(call layout,flow/pdn_top.tcl,$(TOP)/logs/pdn.log)
+
+$(eval $(call stamp,$(TOP)/stamps/place,$(TOP)/pdn.odb $(TOP_SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/summary.tcl $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(TOP)/place.odb: $(TOP)/stamps/place
+	$(top_env) $(call layout,flow/place.tcl,$(TOP)/logs/place.log)
+	$(call placement_overflow,$(TOP)/logs/place.log,$(TOP)/place_summary.txt)
+	cat $(TOP)/place_summary.txt
+
+# bump map
+floorplan/bumps.csv: floorplan/bumps.tcl $(TOP_SETTINGS)
+	tclsh floorplan/bumps.tcl > $@
+bumps: floorplan/bumps.csv
+
+# floorplan and scan targets of the placed levels
+check-floorplan: $(SLICE)/place.odb
+	$(slice_env) $(call layout,scripts/check_floorplan.tcl,$(SLICE)/logs/check_floorplan.log)
+	grep -E '^(PASS|FAIL)' $(SLICE)/logs/check_floorplan.log
+	if [ -f $(TOP)/place.odb ]; then \
+	  $(top_env) $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/check_floorplan.log); \
+	  grep -E '^(PASS|FAIL)' $(TOP)/logs/check_floorplan.log; \
+	fi
+
+ci-flow: $(SLICE)/place.odb $(SLICE)/equivalence.pass
+	$(slice_env) $(call layout,scripts/check_floorplan.tcl,$(SLICE)/logs/check_floorplan.log)
+	grep -E '^(PASS|FAIL)' $(SLICE)/logs/check_floorplan.log
+
+# continuous integration, the test command of the README
+ci:
+	bash scripts/ci.sh
+
+# pictures
+IMAGE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+# cells vanish below a pixel, so each picture is drawn at a fine scale and
+# then shrunk
+doc/images/vaslui_slice_placed.png: $(SLICE)/place.odb flow/image.tcl flow/image_scale.py
+	mkdir -p doc/images
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(SLICE)/place.def IMAGE_RESOLUTION=0.125 IMAGE_PNG=$(SLICE)/place.ppm \
+	  $(call picture,$(SLICE)/logs/image.log)
+	python3 flow/image_scale.py $(SLICE)/place.ppm 2 $@
+doc/images/vaslui_placed.png: $(TOP)/place.odb flow/image.tcl flow/image_scale.py
+	mkdir -p doc/images
+	IMAGE_LEFS="$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef" IMAGE_DEF=$(TOP)/place.def IMAGE_RESOLUTION=0.125 IMAGE_PNG=$(TOP)/place.ppm \
+	  $(call picture,$(TOP)/logs/image.log)
+	python3 flow/image_scale.py $(TOP)/place.ppm 4 $@
+images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png
+
+FORCE:

@@ -1,0 +1,38 @@
+source flow/common.tcl
+
+load_stage pdn
+set_routing_layers -signal $signal_layers -clock $clock_layers
+check_constrained
+
+source flow/scan_swap.tcl
+
+global_placement -timing_driven -density $place_density
+source flow/scan_stitch.tcl
+save_stage global
+
+# repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+
+# checks
+check_legal
+check_macros $macro_orients
+check_supplies
+check_constrained
+
+# reports
+set reports $build_dir/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 100 -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
+report_design_area > $reports/place_area.rpt
+report_cell_usage > $reports/place_cells.rpt
+source flow/summary.tcl
+
+save_stage place

@@ -1,0 +1,87 @@
+# outline
+# the placed slice abstract is 141.102 x 126.090 um. Four across with 10 um
+# channels and 5 um margins give 604.408 um, and two high beside a 40 um
+# spine give 302.180 um. The die is that, put on the site and row grid.
+set slice_width  141.102
+set slice_height 126.090
+set channel 10.0
+set margin  5.0
+set spine   40.0
+set die_width  604.422
+set die_height 302.400
+set core_margin 0.54
+set channel_limit 12.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set top_layer     M7
+
+# slices
+# stripe s sits in column s div 2, the upper row for even s. The lower row is
+# mirrored about the x axis, so the ports of all eight face the spine.
+set macro_orients {R0 MX}
+set slice_grid_x 0.108
+set slice_grid_y 0.27
+
+# keep-outs
+set halo_rows 1.08
+set halo_grid 0.54
+
+# taps
+set tap_cell     TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+# clock, reset, input stream and test enter on M4 on the west edge, and the
+# output stream leaves on the east edge, all within the spine band. The
+# clock pin sits at the middle of the spine.
+set pin_layer M4
+set pin_pitch_west 0.576
+set pin_pitch_east 0.432
+set group_gap 1.152
+set clock_pin clk
+set pins_west_above {
+  {rst_n}
+  {in_valid in_ready in_type in_data}
+}
+set pins_west_below {
+  {tck tms tdi tdo trst_n}
+  {test_mode scan_en}
+  {scan_in scan_out}
+}
+set pins_east {
+  {out_valid out_ready out_sof out_eol out_data}
+}
+
+# power grid
+# the spine takes the slice's M1 to M6 grid. The top may lose 1.6% (10 mV)
+# from the bumps to the slice pins. M9 has about 0.4 ohm a square, so the
+# spread from each bump dominates: with 1.6 um M8 and M9 straps every 25 um
+# the estimate (0.11 W a slice) lost 4.3% on average and 11% at worst, and
+# every 6.25 um it lost 0.7% and 2.9%. M8 and M9 carry power alone, so they
+# take the dense pitch. M7 every 10.8 um takes 10% of the M7 tracks that the
+# spine routes need; every 5.4 um it gained only 0.6% at worst.
+set pdn_m5_pitch 2.7
+set pdn_m6_pitch 5.4
+set pdn_m7_pitch 10.8
+set pdn_m8_pitch 6.25
+set pdn_m9_pitch 6.25
+
+# bumps
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# scan
+# the TAP and the synchronizers stay off the chains. Chain n takes a segment
+# of spine flops, nearest in x to its slice, then runs through u_slice n.
+set scan_exclude {u_tap.* *_sync.* *.u_sync_reset.*}
+set scan_chains {}
+for {set n 0} {$n < 8} {incr n} {
+  lappend scan_chains [list "scan_in\[$n\]" "u_slice$n/scan_in"]
+}
+set scan_columns 4
+set scan_enable_fanout 32
+
+# placement
+set place_density 0.60

@@ -1,0 +1,106 @@
+# outline
+# standard cells of about 3,700 um2 once scan, the clock tree and repair are
+# in, and 5,337 um2 of macros, need 17,400 um2 of core at 52%. The top is a
+# 2:1 die of four slices across and two high with 10 um channels, 5 um
+# margins and a 40 um spine, so 4 W + 40 = 2 (2 H + 50), which gives
+# W = H + 15 and a core of 140 x 125 um. A margin of two rows keeps the outer
+# rails and their vias inside the outline, so the abstract is 1.08 um larger
+# each way.
+set core_width  140.0
+set core_height 125.0
+set core_margin 0.54
+
+# utilization
+# the tree, hold buffers on the SRAM inputs and routing repair add 8 to 16%
+# to the placed cell area. With 5,417 um2 of macros and taps in 17,504 um2, a
+# routed 52% then needs 49.1 to 50.4% at placement. The first placement of
+# the full RTL held 3,336 um2 of cells (50.0%), which with 12% more is the
+# 3,700 um2 planned, so the core stays as it is.
+set target_utilization 0.52
+set placed_utilization {49.0 50.5}
+set routed_growth 1.12
+
+# routing
+set signal_layers M2-M6
+set clock_layers  M4-M6
+set top_layer     M6
+
+# macros
+# corners go on the M4 track pitch in y, so every macro pin sits on a track,
+# and on the 0.432 um grid of sites and M5 tracks in x. Rows are cut around
+# the macros, so the row pitch need not divide their places.
+set macro_grid_x 0.432
+set macro_grid_y 0.048
+set macro_orients {R0 MY}
+
+# the six filter RAMs stand as three lane pairs, group 0 mirrored on the west
+# of each pair and group 1 on the east, so both pin edges of a lane face one
+# channel that holds the lane mux. Pairs stand back to back.
+set ram_pair_channel 12.096
+set ram_pair_gap     0.864
+
+# the four line-buffer banks stand as two facing pairs in the west half, above
+# a band that keeps the pix_ and row_ port registers next to their pins
+set lb_pair_channel 10.8
+set lb_pair_gap     1.728
+set lb_band         6.48
+
+# keep-outs
+# rows stop 1.08 um from a macro and core straps 0.54 um, so the last rail
+# beside a macro still meets an M5 strap
+set halo_rows 1.08
+set halo_grid 0.54
+set channel_density 50
+
+# taps
+# signoff wants every cell within 30 um of a tap along its wells, and taps
+# every 25 um leave at most 12.5 um
+set tap_cell     TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+# pins sit on M3 on the south (spine) edge, west to east in the order in
+# which data passes the slice, since M5 carries the straps. The clock pin sits
+# at the middle of the edge, the same place on all eight slices.
+set pin_layer M3
+set pin_pitch 0.432
+set group_gap 1.728
+set clock_pin clk
+set pins_west {
+  {scan_in}
+  {pix_valid pix_ready pix_wide pix_slot pix_col pix_data}
+  {row_valid row_first row_slots row_count row_taken row_done hold flush idle}
+  {rst_n}
+}
+set pins_east {
+  {scan_en}
+  {cfg_valid cfg_sel cfg_addr cfg_data}
+  {bist_start bist_done bist_fail}
+  {quad_free quad_valid quad_sof quad_eol quad_data}
+  {scan_out}
+}
+
+# power grid
+# the slice may lose 0.8% of 0.63 V (5 mV) below its M6 pins. Most of the
+# drop lies in the M1 and M2 rails and their single-cut vias up to M5, so the
+# M5 pitch decides it, and M6 every 2.7 um in place of 5.4 um gained 0.1%.
+# At the placed slice's estimate (0.12 W, default switching, SRAMs clocked
+# every cycle) the worst cell lost 7.5% with M5 every 5.4 um, 3.7% every
+# 2.7 um and 2.1% every 1.35 um, all under 0.5% on average. M5 every 2.7 um
+# takes 12% of the M5 tracks and M6 every 5.4 um 9% of M6, which leaves the
+# coefficient fan-out from the RAMs to the multipliers its tracks. The share
+# is judged again at the workload's power. Over the macros, M5 every 2.16 um
+# gives even a line buffer (8.36 um) two straps of each net across its M4
+# rails.
+set pdn_m5_pitch 2.7
+set pdn_m6_pitch 5.4
+set pdn_macro_m5_pitch 2.16
+
+# scan
+set scan_exclude {}
+set scan_chains {{scan_in scan_out}}
+set scan_columns 16
+set scan_enable_fanout 32
+
+# placement
+set place_density 0.60

@@ -1,0 +1,26 @@
+source flow/common.tcl
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the views come from a copy of the constraints without driving cells
+set views $build_dir/views
+set source [open $::env(SDC)]
+set copy [open $views/views.sdc w]
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell} $line]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+
+read_libraries
+read_db $build_dir/place.odb
+read_constraints $views/views.sdc
+estimate_parasitics -placement
+
+set corner_name [string tolower $corner]
+if {$corner eq "SS"} {
+  # every layer the slice uses is closed over its outline, pins aside
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
+write_timing_model -library_name ${level}_$corner_name -cell_name $level $views/${level}_$corner_name.lib
