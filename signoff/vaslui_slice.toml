@@ -1,0 +1,51 @@
+include = "signoff/vaslui_slice.limits.toml"
+design = "designs/vaslui_slice.json"
+
+[files]
+synth = "build/vaslui_slice/synth.v"
+def = "build/vaslui_slice/final.def"
+gds = "build/vaslui_slice/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vaslui_slice.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vaslui_slice.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/vaslui_slice.sdc"]
+vars = { SDC_MODE = "bist" }
+
+# port budgets
+# a flop drives and captures every port on both sides, so 40% of the period lies outside in every mode
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# memories
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched by placement after synthesis, so the chain exists only in the layout"
+
+[power]
+workload = "test=workload"
