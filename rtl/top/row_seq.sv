@@ -163,7 +163,8 @@ module row_seq (
   assign frame_free = ~next_valid & ~(current_valid & current_phase != SEND_ROWS);
 
   // commands
-  assign issue_ok = ~load_busy & ~load_grant & ~bist_busy;
+  // rows still go out while a filter load waits for the slices, which it needs to become idle
+  assign issue_ok = ~load_grant & ~bist_busy;
   assign row_plus1 = {1'b0, current_row} + 13'd1;
   assign row_plus2 = {1'b0, current_row} + 13'd2;
   assign below1 = row_plus1 < {1'b0, current_height};
