@@ -89,6 +89,10 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$core -min 0 $scan_in
   set_output_delay {*}$core -max 377 $scan_out
   set_output_delay {*}$core -min 0 $scan_out
+
+  # scan_out is read only while the chains shift on tck; in func and bist it shows the last chain flop of each
+  # slice, which no receiver samples, so its paths from clk are not timed. shift mode times them against tck.
+  set_false_path -to $scan_out
 }
 
 # test access port
@@ -102,6 +106,12 @@ set_output_delay {*}$test -min 0 [get_ports tdo]
 # rst_n reaches only the first stage of u_clk_rst.u_sync_reset, so it is bounded to one clk period without hold
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+# a zero input delay gives the synchronizer's first stage a launching clock, so the bound above is timed there
+if {$sdc_mode eq "shift"} {
+  set_input_delay 0 -clock [get_clocks tck] [get_ports rst_n]
+} else {
+  set_input_delay 0 -clock [get_clocks clk] [get_ports rst_n]
+}
 
 # trst_n clears the tap flops, and tms is high while it is released, so test-logic-reset holds on either side of any edge
 set_max_delay 943 -ignore_clock_latency -from [get_ports trst_n]

@@ -142,6 +142,9 @@ check.
 In the functional modes ``scan_in`` and ``scan_out`` join the slices' chains
 directly, so they take the slice port budget. Their value there only keeps
 the ports constrained, because ``scan_en`` is 0 and every scan flop takes D.
+Paths to ``scan_out`` are false in func and bist: the port shows the last
+chain flop of a slice, which no receiver samples outside shift mode, and the
+lower row's chains reach the west edge over about 300 um of wire.
 In shift mode every port register runs on ``tck``, so the stream ports take
 the test budget. ``tdo`` leaves on the falling edge of ``tck`` and is sampled
 on the rising edge, which leaves it half a period inside the block.
