@@ -321,7 +321,9 @@ uncertainty in the synchronizer and one edge in reset at every flop. The
 clock gates add no cycle, because each gate's latch passes the reset-ORed
 enable during the low phase before that edge, and the BIST request's edge
 detector is set on the same edge. The reset pipeline delays both edges
-alike, so it does not lengthen the minimum.
+alike, so it does not lengthen the minimum. A slice's own ``rst_n`` is
+synchronous and needs one cycle low, which the top's pipeline always
+passes on.
 
 ``trst_n`` resets the TAP asynchronously: the state machine to
 Test-Logic-Reset, the instruction to IDCODE, and the BIST request, done and

@@ -1,0 +1,80 @@
+Runs
+====
+
+One row a run, newest last. Setup and hold are at SS with OCV and
+uncertainty; before the clock tree, clocks are ideal, so hold is only a
+first reading. Overflow is that of global routing; no run has reached it
+yet. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01
+     - 17ee97a
+     - ``vaslui_slice``
+     - synthesis
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 21,459
+     - 2,787
+   * - r02
+     - 17ee97a
+     - ``vaslui_slice``
+     - placement (detailed)
+     - +43.8
+     - 0
+     - -7.7 (ideal clock)
+     - not routed
+     - not routed
+     - 23,241
+     - 3,348
+   * - r03
+     - 7b791a2 with local fixes
+     - ``vaslui``
+     - placement (detailed)
+     - -84.3
+     - -182.3
+     - +29.8 (ideal clock)
+     - not routed
+     - not routed
+     - 24,052
+     - 4,622
+   * - r04
+     - d4e4fb1
+     - ``vaslui``
+     - synthesis
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 19,035
+     - 3,546
+   * - r05
+     - d4e4fb1
+     - ``vaslui``
+     - placement (detailed)
+     - +53.6
+     - 0
+     - +51.6 (ideal clock)
+     - not routed
+     - not routed
+     - 23,922
+     - 4,624
+
+Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
+``r03_top_place.rst``.

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# slice latency from issue read to quad, over the slice bench's full-rate and stall runs
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+bound="${LATENCY_BOUND:-36}"
+out=build/bench/latency
+mkdir -p "$out"
+
+files=$(python3 -c "import json; print(' '.join(json.load(open('designs/vaslui_slice.json'))['files']))")
+cells=$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+verilator --binary --timing -Wno-fatal -j 4 --top latency_harness \
+  $files tb/models/*.v $cells tb/vaslui_slice_tb.sv tests/latency/latency_harness.sv \
+  -Mdir "$out/obj" -o harness > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "latency: build failed"; exit 1; }
+
+worst=-1
+for run in "+test=workload" "+test=stalls +seed=1" "+test=stalls +seed=2"; do
+  log="$out/$(echo $run | tr -d '+' | tr ' =' ',_').log"
+  "$out/obj/harness" $run +period_ns=0.943 > "$log" 2>&1 || true
+  if ! grep -q "^BENCH PASS" "$log"; then
+    grep "BENCH FAIL" "$log" | head -5
+    echo "latency: bench run $run failed"
+    exit 1
+  fi
+  max=$(sed -n 's/^latency max \([0-9]*\) cycles$/\1/p' "$log")
+  windows=$(sed -n 's/^latency windows \([0-9]*\)$/\1/p' "$log")
+  if [ -z "$max" ]; then
+    grep "^latency" "$log"
+    echo "latency: $run measured nothing"
+    exit 1
+  fi
+  echo "$run: latency max $max cycles over $windows windows"
+  [ "$max" -gt "$worst" ] && worst=$max
+done
+
+echo "latency max $worst cycles"
+if [ "$worst" -gt "$bound" ]; then
+  echo "latency: $worst cycles is over the bound of $bound"
+  exit 1
+fi
