@@ -84,11 +84,12 @@ $(SLICE)/place.odb: $(SLICE)/stamps/place
 
 # slice views for the top, one corner a session
 SLICE_VIEWS := $(SLICE)/views/vaslui_slice.lef $(SLICE)/views/vaslui_slice_ss.lib
-$(eval $(call stamp,$(SLICE)/stamps/views,$(SLICE)/place.odb $(SLICE_SDC) flow/views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST)))
+$(eval $(call stamp,$(SLICE)/stamps/views,$(SLICE)/place.odb $(SLICE_SDC) flow/views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) SS FF TT))
 $(SLICE)/views/vaslui_slice.lef: $(SLICE)/stamps/views
 	mkdir -p $(SLICE)/views
 	$(slice_env) CORNER=SS $(call layout,flow/views.tcl,$(SLICE)/logs/views_ss.log)
 	$(slice_env) CORNER=FF $(call layout,flow/views.tcl,$(SLICE)/logs/views_ff.log)
+	$(slice_env) CORNER=TT $(call layout,flow/views.tcl,$(SLICE)/logs/views_tt.log)
 $(SLICE)/views/vaslui_slice_ss.lib: $(SLICE)/views/vaslui_slice.lef
 
 # slice equivalence, placed netlist against the rtl

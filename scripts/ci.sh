@@ -45,8 +45,9 @@ step slice_function signoff_step slice_function signoff/vaslui_slice.toml --only
 step top_function signoff_step top_function signoff/vaslui.toml --only lock,design,bench,mutants --out build/ci/so_top_function
 step slice_flow make ci-flow
 step slice_early signoff_step slice_early signoff/vaslui_slice.toml --early build/vaslui_slice/place.def --out build/ci/so_slice_early
-step top_synthesis make top-synth
-step top_early signoff_step top_early signoff/vaslui.toml --early build/vaslui/synth.v --out build/ci/so_top_early
+step top_flow make top-place
+step floorplan_check make check-floorplan
+step top_early signoff_step top_early signoff/vaslui.toml --early build/vaslui/place.def --out build/ci/so_top_early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
