@@ -10,7 +10,7 @@ ps and loads in fF.
 
 The files are written to be read again after the clock tree with
 ``::clock_tree_built`` set to 1. The clocks are then propagated, and every
-port budget takes the reference pin that sign-off's helper picks, so that it
+port budget takes the reference pin that ``at_mean_arrival`` picks, so that it
 counts from the mean clock arrival at the registers rather than from the
 ideal edge.
 
