@@ -284,11 +284,12 @@ reset.
    * - ``bist_done``
      - out
      - 1
-     - the last run has ended; cleared by ``bist_start``
+     - the last run has ended; cleared by ``bist_start`` and ``rst_n``
    * - ``bist_fail``
      - out
      - 10
-     - failing macros of the last run, bit m for macro m
+     - failing macros of the last run, bit m for macro m; cleared by
+       ``bist_start`` and ``rst_n``
    * - ``scan_en``
      - in
      - 1

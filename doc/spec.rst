@@ -313,8 +313,10 @@ transfer is accepted while the logic behind them is in reset, and beats
 accepted before are lost. ``rst_n`` clears the packet decoder, the geometry
 and thresholds (to the values in the interface manual), the error flags, the
 stripe router, the row sequencer, the slices' rows, windows, pipelines and
-credits, and ``out_pack``. It leaves the filter RAMs, the line buffers, the
-TAP, the BIST request, done and fail unchanged. A BIST run in progress stops.
+credits, and ``out_pack``, and each slice's own BIST done and fail, so that
+they are known from power-up. It leaves the filter RAMs, the line buffers,
+the TAP, the BIST request, and the done and fail of the last run that the
+spine holds for the TAP unchanged. A BIST run in progress stops.
 
 The minimum ``rst_n`` pulse is 2 cycles of ``clk``: one cycle of sampling
 uncertainty in the synchronizer and one edge in reset at every flop. The

@@ -194,21 +194,22 @@ module mbist (
     end
   end
 
-  // results keep their values through rst_n
+  // results, cleared by reset too so that they are known from power-up; the spine keeps the last
+  // result through rst_n for the TAP
   always_ff @(posedge bist_clk) begin
-    if (start) begin
+    if (!rst_n || start) begin
       bist_fail <= 10'd0;
     end
-    else if (rst_n) begin
+    else begin
       bist_fail <= bist_fail | miss;
     end
   end
 
   always_ff @(posedge bist_clk) begin
-    if (start) begin
+    if (!rst_n || start) begin
       bist_done <= 1'b0;
     end
-    else if (rst_n && finish) begin
+    else if (finish) begin
       bist_done <= 1'b1;
     end
   end

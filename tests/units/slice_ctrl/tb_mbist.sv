@@ -164,9 +164,12 @@ module tb_mbist;
     @(posedge clk);
     check_content <= 1'b0;
 
-    // done and fail survive rst_n
+    // rst_n clears the slice's own done and fail; the spine keeps its copy
     reset_pulse();
-    expect_result("after rst_n", want_fail);
+    if (bist_done !== 1'b0 || bist_fail !== 10'd0) begin
+      $display("ERROR after rst_n: done %b fail %b, expected both clear", bist_done, bist_fail);
+      errors++;
+    end
 
     // rst_n cuts a run short, done stays low, a new start runs in full
     pulse_start();
