@@ -327,6 +327,10 @@ alike, so it does not lengthen the minimum. A slice's own ``rst_n`` is
 synchronous and needs one cycle low, which the top's pipeline always
 passes on.
 
+At power-up both resets are asserted, and ``rst_n`` is released no earlier
+than ``trst_n``, because the core's BIST request edge detector samples the
+TAP's request bit, which is unknown until ``trst_n`` has acted.
+
 ``trst_n`` resets the TAP asynchronously: the state machine to
 Test-Logic-Reset, the instruction to IDCODE, and the BIST request, done and
 fail to 0. Its minimum pulse is one ``tck`` period (10 ns), with ``tms`` high
