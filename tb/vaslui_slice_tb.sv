@@ -12,6 +12,22 @@ module vaslui_slice_tb;
   // hold is captured by a flop, and a window issued then leaves within 36 cycles
   localparam int HOLD_DRAIN_CYCLES = 40;
 
+  // March C- makes ten accesses to every word of a filter RAM, one a cycle on its single port
+  localparam longint BIST_MIN_CYCLES = 10 * 256;
+
+  // a write is held only by a read of the same word, where the write front of a line crosses the read
+  // front of a row. A line is written in far fewer cycles than a row is read, so without input gaps it
+  // crosses at most the end of one row (one read there, since reads come four cycles apart) and the five
+  // priming reads of the next, and every read holds the write at most once
+  localparam int LINE_HOLD_LIMIT = 1 + 5;
+
+  // the quads give the read schedule, since a window's issue read of column i + 4 comes a fixed 24 cycles
+  // before its quad and a row's four priming reads come back to back before it. A hold must meet a read
+  // within the depth of the write path (four cycles) of a column that one of the beats in it covers
+  localparam int WINDOW_LATENCY = 24;
+  localparam int HOLD_READ_CYCLES = 4;
+  localparam int HOLD_READ_COLUMNS = 3;
+
   // ports
   logic        clk;
   logic        rst_n;
@@ -212,6 +228,54 @@ module vaslui_slice_tb;
   bit     quads_barred = 0;
   string  barred_reason;
 
+  // reads and write holds of the present pass through a case
+  longint read_cycle [$];
+  int     read_col [$];
+  longint hold_cycle [$];
+  int     hold_col [$];
+  int     hold_col_before [$];
+  int     hold_col_oldest [$];
+  int     taken_col [2];
+
+  function automatic void note_reads(input int window);
+    read_cycle.push_back(cycle - WINDOW_LATENCY);
+    read_col.push_back(window + 4);
+    if (window == 0) begin
+      for (int j = 0; j < 4; j++) begin
+        read_cycle.push_back(cycle - WINDOW_LATENCY - 4 + j);
+        read_col.push_back(j);
+      end
+    end
+  endfunction
+
+  function automatic int distance(input longint first, input longint second);
+    return int'(first > second ? first - second : second - first);
+  endfunction
+
+  function automatic void check_holds();
+    bit met;
+    int nearest;
+    for (int h = 0; h < hold_cycle.size(); h++) begin
+      met = 1'b0;
+      for (int r = 0; r < read_cycle.size() && !met; r++) begin
+        if (distance(read_cycle[r], hold_cycle[h]) <= HOLD_READ_CYCLES) begin
+          nearest = distance(read_col[r], hold_col[h]);
+          if (distance(read_col[r], hold_col_before[h]) < nearest) begin
+            nearest = distance(read_col[r], hold_col_before[h]);
+          end
+          if (distance(read_col[r], hold_col_oldest[h]) < nearest) begin
+            nearest = distance(read_col[r], hold_col_oldest[h]);
+          end
+          met = nearest <= HOLD_READ_COLUMNS;
+        end
+      end
+      if (!met) begin
+        fail($sformatf("pix_ready low at cycle %0d with no read near column %0d within %0d cycles",
+                       hold_cycle[h], hold_col[h], HOLD_READ_CYCLES));
+      end
+    end
+  endfunction
+
   function automatic void take_quad();
     logic [43:0] expected;
     logic [41:0] seen;
@@ -220,6 +284,7 @@ module vaslui_slice_tb;
     expected = out_words[out_index];
     seen = {quad_sof, quad_eol, quad_data};
     progress_cycle = cycle;
+    note_reads(window_index);
 
     if (fifo_count >= FIFO_PLACES) begin
       fail($sformatf("quad with all %0d FIFO places taken", FIFO_PLACES));
@@ -320,9 +385,37 @@ module vaslui_slice_tb;
     end
   end
 
+  // write holds, counted a line
+  bit count_holds = 0;
+  int line_holds = 0;
+  int line_holds_most = 0;
+  int lines_sent = 0;
+
+  always @(posedge clk) begin
+    if (judging && rst_n && pix_valid && !pix_ready) begin
+      hold_cycle.push_back(cycle);
+      hold_col.push_back(int'(pix_col));
+      hold_col_before.push_back(taken_col[0]);
+      hold_col_oldest.push_back(taken_col[1]);
+    end
+    if (judging && count_holds && rst_n && pix_valid && !pix_ready) begin
+      line_holds++;
+      if (line_holds > line_holds_most) begin
+        line_holds_most = line_holds;
+      end
+      if (line_holds == LINE_HOLD_LIMIT + 1) begin
+        fail($sformatf("pix_ready low for more than %0d cycles of line %0d while pix_valid is high", LINE_HOLD_LIMIT, lines_sent));
+      end
+    end
+  end
+
   // inputs
   bit input_gaps = 0;
   bit abort_case = 0;
+
+  // a row that starts from idle must wait for its newest line, so the beats after a row command can come late
+  bit row_gaps = 0;
+  int gap_after_row = 0;
 
   task automatic clear_inputs();
     pix_valid = 1'b0;
@@ -343,10 +436,20 @@ module vaslui_slice_tb;
   task automatic send_pixels(input logic [95:0] word);
     bit taken;
     align_to_clock();
+    if (gap_after_row > 0) begin
+      repeat (gap_after_row) begin
+        @(negedge clk);
+      end
+      gap_after_row = 0;
+    end
     if (input_gaps && $urandom % 4 == 0) begin
       repeat (random_range(1, 8)) begin
         @(negedge clk);
       end
+    end
+    if (word[48:40] == 9'd0) begin
+      line_holds = 0;
+      lines_sent++;
     end
     pix_valid = 1'b1;
     pix_wide = word[52];
@@ -361,6 +464,8 @@ module vaslui_slice_tb;
     if (taken) begin
       beats_taken++;
       progress_cycle = cycle;
+      taken_col[1] = taken_col[0];
+      taken_col[0] = int'(word[48:40]);
     end
   endtask
 
@@ -378,6 +483,9 @@ module vaslui_slice_tb;
     row_count = word[23:15];
     row_slots = word[14:0];
     rows_sent++;
+    if (input_gaps || row_gaps) begin
+      gap_after_row = random_range(8, 16);
+    end
     @(negedge clk);
     row_valid = 1'b0;
   endtask
@@ -438,6 +546,12 @@ module vaslui_slice_tb;
     rows_sent = 0;
     beats_taken = 0;
     abort_case = 1'b0;
+    read_cycle.delete();
+    read_col.delete();
+    hold_cycle.delete();
+    hold_col.delete();
+    hold_col_before.delete();
+    hold_col_oldest.delete();
   endtask
 
   task automatic finish_case();
@@ -455,6 +569,8 @@ module vaslui_slice_tb;
     if (!idle) begin
       fail("idle low after the case");
     end
+    check_holds();
+    $display("%0d write holds in the case, each next to a read", hold_cycle.size());
   endtask
 
   task automatic play_case();
@@ -607,6 +723,7 @@ module vaslui_slice_tb;
     end
 
     bist_start = 1'b1;
+    start = cycle;
     @(negedge clk);
     bist_start = 1'b0;
     repeat (4) begin
@@ -615,7 +732,6 @@ module vaslui_slice_tb;
     if (bist_done !== 1'b0) begin
       fail("bist_done not cleared by bist_start");
     end
-    start = cycle;
     while (bist_done !== 1'b1 && cycle - start < BIST_TIMEOUT_CYCLES) begin
       @(negedge clk);
       progress_cycle = cycle;
@@ -624,6 +740,8 @@ module vaslui_slice_tb;
       fail("bist_done did not rise");
     end else if (bist_fail !== 10'd0) begin
       fail($sformatf("bist_fail %b", bist_fail));
+    end else if (cycle - start < BIST_MIN_CYCLES) begin
+      fail($sformatf("BIST done %0d cycles after its start, fewer than the %0d accesses of a filter RAM", cycle - start, BIST_MIN_CYCLES));
     end else begin
       $display("BIST passed in %0d cycles", cycle - start);
     end
@@ -680,13 +798,27 @@ module vaslui_slice_tb;
     end
     drain_mode = DRAIN_ROUND_ROBIN;
     input_gaps = 1'b0;
+    count_holds = 1'b1;
     $display("test %s, seed %0d, clock period %0d ps", test_name, seed, period_ps);
 
     load_case(case_name);
     power_up();
     case (test_name)
-      "workload", "edge0", "edge7", "config": play_case();
+      "workload", "edge0", "edge7": play_case();
+      "config": begin
+        // a pause after a row command lets a write front fall behind a read front that it has passed
+        count_holds = 1'b0;
+        row_gaps = 1'b1;
+        play_case();
+        if (!$test$plusargs("case=")) begin
+          reset_slice(RESET_MIN_CYCLES, "between cases");
+          load_case("slice_classes");
+          play_case();
+        end
+      end
       "stalls": begin
+        // input gaps let the write front fall behind a read front it has passed
+        count_holds = 1'b0;
         drain_mode = DRAIN_RANDOM;
         input_gaps = 1'b1;
         long_stall_at = out_length / 3;
@@ -700,6 +832,9 @@ module vaslui_slice_tb;
       "bist": run_bist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (count_holds) begin
+      $display("write holds: at most %0d cycles in a line, over %0d lines", line_holds_most, lines_sent);
+    end
     finish_run();
   end
 

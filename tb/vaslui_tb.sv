@@ -1091,10 +1091,16 @@ module vaslui_tb;
     $display("test %s, seed %0d, clock period %0d ps", test_name, seed, period_ps);
 
     case (test_name)
-      "workload", "config_change", "edges", "bist_mid", "packets": begin
+      "workload", "edges", "bist_mid", "packets": begin
         load_and_play(case_name);
         if (test_name == "workload") begin
           report_rate();
+        end
+      end
+      "config_change": begin
+        load_and_play(case_name);
+        if (!$test$plusargs("case=")) begin
+          load_and_play("classes");
         end
       end
       "reset_mid": begin

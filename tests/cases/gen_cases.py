@@ -92,6 +92,11 @@ def edged(seed, width, height, left, right, top, bottom):
     return image_of(width, height, pixel)
 
 
+def noise_between(seed, width, height, low, high):
+    random = Random(seed)
+    return image_of(width, height, lambda line, column: low + random.below(high - low + 1))
+
+
 def half_flat(seed, width, height, value):
     random = Random(seed)
     return image_of(width, height, lambda line, column: value if column < width // 2 else random.below(1024))
@@ -233,10 +238,69 @@ def quartiles(values):
     return tuple(ordered[len(ordered) * i // 4] for i in (1, 2, 3))
 
 
+def odd(value):
+    return value if value % 2 else value + 1
+
+
+def compare(term, group, value):
+    a, c, k, q, x, y = term
+    if group == 0:
+        return ((a + c + q) << k) >> 8 >= value
+    return 256 * q > value * (a + c)
+
+
+def levels(terms):
+    return [((a + c + q) << k) >> 8 for a, c, k, q, x, y in terms]
+
+
+def ratios(terms):
+    return [256 * q // (a + c) if a + c else 0 for a, c, k, q, x, y in terms]
+
+
+def sharp_threshold(terms, group, value, parity=1):
+    # the value of this parity within 4 of the quartile whose bit 0 decides the most windows, so that bit 0 is
+    # tested: odd values catch it stuck at 0 and even ones stuck at 1
+    top = 0xFFFF if group == 0 else 0xFF
+
+    def decided(candidate):
+        return sum(compare(term, group, candidate) != compare(term, group, candidate ^ 1) for term in terms)
+
+    candidates = [v for v in range(value - 4, value + 5) if 0 <= v <= top and v % 2 == parity]
+    return max(candidates, key=lambda v: (decided(v), -abs(v - value)))
+
+
 def choose_thresholds(terms):
-    strength = quartiles([((a + c + q) << k) >> 8 for a, c, k, q, x, y in terms])
-    coherence = quartiles([256 * q // (a + c) if a + c else 0 for a, c, k, q, x, y in terms])
-    return tuple(min(value, 0xFFFF) for value in strength), tuple(min(value, 0xFF) for value in coherence)
+    strength = tuple(sharp_threshold(terms, 0, value) for value in quartiles(levels(terms)))
+    coherence = tuple(sharp_threshold(terms, 1, value) for value in quartiles(ratios(terms)))
+    return strength, coherence
+
+
+def stripe_terms(image, stripe, rows=None):
+    frame = frame_of(image)
+    sw = frame.width // vm.STRIPES
+    rows = range(frame.height) if rows is None else rows
+    return [vm.eigen_terms(frame.window(row, column)) for row in rows for column in range(stripe * sw, stripe * sw + sw)]
+
+
+def compares(term, thresholds):
+    return tuple(tuple(compare(term, group, value) for value in thresholds[group]) for group in range(2))
+
+
+def classes(term, thresholds):
+    strength, coherence = compares(term, thresholds)
+    return sum(strength), sum(coherence)
+
+
+def bit0_changes(terms, thresholds):
+    # windows whose classes move when bit 0 of one threshold flips, for S0 to S2 and K0 to K2
+    counts = []
+    for group in range(2):
+        for i in range(3):
+            flipped = [list(thresholds[0]), list(thresholds[1])]
+            flipped[group][i] ^= 1
+            flipped = (tuple(flipped[0]), tuple(flipped[1]))
+            counts.append(sum(classes(term, thresholds) != classes(term, flipped) for term in terms))
+    return counts
 
 
 def bucket_histogram(terms, thresholds):
@@ -309,8 +373,8 @@ class Context:
 
 def scaled(thresholds, strength_scale, coherence_shift):
     strength, coherence = thresholds
-    return (tuple(min(int(value * strength_scale), 0xFFFF) for value in strength),
-            tuple(vm.clamp(value + coherence_shift, 0, 255) for value in coherence))
+    return (tuple(min(odd(int(value * strength_scale)), 0xFFFF) for value in strength),
+            tuple(vm.clamp(odd(value + coherence_shift), 0, 255) for value in coherence))
 
 
 def case_workload(ctx):
@@ -320,9 +384,12 @@ def case_workload(ctx):
     return s
 
 
+SLICE_NOISE_SEED = 11
+
+
 def case_slice_noise(ctx):
     s = ctx.configured(101, 3840, 6)
-    s.frame(noise(11, 3840, 6))
+    s.frame(noise(SLICE_NOISE_SEED, 3840, 6))
     s.drain()
     return s
 
@@ -334,7 +401,7 @@ def case_config_change(ctx):
     s.geometry(128, 6)
     s.filter_load(448, [ctx.new_filters[(448 + i) % vm.FILTERS] for i in range(128)])
     s.frame(textured(13, 128, 6))
-    s.thresholds(((0, ctx.thresholds[0][1], 0xFFFF), (0, 100, 255)))
+    s.thresholds(((0, ctx.thresholds[0][1], 0xFFFF), (0, 101, 255)))
     s.geometry(128, 5)
     s.frame(textured(14, 128, 5))
     s.drain()
@@ -405,6 +472,80 @@ def case_bist_mid(ctx):
     s.frame(textured(23, 128, 6))
     s.drain()
     return s
+
+
+CLASSES_WIDTH = 256
+CLASSES_HEIGHT = 6
+CLASSES_STRIPE = 3
+ZERO_THRESHOLDS = ((0, 0, 0), (0, 0, 0))
+TOP_THRESHOLDS = ((0xFFFF, 0xFFFF, 0xFFFF), (255, 255, 255))
+# low, middle and high threshold to S0, S1 and S2 (and to K0, K1 and K2), and their parity
+THRESHOLD_ORDERS = (((0, 2, 1), 1), ((2, 0, 1), 0), ((1, 2, 0), 1))
+ORDER_BAND_MIN = 16
+
+
+def ordered_thresholds(image, order, parity):
+    terms = stripe_terms(image, CLASSES_STRIPE)
+    strength = [sharp_threshold(terms, 0, value, parity) for value in quartiles(levels(terms))]
+    coherence = [sharp_threshold(terms, 1, value, parity) for value in quartiles(ratios(terms))]
+    return tuple(strength[i] for i in order), tuple(coherence[i] for i in order)
+
+
+def classes_frames():
+    # half-range noise keeps k at 11 or below, so no window reaches the top strength threshold
+    frames = [
+        (noise_between(60, CLASSES_WIDTH, CLASSES_HEIGHT, 256, 767), ZERO_THRESHOLDS),
+        (noise_between(61, CLASSES_WIDTH, CLASSES_HEIGHT, 256, 767), TOP_THRESHOLDS),
+    ]
+    for seed, (order, parity) in zip((62, 63, 64), THRESHOLD_ORDERS):
+        image = noise(seed, CLASSES_WIDTH, CLASSES_HEIGHT)
+        frames.append((image, ordered_thresholds(image, order, parity)))
+    return frames
+
+
+def case_classes(ctx):
+    frames = classes_frames()
+    s = ctx.configured(110, CLASSES_WIDTH, CLASSES_HEIGHT, frames[0][1])
+    for index, (image, thresholds) in enumerate(frames):
+        if index:
+            s.thresholds(thresholds)
+        s.frame(image)
+    s.drain()
+    return s
+
+
+def check_classes():
+    frames = classes_frames()
+    # the windows still in flight when the next frame's first row starts must change class under its thresholds
+    image, thresholds = frames[0]
+    following = frames[1][1]
+    last_row = [term for stripe in range(vm.STRIPES) for term in stripe_terms(image, stripe, [CLASSES_HEIGHT - 1])]
+    for term in last_row:
+        old = classes(term, thresholds)
+        new = classes(term, following)
+        if old[0] == new[0] or old[1] == new[1]:
+            raise vm.ModelError(f"classes: a last-row window keeps a class across the first frame change ({old}, {new})")
+    print(f"classes: all {len(last_row)} last-row windows of the first frame change both classes at the next frame")
+
+    for image, thresholds in frames[2:]:
+        terms = stripe_terms(image, CLASSES_STRIPE)
+        for group, name in ((0, "S"), (1, "K")):
+            values = thresholds[group]
+            bands = {}
+            for term in terms:
+                pattern = compares(term, thresholds)[group]
+                bands[pattern] = bands.get(pattern, 0) + 1
+            # every prefix of the thresholds in rising order is one band
+            rising = sorted(range(3), key=lambda i: values[i])
+            wanted = [tuple(i in rising[:n] for i in range(3)) for n in range(4)]
+            counts = [bands.get(pattern, 0) for pattern in wanted]
+            print(f"classes: {name} = {values}, stripe {CLASSES_STRIPE} windows over 0 to 3 thresholds: {counts}")
+            if min(counts) < ORDER_BAND_MIN:
+                raise vm.ModelError(f"classes: {name} = {values} leaves a band of fewer than {ORDER_BAND_MIN} windows")
+        changes = bit0_changes(terms, thresholds)
+        print(f"classes: stripe {CLASSES_STRIPE} windows moved by bit 0 of S0 to K2: {changes}")
+        if min(changes) == 0:
+            raise vm.ModelError(f"classes: bit 0 of a threshold of {thresholds} moves no window of stripe {CLASSES_STRIPE}")
 
 
 def case_packets(ctx):
@@ -546,9 +687,10 @@ TOP_CASES = (
     ("bist_mid", case_bist_mid),
     ("packets", case_packets),
     ("edges", case_edges),
+    ("classes", case_classes),
 )
 
-SLICE_VIEWS = {"config_change": {7: "slice_cfg"}}
+SLICE_VIEWS = {"config_change": {7: "slice_cfg"}, "classes": {CLASSES_STRIPE: "slice_classes"}}
 
 
 # writing
@@ -600,6 +742,11 @@ def main():
     strength, coherence = ctx.thresholds
     print(f"workload thresholds: S = {strength}, K = {coherence}")
     print_histogram(ctx.histogram)
+    changes = bit0_changes(ctx.terms, ctx.thresholds)
+    print(f"workload windows moved by bit 0 of S0 to K2: {changes}")
+    if min(changes) == 0:
+        raise vm.ModelError("bit 0 of a workload threshold moves no window of the workload")
+    check_classes()
     fractions, low, high, pixels = filter_sensitivity(ctx.workload, ctx.thresholds, ctx.filters)
     for name, fraction in fractions.items():
         print(f"output pixels changed by a filter of {name}: {100 * fraction:.1f}%")
@@ -625,6 +772,12 @@ def main():
                 raise vm.ModelError(f"packets part '{text}' gives 0x{got:02x}, meant 0x{errors:02x}")
 
     stream = case_slice_noise(ctx)
+    image = noise(SLICE_NOISE_SEED, 3840, 6)
+    for stripe in (0, 3, 7):
+        changes = bit0_changes(stripe_terms(image, stripe), ctx.thresholds)
+        print(f"slice_s{stripe} windows moved by bit 0 of S0 to K2: {changes}")
+        if min(changes[3:]) == 0:
+            raise vm.ModelError(f"bit 0 of a coherence threshold moves no window of slice_s{stripe}")
     model = vm.Vaslui(args.taps, views=(0, 3, 7)).run(stream.items)
     for stripe in (0, 3, 7):
         write_slice(writer, f"slice_s{stripe}", model.views[stripe], args.taps)
