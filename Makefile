@@ -26,13 +26,19 @@ FLOW_COMMON := flow/common.tcl flow/checks.tcl
 SLICE_SETTINGS := flow/settings/vaslui_slice.tcl
 TOP_SETTINGS := flow/settings/vaslui.tcl
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-views slice-equivalence \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route \
+        slice-final slice-gds slice-views slice-equivalence slice-signoff-timing \
         top-synth top-floorplan top-pdn top-place place ci ci-flow images check-floorplan bumps FORCE
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-pdn: $(SLICE)/pdn.odb
 slice-place: $(SLICE)/place.odb
+slice-cts: $(SLICE)/cts.odb
+slice-grt: $(SLICE)/grt.odb
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE)/views/vaslui_slice.lef
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -82,15 +88,67 @@ $(SLICE)/place.odb: $(SLICE)/stamps/place
 	$(call placement_overflow,$(SLICE)/logs/place.log,$(SLICE)/place_summary.txt)
 	cat $(SLICE)/place_summary.txt
 
+# slice clock tree, routing and fill
+# the router runs on a fixed count of threads, so its result repeats
+ROUTE_THREADS := 8
+SLICE_ROUTE_FLOW := flow/corners.tcl flow/timing.tcl $(FLOW_COMMON) $(SLICE_SETTINGS)
+
+# $(call stage_timing,STAGE,CORNERS): a saved stage timed one corner a session
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+stage_timing = for corner in $(2); do \
+    $(slice_env) STAGE=$(1) CORNER=$$corner $(call layout,flow/timing.tcl,$(SLICE)/logs/$(1)_timing_$$corner.log); \
+  done; grep -H . $(foreach corner,$(call lower,$(2)),$(SLICE)/reports/$(1)_$(corner)_summary.txt)
+
+$(eval $(call stamp,$(SLICE)/stamps/cts,$(SLICE)/place.odb $(SLICE_SDC) flow/cts.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(SLICE)/cts.odb: $(SLICE)/stamps/cts
+	$(slice_env) $(call layout,flow/cts.tcl,$(SLICE)/logs/cts.log)
+	grep -E 'CTS-0901|CTS-0912' $(SLICE)/logs/cts.log
+	$(call stage_timing,cts,SS FF)
+
+$(eval $(call stamp,$(SLICE)/stamps/grt,$(SLICE)/cts.odb $(SLICE_SDC) flow/grt.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(SLICE)/grt.odb: $(SLICE)/stamps/grt
+	$(slice_env) $(call layout,flow/grt.tcl,$(SLICE)/logs/grt.log)
+	$(call route_congestion,$(SLICE)/logs/grt.log,$(SLICE)/reports/grt_congestion.txt)
+	$(call stage_timing,grt,SS FF)
+
+$(eval $(call stamp,$(SLICE)/stamps/route,$(SLICE)/grt.odb $(SLICE_SDC) flow/drt.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS)))
+$(SLICE)/route.odb: $(SLICE)/stamps/route
+	$(slice_env) THREADS=$(ROUTE_THREADS) $(call layout,flow/drt.tcl,$(SLICE)/logs/route.log)
+	grep 'router violations' $(SLICE)/logs/route.log
+
+$(eval $(call stamp,$(SLICE)/stamps/final,$(SLICE)/route.odb $(SLICE_SDC) flow/final.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS)))
+$(SLICE)/final.odb: $(SLICE)/stamps/final
+	$(slice_env) THREADS=$(ROUTE_THREADS) $(call layout,flow/final.tcl,$(SLICE)/logs/final.log)
+	grep 'router violations' $(SLICE)/logs/final.log
+	$(call stage_timing,final,SS TT FF)
+$(SLICE)/final.def: $(SLICE)/final.odb
+
+# slice gds, with the cells' layouts; the macros have none
+empty :=
+space := $(empty) $(empty)
+vt_tag = $(patsubst %VT,%,$(1))
+SLICE_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_LIST),$(PLATFORM)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+SLICE_CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+$(SLICE)/final.gds: $(SLICE)/final.def flow/gds.py tools/tools.mk
+	$(call stream,$(SLICE)/final.def,$(SLICE_LEFS),$(SLICE_CELL_GDS),$(subst $(space),|,$(MACROS)),$@,$(SLICE)/logs/gds.log)
+	tail -1 $(SLICE)/logs/gds.log
+
 # slice views for the top, one corner a session
 SLICE_VIEWS := $(SLICE)/views/vaslui_slice.lef $(SLICE)/views/vaslui_slice_ss.lib
-$(eval $(call stamp,$(SLICE)/stamps/views,$(SLICE)/place.odb $(SLICE_SDC) flow/views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) SS FF TT))
+$(eval $(call stamp,$(SLICE)/stamps/views,$(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_SDC) flow/views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) SS FF TT))
 $(SLICE)/views/vaslui_slice.lef: $(SLICE)/stamps/views
 	mkdir -p $(SLICE)/views
 	$(slice_env) CORNER=SS $(call layout,flow/views.tcl,$(SLICE)/logs/views_ss.log)
 	$(slice_env) CORNER=FF $(call layout,flow/views.tcl,$(SLICE)/logs/views_ff.log)
 	$(slice_env) CORNER=TT $(call layout,flow/views.tcl,$(SLICE)/logs/views_tt.log)
+	cp $(SLICE)/final.gds $(SLICE)/views/vaslui_slice.gds
 $(SLICE)/views/vaslui_slice_ss.lib: $(SLICE)/views/vaslui_slice.lef
+
+# slice timing at sign-off, every mode at the slow and fast corners
+slice-signoff-timing: $(SLICE)/final.def $(SLICE)/final.gds
+	signoff run signoff/vaslui_slice.toml --only slack,electrical,clocks -j $(THREADS) --out $(SLICE)/so_slack
 
 # slice equivalence, placed netlist against the rtl
 SLICE_LIBERTY = $(foreach vt,$(VT_LIST),$(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \
@@ -169,3 +227,41 @@ doc/images/vaslui_placed.png: $(TOP)/place.odb flow/image.tcl flow/image_scale.p
 images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png
 
 FORCE:
+
+# netlist simulations
+# NETLIST_SLICE and NETLIST_TOP may name any netlists of the two levels, such
+# as the routed ones. By default they are written from the placed layouts.
+NETLIST_DIR := build/netlist
+NETLIST_SLICE ?= $(NETLIST_DIR)/vaslui_slice.v
+NETLIST_TOP ?= $(NETLIST_DIR)/vaslui.v
+RESET_X_ALLOWED ?=
+netlist_env = NETSIM=$(NETSIM) THREADS=$(THREADS) NETLIST_SLICE=$(NETLIST_SLICE) NETLIST_TOP=$(NETLIST_TOP) \
+  X_ALLOWED="$(RESET_X_ALLOWED)"
+
+.PHONY: netlist-reset netlist-scan netlist-bist netlist-checks netlist-bad-inputs
+
+$(NETLIST_DIR)/vaslui_slice.v: $(SLICE)/place.odb tests/netlist/write_netlist.tcl
+	mkdir -p $(NETLIST_DIR)/logs
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(call layout,tests/netlist/write_netlist.tcl,$(NETLIST_DIR)/logs/vaslui_slice.log)
+$(NETLIST_DIR)/vaslui.v: $(TOP)/place.odb tests/netlist/write_netlist.tcl
+	mkdir -p $(NETLIST_DIR)/logs
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(call layout,tests/netlist/write_netlist.tcl,$(NETLIST_DIR)/logs/vaslui.log)
+
+netlist-reset: $(NETLIST_SLICE) $(NETLIST_TOP)
+	$(netlist_env) tests/netlist/reset_x.sh
+netlist-scan: $(NETLIST_SLICE) $(NETLIST_TOP)
+	$(netlist_env) tests/netlist/scan_shift.sh
+netlist-bist: $(NETLIST_SLICE) $(NETLIST_TOP)
+	$(netlist_env) tests/netlist/bist_tap.sh
+
+# all three, each run even when one before it fails
+netlist-checks: $(NETLIST_SLICE) $(NETLIST_TOP)
+	status=0; \
+	for check in reset_x scan_shift bist_tap; do \
+	  $(netlist_env) tests/netlist/$$check.sh || status=1; \
+	done; \
+	exit $$status
+
+# each check on inputs made faulty on purpose must fail
+netlist-bad-inputs: $(NETLIST_SLICE) $(NETLIST_TOP)
+	$(netlist_env) tests/netlist/bad_inputs.sh

@@ -13,10 +13,12 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 
+# the routed slice with its tree, timed on extracted wires
+set ::clock_tree_built 1
 read_libraries
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 read_constraints $views/views.sdc
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set corner_name [string tolower $corner]
 if {$corner eq "SS"} {

@@ -104,3 +104,31 @@ set scan_enable_fanout 32
 
 # placement
 set place_density 0.60
+
+# port buffers
+set port_buffer BUFx4_ASAP7_75t_R
+set scan_enable scan_en
+
+# clock tree
+# the slice may spend 250 ps of insertion at SS and a 40 ps share of the
+# block's 100 ps skew. LVT buffers keep the tree near 200 ps.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_max_skew 40
+
+# repair after the tree
+# repair sizes every cell for area down to its setup margin, so the margin
+# keeps 2% of the period for extraction and the top's flat timing. Hold read
+# flat at the top can come out a few ps worse than in the block, which the
+# hold margin leaves room for.
+set repair_corners {SS FF}
+set setup_margin 20
+set hold_margin 10
+
+# detailed route
+# half width of the M5 strip kept clear over each macro pin edge
+set pin_edge_strip 0.1
+
+# fill
+# each threshold takes fillers of its own implant, which the names end in
+set fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}

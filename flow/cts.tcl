@@ -1,0 +1,38 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+load_corners place $repair_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# port buffers
+# sign-off wants a buffer at every port that switches, and buffer_ports
+# leaves out scan_en, which the constraints hold constant
+buffer_ports -buffer_cell $port_buffer
+insert_buffer -buffer_cell $port_buffer -net $scan_enable -buffer_name ${scan_enable}_port -net_name ${scan_enable}_tree
+detailed_placement
+
+# tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+set reports $build_dir/reports
+file mkdir $reports
+report_cts -out_file $reports/cts_tree.rpt
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_scan_enable
+detailed_placement
+
+# checks
+check_legal
+check_macros $macro_orients
+check_supplies
+check_constrained
+
+save_stage cts

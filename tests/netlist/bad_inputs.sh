@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+source "$(dirname "$0")/common.sh"
+work=${WORK:-build/netlist/bad}
+mkdir -p "$work"
+status=0
+
+# expect RESULT NAME PATTERNS COMMAND...
+# a faulty input must make the check fail and print every one of the
+# patterns, which are separated by ';'. The same check on the sound input
+# runs first and must pass.
+expect() {
+  local result=$1
+  local name=$2
+  local patterns=$3
+  shift 3
+  local out=$work/$name.out
+  local code=0
+  "$@" > "$out" 2>&1 || code=$?
+  local missing=""
+  local pattern
+  IFS=';' read -ra list <<< "$patterns"
+  for pattern in "${list[@]}"; do
+    grep -q -E -- "$pattern" "$out" || missing="$missing '$pattern'"
+  done
+  if [ "$result" = pass ] && [ $code -eq 0 ] && [ -z "$missing" ]; then
+    echo "PASS $name passes on the sound input"
+  elif [ "$result" = fail ] && [ $code -ne 0 ] && [ -z "$missing" ]; then
+    echo "PASS $name fails on the faulty input"
+    for pattern in "${list[@]}"; do
+      grep -E -- "$pattern" "$out" | head -2 | sed 's/^/  /'
+    done
+  else
+    echo "FAIL $name: exit $code, expected to $result${missing:+, missing$missing}"
+    tail -15 "$out" | sed 's/^/  /'
+    status=1
+  fi
+}
+
+# reset: out_sof of the output stage without its reset, in the rtl
+python3 - "$work/out_pack.sv" <<'PY' || exit 1
+import sys
+text = open("rtl/top/out_pack.sv").read()
+reset = """      out_data <= '0;
+      out_sof <= 1'b0;
+"""
+if text.count(reset) != 1:
+    sys.exit("rtl/top/out_pack.sv: the reset of out_sof is not where it was")
+open(sys.argv[1], "w").write(text.replace(reset, "      out_data <= '0;\n"))
+PY
+rtl_bad=$(echo "$rtl_files" | sed "s#rtl/top/out_pack.sv#$work/out_pack.sv#")
+expect pass reset_rtl "^PASS reset_x_rtl" \
+  env WORK="$work/reset_rtl" RESET_RUNS=rtl X_ALLOWED=bist_done "$here/reset_x.sh"
+expect fail reset_rtl_out_sof "FAIL X after reset: out_sof at 1 probe$" \
+  env WORK="$work/reset_rtl_out_sof" RESET_RUNS=rtl X_ALLOWED=bist_done RTL_FILES="$rtl_bad" "$here/reset_x.sh"
+
+# reset: slice 3 of the top netlist with its rst_n pin tied high
+python3 "$here/netlist_edit.py" "$NETLIST_TOP" "$work/vaslui_slice3_reset.v" u_slice3 rst_n "1'b1" || exit 1
+expect pass reset_netlist "^PASS reset_x_netlist" \
+  env WORK="$work/reset_netlist" RESET_RUNS=netlist X_ALLOWED=bist_done "$here/reset_x.sh"
+expect fail reset_netlist_slice3 "FAIL X after reset;X at .* in reset_x_tb.dut.u_slice3" \
+  env WORK="$work/reset_netlist_slice3" RESET_RUNS=netlist X_ALLOWED=bist_done NETLIST_TOP="$work/vaslui_slice3_reset.v" "$here/reset_x.sh"
+
+# scan: the middle flop of a chain with its scan input tied low, in the
+# slice and in a spine segment of the top
+expect pass scan "^PASS scan_shift_slice;^PASS scan_shift_top" \
+  env WORK="$work/scan" "$here/scan_shift.sh"
+slice_flop=$(awk '$1 == "vaslui_slice"' "$work/scan/slice.members" | awk '{ line[NR] = $3 } END { print line[int(NR / 2)] }')
+top_flop=$(awk '$1 == "vaslui" && $2 == "scan_out[5]"' "$work/scan/top.members" | awk '{ line[NR] = $3 } END { print line[int(NR / 2)] }')
+python3 "$here/netlist_edit.py" "$NETLIST_SLICE" "$work/vaslui_slice_broken.v" "$slice_flop" SI "1'b0" || exit 1
+python3 "$here/netlist_edit.py" "$NETLIST_TOP" "$work/vaslui_broken.v" "$top_flop" SI "1'b0" || exit 1
+expect fail scan_slice_broken "FAIL vaslui_slice scan_out: the chain is tied to the constant 0;FAIL chain 0:" \
+  env WORK="$work/scan_slice_broken" SCAN_LEVELS=slice NETLIST_SLICE="$work/vaslui_slice_broken.v" \
+  EXPECT_SLICE="$work/scan/slice.chains" "$here/scan_shift.sh"
+expect fail scan_top_broken "FAIL vaslui scan_out\[5\]: the chain is tied to the constant 0;FAIL chain 5:;  chain 4: [0-9]+ flops" \
+  env WORK="$work/scan_top_broken" SCAN_LEVELS=top NETLIST_TOP="$work/vaslui_broken.v" \
+  EXPECT_TOP="$work/scan/top.chains" "$here/scan_shift.sh"
+
+# bist: the faulty filter RAM against a bench that expects no failing macro
+expect pass bist_slice "^PASS bist_slice " \
+  env WORK="$work/bist" BIST_RUNS=slice "$here/bist_tap.sh"
+python3 "$here/stuck_ram.py" tb/models/fakeram_256x64.v "$work/fakeram_256x64_stuck.v" || exit 1
+sim_copy "$NETLIST_SLICE" "$work/vaslui_slice.v" || exit 1
+expect fail bist_slice_unexpected "stuck bit 37 at 1 in bist_slice_tb.dut.u_coef_g1_l1.u_ram;FAIL bist_fail 0100000000" \
+  simulate bist_slice_unexpected bist_slice_tb $(kit_models) "$work/fakeram_256x64_stuck.v" tb/models/fakeregfile_128x64.v \
+  "$work/vaslui_slice.v" "$here/bist_slice_tb.sv" -- +stuck_ram=bist_slice_tb.dut.u_coef_g1_l1.u_ram +stuck_bit=37
+sim_copy "$NETLIST_TOP" "$work/vaslui.v" || exit 1
+expect pass bist_top "^PASS bist_top " \
+  env WORK="$work/bist" BIST_RUNS=top "$here/bist_tap.sh"
+NETSIM_START=random expect fail bist_top_unexpected "stuck bit 37 at 1 in bist_tap_tb.dut.u_slice5.u_coef_g1_l1.u_ram;FAIL BIST_STATUS [0-9a-f]+ after" \
+  simulate bist_top_unexpected bist_tap_tb $(kit_models) "$work/fakeram_256x64_stuck.v" tb/models/fakeregfile_128x64.v \
+  "$work/vaslui_slice.v" "$work/vaslui.v" tb/vaslui_tap_host.sv "$here/bist_tap_tb.sv" -- \
+  +stuck_ram=bist_tap_tb.dut.u_slice5.u_coef_g1_l1.u_ram +stuck_bit=37
+
+verdict "faulty inputs"
