@@ -3,8 +3,7 @@ Runs
 
 One row a run, newest last. Setup and hold are at SS with OCV and
 uncertainty; before the clock tree, clocks are ideal, so hold is only a
-first reading. Overflow is that of global routing; no run has reached it
-yet. Area is standard-cell area without macros.
+first reading. Overflow is that of global routing. Area is standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -76,5 +75,18 @@ yet. Area is standard-cell area without macros.
      - 23,922
      - 4,624
 
+   * - r07
+     - 15b39de
+     - ``vaslui_slice``
+     - detailed route, fill, GDS, views
+     - +50.4 (sign-off, extracted)
+     - 0
+     - +8.3 at FF (sign-off)
+     - 0
+     - 0 router markers
+     - 24,156
+     - 3,427
+
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
-``r03_top_place.rst``.
+``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
+``r07_slice_route.rst``.
