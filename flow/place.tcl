@@ -13,6 +13,13 @@ save_stage global
 # repair
 estimate_parasitics -placement
 repair_design
+
+# the constraints hold scan_en constant, so repair leaves its tree unbounded; with the case analysis
+# lifted, every net is held to the scan-enable fanout while the tree is buffered
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $scan_enable_fanout [current_design]
+repair_design
+read_constraints
 detailed_placement
 repair_timing -setup
 detailed_placement
