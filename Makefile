@@ -28,7 +28,7 @@ TOP_SETTINGS := flow/settings/vaslui.tcl
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route \
         slice-final slice-gds slice-views slice-equivalence slice-signoff-timing \
-        top-synth top-floorplan top-pdn top-place place ci ci-flow images check-floorplan bumps FORCE
+        top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-signoff-timing place ci ci-flow images check-floorplan bumps FORCE
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -44,6 +44,11 @@ top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
 place: slice-place top-place
 
 # content stamps
@@ -186,6 +191,64 @@ $(TOP)/place.odb: $(TOP)/stamps/place
 	$(top_env) $(call layout,flow/place.tcl,$(TOP)/logs/place.log)
 	$(call placement_overflow,$(TOP)/logs/place.log,$(TOP)/place_summary.txt)
 	cat $(TOP)/place_summary.txt
+
+# top clock tree, routing and fill
+# the router runs on four threads here, the machine's share for one run
+TOP_ROUTE_THREADS := 4
+TOP_VIEWS := $(SLICE_VIEWS) $(SLICE)/views/vaslui_slice_ff.lib
+TOP_ROUTE_FLOW := flow/corners.tcl flow/corners_top.tcl $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_SETTINGS)
+$(SLICE)/views/vaslui_slice_ff.lib: $(SLICE)/views/vaslui_slice.lef
+
+# each corner reads the slice's view of that corner
+top_corner_env = $(top_env) CORNER=$(1) BLOCK_VIEWS="$(SLICE)/views/vaslui_slice.lef $(SLICE)/views/vaslui_slice_$(call lower,$(1)).lib"
+
+# $(call top_timing,STAGE,CORNERS): a saved top stage timed one corner a
+# session, with the tree's budgets at SS
+top_timing = $(foreach corner,$(2),$(call top_corner_env,$(corner)) STAGE=$(1) \
+    $(call layout,flow/timing_top.tcl,$(TOP)/logs/$(1)_timing_$(corner).log);) \
+  grep -H . $(foreach corner,$(call lower,$(2)),$(TOP)/reports/$(1)_$(corner)_summary.txt) $(TOP)/reports/$(1)_ss_budgets.txt
+
+$(eval $(call stamp,$(TOP)/stamps/cts,$(TOP)/place.odb $(TOP_SDC) flow/cts_top.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(TOP)/cts.odb: $(TOP)/stamps/cts
+	$(top_env) $(call layout,flow/cts_top.tcl,$(TOP)/logs/cts.log)
+	grep -E 'CTS-0901|CTS-0912' $(TOP)/logs/cts.log
+	$(call top_timing,cts,SS FF)
+
+$(eval $(call stamp,$(TOP)/stamps/grt,$(TOP)/cts.odb $(TOP_SDC) flow/grt_top.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(TOP)/grt.odb: $(TOP)/stamps/grt
+	$(top_env) $(call layout,flow/grt_top.tcl,$(TOP)/logs/grt.log)
+	$(call route_congestion,$(TOP)/logs/grt.log,$(TOP)/reports/grt_congestion.txt)
+	$(call top_timing,grt,SS FF)
+
+$(eval $(call stamp,$(TOP)/stamps/route,$(TOP)/grt.odb $(TOP_SDC) flow/drt_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS)))
+$(TOP)/route.odb: $(TOP)/stamps/route
+	$(top_env) THREADS=$(TOP_ROUTE_THREADS) $(call layout,flow/drt_top.tcl,$(TOP)/logs/route.log)
+	grep 'router violations' $(TOP)/logs/route.log
+
+$(eval $(call stamp,$(TOP)/stamps/final,$(TOP)/route.odb $(TOP_SDC) flow/final_top.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS)))
+$(TOP)/final.odb: $(TOP)/stamps/final
+	$(top_env) THREADS=$(TOP_ROUTE_THREADS) $(call layout,flow/final_top.tcl,$(TOP)/logs/final.log)
+	grep 'router violations' $(TOP)/logs/final.log
+	$(call top_timing,final,SS FF)
+$(TOP)/final.def: $(TOP)/final.odb
+
+# top gds, the slice's layout and the cells' merged in; the slice's macros
+# have none. The stream reads a relative LEF path from the DEF's folder, so
+# the abstract is named by its full path. Without ORIGIN in the abstract it
+# mirrors the lower row about the wrong line, so it reads a copy with one.
+$(TOP)/gds/vaslui_slice.lef: $(SLICE)/views/vaslui_slice.lef
+	mkdir -p $(@D)
+	sed 's/^  FOREIGN vaslui_slice 0 0 ;/  ORIGIN 0 0 ;\n&/' $< > $@
+	grep -q '^  ORIGIN 0 0 ;' $@
+TOP_LEFS = $(SLICE_LEFS) $(abspath $(TOP)/gds/vaslui_slice.lef)
+TOP_GDS = $(SLICE)/views/vaslui_slice.gds $(SLICE_CELL_GDS)
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/gds/vaslui_slice.lef $(TOP_GDS) flow/gds.py tools/tools.mk
+	$(call stream,$(TOP)/final.def,$(TOP_LEFS),$(TOP_GDS),$(subst $(space),|,$(MACROS)),$@,$(TOP)/logs/gds.log)
+	tail -1 $(TOP)/logs/gds.log
+
+# top timing at sign-off, every mode at the slow and fast corners
+top-signoff-timing: $(TOP)/final.def $(TOP)/final.gds
+	signoff run signoff/vaslui.toml --only slack,electrical,clocks -j $(THREADS) --out $(TOP)/so_slack
 
 # bump map
 floorplan/bumps.csv: floorplan/bumps.tcl $(TOP_SETTINGS)

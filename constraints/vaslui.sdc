@@ -117,6 +117,13 @@ if {$sdc_mode eq "shift"} {
 set_max_delay 943 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
+# in shift mode the bist request synchronizer runs on tck, as the tap does. its stages are on no chain, and its
+# only readers are scan flops of u_row_seq, which take their scan inputs while scan_en is 1, so nothing that it
+# captures during shift is used; its first stage keeps its setup bound but needs no hold check in this mode
+if {$sdc_mode eq "shift"} {
+  set_false_path -hold -to [get_pins {u_row_seq.u_request_sync.stage1*/D}]
+}
+
 # crossings
 # the clocks meet only at the tap. the bist request enters clk through the two stages of u_row_seq.u_request_sync,
 # done leaves through u_tap.u_done_sync and each error flag through its own pair in u_tap.g_error_sync. the fail

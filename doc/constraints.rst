@@ -304,3 +304,13 @@ The flow writes these files, which the configurations name:
 The views folder is the variable ``slice_views`` of the top's configuration,
 so an early run of the top can take views of a slice netlist with
 ``-D slice_views=FOLDER``.
+
+In shift mode the BIST request synchronizer, ``u_row_seq.u_request_sync``,
+runs on ``tck`` like the TAP, so the path into its first stage is a path
+within one clock. Its hold check there is removed. The proof is by
+structure: the synchronizer's stages are on no scan chain, and its output is
+read only by scan flops of ``u_row_seq`` (the edge detector and the BIST
+state), which take their scan inputs while ``scan_en`` is 1, so nothing the
+synchronizer captures during shift is used. The routed top missed that hold
+check by 20.8 ps at FF before the exception.
+

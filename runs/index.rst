@@ -87,6 +87,18 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 24,156
      - 3,427
 
+   * - r08
+     - 15b39de with local changes
+     - ``vaslui``
+     - detailed route, fill, GDS
+     - +119.3 (extracted)
+     - 0
+     - +6.6 at FF (extracted)
+     - 0
+     - 0 router markers
+     - 27,274
+     - 5,014
+
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
-``r07_slice_route.rst``.
+``r07_slice_route.rst``, r08 in ``r08_top_route.rst``.

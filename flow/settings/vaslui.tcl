@@ -85,3 +85,33 @@ set scan_enable_fanout 32
 
 # placement
 set place_density 0.60
+
+# port buffers
+set port_buffer BUFx4_ASAP7_75t_R
+set scan_enable scan_en
+
+# port registers
+# the timing summary takes the spread of the registers behind these inputs,
+# and the functional constraints name them only by group
+set inputs {in_valid in_type* in_data* out_ready scan_in*}
+
+# clock tree
+# the trunk and H-tree may spend 300 ps at SS to the slice pins, and a slice
+# adds about 155 ps inside, so every register stays within 600 ps. The builder
+# takes that inside latency from the slice's Liberty view and hangs the spine
+# flops so they match it. The slices keep 40 ps of the block's 100 ps skew,
+# which leaves the top the same again.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_max_skew 40
+set cts_trunk_budget 300
+set cts_insertion_budget 600
+set cts_flat_skew_budget 100
+
+# repair after the tree
+set repair_corners {SS FF}
+set setup_margin 20
+set hold_margin 10
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
