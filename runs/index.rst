@@ -99,6 +99,30 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 27,274
      - 5,014
 
+   * - r09
+     - 1ab11f0
+     - ``vaslui_slice``
+     - whole sign-off, SIGNOFF PASS
+     - +55.4 (sign-off)
+     - 0
+     - +7.8 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,241
+     - 3,437
+   * - r10
+     - 1ab11f0
+     - ``vaslui``
+     - detailed route, fill, GDS
+     - +43.5 (extracted)
+     - 0
+     - +7.7 at FF (extracted)
+     - 0
+     - 0 router markers
+     - 27,996
+     - 5,020
+
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
-``r07_slice_route.rst``, r08 in ``r08_top_route.rst``.
+``r07_slice_route.rst``, r08 in ``r08_top_route.rst``, r09 and r10 in
+``r09_signoff.rst``.
