@@ -1,0 +1,53 @@
+r09 and r10: the slice signs off, the top is rebuilt
+====================================================
+
+Before r09 a clean checkout failed CI's floorplan check::
+
+  FAIL scan-enable: widest net of the scan_en tree drives 35 pins, at most 32
+
+The constraints hold ``scan_en`` constant, so repair left its tree's
+fanout to chance; the earlier run had reached 29 by luck of the netlist.
+Placement now repairs once more with the case analysis lifted and every net
+held to the scan-enable fanout. The slice then placed with 29 at most and
++42.6 ps setup, and routed with +48.6 ps setup at SS and +11.5 ps hold at FF
+in the flow's own timing.
+
+r09 is the whole sign-off run on that slice, with ``--record``. It passes
+every check (report excerpt in ``signoff/reports/vaslui_slice.txt``)::
+
+  SIGNOFF PASS vaslui_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r09
+   * - setup slack, worst mode and corner
+     - +55.4 ps
+   * - hold slack, worst mode and corner
+     - +7.8 ps
+   * - power from the workload
+     - 18.9 mW
+   * - cell area, die, core
+     - 3,437 um2, 17,792 um2, 17,504 um2
+   * - wire length
+     - 160,203 um
+   * - synthesized cells
+     - 21,488
+
+The power and IR figures rest on the macros' typical-only Liberty, so they
+are estimates. The DRC deck ran on 39 of the die's 195 windows.
+
+r10 rebuilt the top from synthesis after the shift-mode hold exception went
+into its constraints. It routed with +43.5 ps setup at SS and +7.7 ps hold
+at FF (flow timing, extracted), and the flow's clock budget report reads::
+
+  trunk_ps 315.6 limit 300 MISSED
+  insertion_ps 505.5 limit 600 met
+  flat_skew_ps 92.0 limit 100 met
+
+The previous top run (r08) had met the trunk budget at 276.6 ps with 81.8 ps
+of flat skew, so the tree builder's result moves by about 40 ps between
+netlists that differ little. The trunk stays a miss until the top has the
+placed trunk and H-tree of the specification's Clocks section in place of
+the builder's own tree.

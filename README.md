@@ -11,32 +11,36 @@ registers are in `doc/interface.rst`.
 
 ![The top level after placement: eight slices in two rows of four, the lower row mirrored, beside the spine](doc/images/vaslui_placed.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees,
-routing, GDS and a whole sign-off run are still to come.
+The design is **not signed off**: the slice gives SIGNOFF PASS on its own
+(run r09), and the top is routed to GDS but has no whole sign-off run yet.
 
 ## Targets and results
 
-Figures are from commit cfe2bf2 and the runs named (table in `runs/index.rst`).
-Timing is at SS, 0.63 V, 100 C with 5% OCV and the SDC's uncertainty, after
-placement with ideal clocks, so it is not sign-off timing.
+Figures are from commit 673a040 and the runs named (table in
+`runs/index.rst`). Timing is at SS, 0.63 V, 100 C with 5% OCV and the SDC's
+uncertainty, with hold also at FF. Slice figures are sign-off's own; top
+figures come from the flow's extracted timing, not from sign-off. SRAM power
+rests on the macros' typical-only Liberty, so power and IR drop are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 943 ps | slice setup WNS +43.8 ps, top +53.6 ps (placed, not routed) | r02, r05 |
-| Hold at FF | met | not measured (no clock tree yet) | |
-| Modes | func, shift, bist | constraints for all three; only func timed after placement | |
-| Port budgets | 470 ps in, 380 ps out, 4 ns test | in the SDC; not yet judged on a routed layout | |
-| Insertion delay, skew | at most 600 ps, within 100 ps | not measured (no clock tree yet) | |
-| SLVT share | at most 28% | 0% at both levels | r02, r05 |
-| Slice utilization | 52% routed | 50.07% placed (aimed at 52% once routed) | r02 |
+| Clock `clk` | 943 ps | slice setup +55.4 ps, hold +7.8 ps at FF (sign-off); top setup +43.5 ps, hold +7.7 ps at FF (flow) | r09, r10 |
+| Modes | func, shift, bist | slice: all three pass at SS, TT and FF; top: not yet judged by sign-off | r09 |
+| Port budgets | 470 ps in, 380 ps out, 4 ns test | slice ports pass; top not yet judged | r09 |
+| Insertion delay | at most 600 ps | 505.5 ps, flat estimate (slice pin arrival plus the slice view's latency) | r10 |
+| Skew | within 100 ps | 92.0 ps, flat estimate | r10 |
+| Top trunk and tree | 300 ps (plan) | 315.6 ps, missed | r10 |
+| SLVT share | at most 28% | 0% at both levels | r09, r10 |
+| Slice utilization | 52% routed | 50.58% routed | r09 |
 | Channels between slices | at most 12 um | 10 um | r05 |
-| Routing layers | slices M1 to M6, top M1 to M7 | set in the flow; not routed yet | |
-| Static IR drop | at most 3% at 1.25 x peak | not measured at the workload's power | |
+| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r09, r10 |
+| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice within its 0.8%; top not yet run | r09 |
 | Latency | at most 36 cycles | 24 cycles on every window | latency script |
 | Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | top bench, `test=workload` |
-| Cells | estimates 26,000 a slice, 12,000 top | 21,459 and 19,035 at synthesis, `TAPS` = 21 | r01, r04 |
+| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,035 at synthesis, `TAPS` = 21 | r09, r04 |
 | SRAMs | 80 | 80 (10 a slice) | |
-| BIST on the final netlist | passes | not run (no final netlist yet) | |
+| BIST on the final netlist | passes | passes on the routed slice netlist with the placed top netlist; routed top not yet run | netlist checks |
 
 `TAPS` is 21, its largest accepted value; the slice still lands below its
 estimate because `grad_tensor` shares nine multipliers over the three rows of
@@ -51,18 +55,23 @@ Closed:
   for every serious finding (`doc/design_review.rst`)
 - bit-exact reference model and generated test cases (`model/`, `tests/cases/`)
 - full-size RTL of both levels (`rtl/`), with latency assertions
-- self-checking testbenches of both levels, passing every run (`tb/`)
+- self-checking testbenches of both levels, passing every run, with mutants
+  at both levels in CI (`tb/`, `runs/r06_mutants.rst`)
 - constraints of both levels for func, shift and bist (`constraints/`)
-- flow through placement at both levels, with scan swap and stitching,
-  equivalence of the placed slice netlist with the RTL, and the floorplan check
+- the slice from RTL to routed GDS and views, with SIGNOFF PASS
+- the top through clock tree, routing and GDS
+- the project's own netlist checks: four-state reset, scan shift through
+  every chain, and BIST through the TAP (`tests/netlist/`)
 
-Open:
+Open (each also in `signoff/pending` once a whole top run has listed it):
 
-- clock trees, routing, GDS and the slice's views for the top
-- a whole `signoff` run at both levels, flat timing, IR drop at the
-  workload's power, the scan shift simulation, the four-state reset
-  simulation, and BIST on the final netlist
+- a whole `signoff` run of the top, and `make signoff` rebuilding every level
+- the top trunk's 300 ps budget (315.6 ps), flat timing across both levels,
+  IR drop at the top, and BIST on the routed top netlist
 - RTL freeze and coverage in CI
+- the lane mux is not in the channels between the filter RAM pairs, which
+  the floorplan keeps empty; the filter RAMs' last clock buffers stand about
+  42 um from their pins
 
 ## Building and testing
 
