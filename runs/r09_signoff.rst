@@ -51,3 +51,12 @@ of flat skew, so the tree builder's result moves by about 40 ps between
 netlists that differ little. The trunk stays a miss until the top has the
 placed trunk and H-tree of the specification's Clocks section in place of
 the builder's own tree.
+
+The project's netlist checks (``make netlist-checks`` with the routed
+``final.v`` of both levels) then passed: no control output unknown after
+reset in four-state simulation, in the RTL and the netlist; every chain
+shifted end to end (the slice's 3,333 flops; the top's eight chains of
+4,357 flops, 4,353 on chain 7, each a spine segment then a slice, all
+inverting); and BIST through the TAP reported done with no fail, and with
+one filter RAM model given a stuck bit, exactly that macro's fail bit.
+

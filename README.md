@@ -40,7 +40,7 @@ estimates.
 | Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | top bench, `test=workload` |
 | Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,035 at synthesis, `TAPS` = 21 | r09, r04 |
 | SRAMs | 80 | 80 (10 a slice) | |
-| BIST on the final netlist | passes | passes on the routed slice netlist with the placed top netlist; routed top not yet run | netlist checks |
+| BIST on the final netlist | passes | passes through the TAP on the routed netlists of both levels, and fails on exactly the macro made faulty | netlist checks, r10 |
 
 `TAPS` is 21, its largest accepted value; the slice still lands below its
 estimate because `grad_tensor` shares nine multipliers over the three rows of
@@ -67,7 +67,7 @@ Open (each also in `signoff/pending` once a whole top run has listed it):
 
 - a whole `signoff` run of the top, and `make signoff` rebuilding every level
 - the top trunk's 300 ps budget (315.6 ps), flat timing across both levels,
-  IR drop at the top, and BIST on the routed top netlist
+  and IR drop at the top
 - RTL freeze and coverage in CI
 - the lane mux is not in the channels between the filter RAM pairs, which
   the floorplan keeps empty; the filter RAMs' last clock buffers stand about
