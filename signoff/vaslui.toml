@@ -106,10 +106,10 @@ reason = "each error flag passes its own two stages in u_tap.g_error_sync into t
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops and stitched by placement after synthesis, so the chains exist only in the layout"
+reason = "the flops are swapped for scan flops and stitched by placement after synthesis, so the chains exist only in the layout; each slice's scan_in then comes from the last flop of its spine segment, read only while scan_en is 1, and the scan shift simulation checks those paths"
 
 [power]
 workload = "test=workload"
