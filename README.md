@@ -12,7 +12,8 @@ registers are in `doc/interface.rst`.
 ![The top level after placement: eight slices in two rows of four, the lower row mirrored, beside the spine](doc/images/vaslui_placed.png)
 
 The design is **not signed off**: the slice gives SIGNOFF PASS on its own
-(run r09), and the top is routed to GDS but has no whole sign-off run yet.
+(run r09); the top is routed to GDS, and its first whole sign-off run fails
+gate simulation (see `signoff/pending`).
 
 ## Targets and results
 
@@ -26,8 +27,8 @@ estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `clk` | 943 ps | slice setup +55.4 ps, hold +7.8 ps at FF (sign-off); top setup +43.5 ps, hold +7.7 ps at FF (flow) | r09, r10 |
-| Modes | func, shift, bist | slice: all three pass at SS, TT and FF; top: not yet judged by sign-off | r09 |
-| Port budgets | 470 ps in, 380 ps out, 4 ns test | slice ports pass; top not yet judged | r09 |
+| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels | r09, r10 |
+| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r09, r10 |
 | Insertion delay | at most 600 ps | 505.5 ps, flat estimate (slice pin arrival plus the slice view's latency) | r10 |
 | Skew | within 100 ps | 92.0 ps, flat estimate | r10 |
 | Top trunk and tree | 300 ps (plan) | 315.6 ps, missed | r10 |
@@ -35,7 +36,7 @@ estimates.
 | Slice utilization | 52% routed | 50.58% routed | r09 |
 | Channels between slices | at most 12 um | 10 um | r05 |
 | Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r09, r10 |
-| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice within its 0.8%; top not yet run | r09 |
+| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | each level within its share, top fed from the bump map | r09, r10 |
 | Latency | at most 36 cycles | 24 cycles on every window | latency script |
 | Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | top bench, `test=workload` |
 | Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,035 at synthesis, `TAPS` = 21 | r09, r04 |
@@ -63,11 +64,12 @@ Closed:
 - the project's own netlist checks: four-state reset, scan shift through
   every chain, and BIST through the TAP (`tests/netlist/`)
 
-Open (each also in `signoff/pending` once a whole top run has listed it):
+Open (each also in `signoff/pending`):
 
-- a whole `signoff` run of the top, and `make signoff` rebuilding every level
-- the top trunk's 300 ps budget (315.6 ps), flat timing across both levels,
-  and IR drop at the top
+- the top's gate simulation: the slice RTL's own assertions fire on the
+  random start state before the reset reaches the slices
+- `make signoff` rebuilding every level from a clean checkout
+- the top trunk's 300 ps budget (315.6 ps) and flat timing across both levels
 - RTL freeze and coverage in CI
 - the lane mux is not in the channels between the filter RAM pairs, which
   the floorplan keeps empty; the filter RAMs' last clock buffers stand about
