@@ -60,3 +60,21 @@ shifted end to end (the slice's 3,333 flops; the top's eight chains of
 inverting); and BIST through the TAP reported done with no fail, and with
 one filter RAM model given a stuck bit, exactly that macro's fail bit.
 
+
+The first whole sign-off run of the top (on r10) passed lock, design, bench,
+crossings, coverage, mutants, slack in every mode and corner (63 items),
+clocks, electrical, power, IR drop fed over the bump map's M9 pins,
+placement, routing, grid, macros and LVS. Three checks failed::
+
+  FAIL  equiv        8 of 1328 macro inputs differ from the synthesised netlist: u_slice7/scan_in, ...
+  FAIL  rtl          14 registers undecided; the same 8 macro inputs differ from the RTL
+  FAIL  gatesim      grad_tensor.sv:134: Assertion failed in vaslui_tb.dut.u_u_slice0.u_grad_tensor.window_spacing
+
+After stitching, each slice's ``scan_in`` comes from the last flop of its
+spine segment, which matters only while ``scan_en`` is 1. With those pins
+held at 0 beside ``scan_en`` in the equivalence settings, ``--only
+equiv,rtl`` passed both (6 of 6 each). The gate simulation failure is the
+slice RTL's own assertions judging the slices' random start state before the
+reset pipeline reaches them; they need a guard that holds until a reset has
+been seen, and the item stands in ``signoff/pending``. The top's DRC had not
+finished when the session's record was written.
