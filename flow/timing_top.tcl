@@ -3,7 +3,7 @@ source flow/corners_top.tcl
 
 # one corner a session, as sign-off times them
 # the slice view warns of tied and shared pins when the timing graph is built,
-# which the constraints' port helper does, so the graph is built ahead of the
+# which at_mean_arrival in the constraints does, so the graph is built ahead of the
 # constraint check
 set stage $::env(STAGE)
 set ::clock_tree_built 1
