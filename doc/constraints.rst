@@ -157,9 +157,9 @@ share as its own port limit.
 Exceptions
 ----------
 
-The SDC files hold no multicycle path, no false path inside one clock, no
-disabled arc and no clock group. Every exception below has its reason in a
-comment right above it.
+The SDC files hold no multicycle path, no disabled arc and no clock group,
+and one false path inside one clock, the last row below. Every exception has
+its reason in a comment right above it.
 
 .. list-table::
    :header-rows: 1
@@ -215,13 +215,24 @@ comment right above it.
        ``u_tap.fail_tck`` only on the rising edge of the synchronized done
      - sign-off's crossings check, schemes ``synchroniser`` and
        ``qualified``; the top testbench's bist_mid and tap runs
+   * - no hold check into the first stage of ``u_row_seq.u_request_sync``
+     - top, shift
+     - the synchronizer's stages are on no chain, and its only readers are
+       scan flops of ``u_row_seq``, which take their scan inputs while
+       ``scan_en`` is 1, so nothing that the stage captures during shift is
+       used
+     - the netlist scan shift check runs the top's chains a second time
+       with that stage loading an unknown value at every edge, and every
+       chain must still shift exactly; with one chain flop fed from the
+       stage on purpose, that run fails (``tests/netlist``)
 
 Every bound is one ``clk`` period, measured without clock latency. The
 crossing bounds are set between the two clocks rather than between named
 registers, because a crossing path's names differ between synthesis, which
 keeps the module levels, and the flat netlists of layout and sign-off. In
 shift mode only ``tck`` exists and the TAP's paths into the core are timed as
-ordinary ``tck`` paths, hold included.
+ordinary ``tck`` paths, hold included except into the first stage of the
+request synchronizer.
 
 Sign-off configuration
 ----------------------

@@ -75,6 +75,27 @@ expect fail scan_top_broken "FAIL vaslui scan_out\[5\]: the chain is tied to the
   env WORK="$work/scan_top_broken" SCAN_LEVELS=top NETLIST_TOP="$work/vaslui_broken.v" \
   EXPECT_TOP="$work/scan/top.chains" "$here/scan_shift.sh"
 
+# scan, shift-mode hold exception: the middle spine flop of chain 5 fed from
+# the first stage of the bist request synchronizer, whose value is then
+# unknown at every edge, so the unknown reaches that chain
+stage=$(sed -n -E 's/^\s*\w+\s+\\(u_row_seq\.u_request_sync\.stage1\S*)\s+\(.*/\1/p' "$NETLIST_TOP")
+stage_net=$(python3 - "$NETLIST_TOP" "$stage" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+start = text.index("\\" + sys.argv[2] + " ")
+body = text[start:text.index(");", start)]
+found = re.search(r"\.QN?\(([^()]*)\)", body)
+if not found:
+    sys.exit("no output pin on " + sys.argv[2])
+print(found.group(1).strip())
+PY
+) || exit 1
+python3 "$here/netlist_edit.py" "$NETLIST_TOP" "$work/vaslui_unchecked_chain.v" "$top_flop" SI "$stage_net " || exit 1
+expect fail scan_top_unchecked_chain "FAIL scan_shift_top_unchecked;chain 5 cycle [0-9]+: scan_out x" \
+  env WORK="$work/scan_top_unchecked_chain" SCAN_LEVELS=top NETLIST_TOP="$work/vaslui_unchecked_chain.v" \
+  EXPECT_TOP="$work/scan/top.chains" "$here/scan_shift.sh"
+
 # bist: the faulty filter RAM against a bench that expects no failing macro
 expect pass bist_slice "^PASS bist_slice " \
   env WORK="$work/bist" BIST_RUNS=slice "$here/bist_tap.sh"

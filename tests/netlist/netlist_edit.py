@@ -2,7 +2,7 @@
 import re
 import sys
 
-# ties one pin of one instance to a constant in a copy of a netlist
+# ties one pin of one instance to a constant or a net in a copy of a netlist
 source, target, instance, pin, value = sys.argv[1:6]
 with open(source) as handle:
     text = handle.read()
@@ -14,7 +14,7 @@ if len(found) != 1:
     sys.exit(f"{source}: {len(found)} instances named {instance}")
 start = found[0].end()
 end = text.index(");", start)
-body, count = re.subn(r"\." + re.escape(pin) + r"\([^()]*\)", f".{pin}({value})", text[start:end])
+body, count = re.subn(r"\." + re.escape(pin) + r"\([^()]*\)", lambda match: f".{pin}({value})", text[start:end])
 if count != 1:
     sys.exit(f"{source}: {instance} has {count} pins named {pin}")
 with open(target, "w") as handle:

@@ -41,5 +41,25 @@ for level in $levels; do
   fi
   simulate "scan_shift_$level" "scan_shift_${level}_tb" $(kit_models) tb/models/*.v $files \
     "$here/scan_chain_check.sv" "$here/scan_shift_${level}_tb.sv" -- $(cat "$expect" 2>/dev/null) || status=1
+
+  # the shift constraints take the hold check off the first stage of the bist
+  # request synchronizer, so the shift is run again with that stage loading an
+  # unknown value at every edge: nothing that it captures may reach a chain
+  if [ "$level" = top ] && [ -z "${SHIFT_UNCHECKED:-}" ]; then
+    SHIFT_UNCHECKED=$(sed -n -E 's/^\s*\w+\s+\\(u_row_seq\.u_request_sync\.stage1\S*)\s+\(.*/\1/p' "$work/vaslui.v")
+  fi
+  if [ "$level" = top ]; then
+    if [ "$(echo "$SHIFT_UNCHECKED" | wc -w)" -ne 1 ]; then
+      echo "FAIL not exactly one first stage of the bist request synchronizer in $NETLIST_TOP: '$SHIFT_UNCHECKED'"
+      status=1
+    elif python3 "$here/netlist_edit.py" "$work/vaslui.v" "$work/vaslui_unchecked.v" "$SHIFT_UNCHECKED" D "1'bx"; then
+      simulate scan_shift_top_unchecked scan_shift_top_tb $(kit_models) tb/models/*.v "$work/vaslui_slice.v" \
+        "$work/vaslui_unchecked.v" "$here/scan_chain_check.sv" "$here/scan_shift_top_tb.sv" -- \
+        $(cat "$expect" 2>/dev/null) || status=1
+    else
+      echo "FAIL no copy of the top netlist with $SHIFT_UNCHECKED unknown"
+      status=1
+    fi
+  fi
 done
 verdict "scan shift"
