@@ -480,6 +480,6 @@ linear in current, so 3% at 1.25 times peak power is 2.4% at peak, shared as
 
 Peak power is the sustained workload on full-rate noise texture. SRAM power
 follows the rule of 2.5 mW at one access a cycle, scaled by access rate:
-1.25 mW for a filter RAM and about 0.3 mW for a line-buffer bank (a read and
-a write every four cycles). The power report is checked macro by macro
-against the rule.
+1.25 mW for a filter RAM, read twice in every four cycles, and about 0.3 mW
+for a line-buffer bank, read and written about once in 16 cycles each. The
+power report is checked macro by macro against the rule (``tests/power``).
