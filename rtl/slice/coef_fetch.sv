@@ -167,6 +167,15 @@ module coef_fetch #(
     end
   end
 
-  hash_spacing : assert property (@(posedge clk) disable iff (!rst_n) hash_valid |-> !read_valid || read_phase == 2'd3);
+  // the start state is random, so the assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  hash_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) hash_valid |-> !read_valid || read_phase == 2'd3);
 
 endmodule

@@ -131,6 +131,15 @@ module grad_tensor (
     end
   end
 
-  window_spacing : assert property (@(posedge clk) disable iff (!rst_n) win_valid |-> !(|step[2:0]));
+  // the start state is random, so the assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  window_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) win_valid |-> !(|step[2:0]));
 
 endmodule

@@ -494,19 +494,22 @@ module vaslui_slice #(
     a_latency_bound: assert (WINDOW_LATENCY <= 36);
   end
 
-  // cycles since reset, read only by the assertions, so that a reset between issue and quad of any length is seen
+  // cycles since reset, read only by the assertions, so that a reset between issue and quad of any length is seen.
+  // the start state is random, so they also wait for a first reset
   logic [5:0] since_reset;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       since_reset <= '0;
+      reset_seen <= 1'b1;
     end
     else if (since_reset != 6'd63) begin
       since_reset <= since_reset + 6'd1;
     end
   end
 
-  a_quad_follows: assert property (@(posedge clk) disable iff (!rst_q) since_reset > 6'(WINDOW_LATENCY) && $past(win_issue, WINDOW_LATENCY) |-> quad_valid);
-  a_quad_preceded: assert property (@(posedge clk) disable iff (!rst_q) quad_valid |-> $past(win_issue, WINDOW_LATENCY));
+  a_quad_follows: assert property (@(posedge clk) disable iff (!rst_q || !reset_seen) since_reset > 6'(WINDOW_LATENCY) && $past(win_issue, WINDOW_LATENCY) |-> quad_valid);
+  a_quad_preceded: assert property (@(posedge clk) disable iff (!rst_q || !reset_seen) quad_valid |-> $past(win_issue, WINDOW_LATENCY));
 
 endmodule

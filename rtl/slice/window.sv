@@ -302,9 +302,18 @@ module window (
     end
   end
 
+  // the start state is random, so the assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // command and credit rules
-  a_row_credit: assert property (@(posedge clk) disable iff (!rst_n || flush) row_valid |-> !pend_valid || take);
-  a_credit_limit: assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDITS);
-  a_window_spacing: assert property (@(posedge clk) disable iff (!rst_n) issue |-> !$past(issue, 1) && !$past(issue, 2) && !$past(issue, 3));
+  a_row_credit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || flush) row_valid |-> !pend_valid || take);
+  a_credit_limit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= CREDITS);
+  a_window_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) issue |-> !$past(issue, 1) && !$past(issue, 2) && !$past(issue, 3));
 
 endmodule
