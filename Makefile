@@ -272,6 +272,12 @@ ci-flow: $(SLICE)/place.odb $(SLICE)/equivalence.pass
 ci:
 	bash scripts/ci.sh
 
+# every level from its sources to GDS, sign-off at each and the project's own
+# checks, outside CI
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # pictures
 IMAGE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# make signoff: both levels to GDS and views, sign-off at each level, then the
+# project's own checks on the signed-off layouts. Every step runs even when
+# one before it fails, and the script fails unless all pass.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${SIGNOFF_THREADS:-8}
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local log="$log_dir/${name}.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS ${name} ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL ${name} ($((SECONDS - start)) s), last lines of ${log}:"
+    tail -n 20 "$log"
+  fi
+}
+
+# inputs of a level's sign-off: the committed sources it reads and the
+# layout files. A run whose inputs are unchanged since its last whole run is
+# not repeated.
+level_inputs() {
+  local level=$1
+  shift
+  {
+    git ls-files -z rtl tb constraints signoff designs model tests/cases | xargs -0 sha256sum
+    sha256sum "$@"
+  } | sha256sum | cut -d' ' -f1
+}
+
+signoff_level() {
+  local level=$1
+  shift
+  local out=build/signoff/$level
+  local stamp=build/signoff_stamps/$level
+  local hash
+  hash=$(level_inputs "$level" "$@") || return 1
+  if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ] && [ -f "$out/report.json" ]; then
+    echo "inputs unchanged since the last whole run of $level"
+    tail -n 1 "$out/run.log"
+  else
+    rm -f "$stamp"
+    mkdir -p build/signoff_stamps "$out"
+    signoff run "signoff/$level.toml" -j "$threads" --record > "build/signoff_stamps/$level.log" 2>&1
+    cp "build/signoff_stamps/$level.log" "$out/run.log"
+    cat "$out/run.log"
+    echo "$hash" > "$stamp"
+  fi
+  tail -n 1 "$out/run.log" | grep -q '^SIGNOFF PASS'
+}
+
+slice=build/vaslui_slice
+top=build/vaslui
+slice_layout=(build/vaslui_slice/synth.v build/vaslui_slice/final.def build/vaslui_slice/final.gds)
+top_layout=(build/vaslui/synth.v build/vaslui/final.def build/vaslui/final.gds
+  build/vaslui_slice/views/vaslui_slice.lef build/vaslui_slice/views/vaslui_slice_ss.lib
+  build/vaslui_slice/views/vaslui_slice_tt.lib build/vaslui_slice/views/vaslui_slice_ff.lib)
+
+# layout and sign-off, slice first, since the top's levels check reads the
+# slice's run
+step slice_layout make slice-gds slice-views
+step slice_signoff signoff_level vaslui_slice "${slice_layout[@]}"
+step top_layout make top-gds
+step top_signoff signoff_level vaslui "${top_layout[@]}"
+
+# the project's own checks, on the layouts and netlists that sign-off read
+final_slice=build/signoff/vaslui_slice/layout/final.v
+final_top=build/signoff/vaslui/layout/final.v
+step flat_timing env SLICE_SIGNOFF_DIR=build/signoff/vaslui_slice TOP_SIGNOFF_DIR=build/signoff/vaslui tests/flat/run.sh
+step netlist_checks make netlist-checks NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top RESET_X_ALLOWED=bist_done
+step netlist_bad_inputs make netlist-bad-inputs NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top
+step latency tests/latency/run.sh
+step level_metrics tests/metrics/run.sh
+step sram_power tests/power/sram_rule.sh
+step ir_maps make ir-maps
+
+echo "failed steps: ${failures[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
