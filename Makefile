@@ -295,6 +295,24 @@ doc/images/vaslui_placed.png: $(TOP)/place.odb flow/image.tcl flow/image_scale.p
 	python3 flow/image_scale.py $(TOP)/place.ppm 4 $@
 images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png
 
+# static IR drop maps of each level at peak, from its sign-off run, with the
+# die that sign-off measured
+IR_SLICE_DIR ?= build/signoff/vaslui_slice
+IR_TOP_DIR ?= build/signoff/vaslui
+die_of = $(shell python3 -c "import json; figures = json.load(open('$(1)/report.json'))['figures']; print(figures['die_width_um'], figures['die_height_um'])")
+.PHONY: ir-maps
+ir-maps:
+	python3 flow/ir_map.py $(IR_SLICE_DIR)/ir vaslui_slice --die $(call die_of,$(IR_SLICE_DIR)) --out doc/images
+	python3 flow/ir_map.py $(IR_TOP_DIR)/ir vaslui --die $(call die_of,$(IR_TOP_DIR)) --out doc/images
+
+# level metrics of the routed layouts: SLVT share, slice utilization, channels
+# and routing layers
+.PHONY: metrics metrics-bad-inputs
+metrics:
+	PNR_TOOL=$(PNR_TOOL) tests/metrics/run.sh
+metrics-bad-inputs:
+	PNR_TOOL=$(PNR_TOOL) tests/metrics/bad_inputs.sh
+
 FORCE:
 
 # netlist simulations

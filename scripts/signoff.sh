@@ -82,7 +82,7 @@ step flat_timing env SLICE_SIGNOFF_DIR=build/signoff/vaslui_slice TOP_SIGNOFF_DI
 step netlist_checks make netlist-checks NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top RESET_X_ALLOWED=bist_done
 step netlist_bad_inputs make netlist-bad-inputs NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top
 step latency tests/latency/run.sh
-step level_metrics tests/metrics/run.sh
+step level_metrics make metrics
 step sram_power tests/power/sram_rule.sh
 step ir_maps make ir-maps
 
