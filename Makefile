@@ -305,6 +305,13 @@ ir-maps:
 	python3 flow/ir_map.py $(IR_SLICE_DIR)/ir vaslui_slice --die $(call die_of,$(IR_SLICE_DIR)) --out doc/images
 	python3 flow/ir_map.py $(IR_TOP_DIR)/ir vaslui --die $(call die_of,$(IR_TOP_DIR)) --out doc/images
 
+# flat timing of both levels from their sign-off runs, every mode at SS and FF
+.PHONY: flat-timing flat-bad-inputs
+flat-timing:
+	PNR_TOOL=$(PNR_TOOL) tests/flat/run.sh
+flat-bad-inputs:
+	PNR_TOOL=$(PNR_TOOL) tests/flat/bad_inputs.sh
+
 # level metrics of the routed layouts: SLVT share, slice utilization, channels
 # and routing layers
 .PHONY: metrics metrics-bad-inputs

@@ -78,11 +78,13 @@ step top_signoff signoff_level vaslui "${top_layout[@]}"
 # the project's own checks, on the layouts and netlists that sign-off read
 final_slice=build/signoff/vaslui_slice/layout/final.v
 final_top=build/signoff/vaslui/layout/final.v
-step flat_timing env SLICE_SIGNOFF_DIR=build/signoff/vaslui_slice TOP_SIGNOFF_DIR=build/signoff/vaslui tests/flat/run.sh
+step flat_timing make flat-timing SLICE_SIGNOFF_DIR=build/signoff/vaslui_slice TOP_SIGNOFF_DIR=build/signoff/vaslui
 step netlist_checks make netlist-checks NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top RESET_X_ALLOWED=bist_done
 step netlist_bad_inputs make netlist-bad-inputs NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top
+step flat_bad_inputs make flat-bad-inputs SLICE_SIGNOFF_DIR=build/signoff/vaslui_slice TOP_SIGNOFF_DIR=build/signoff/vaslui
 step latency tests/latency/run.sh
 step level_metrics make metrics
+step metrics_bad_inputs make metrics-bad-inputs
 step sram_power tests/power/sram_rule.sh
 step ir_maps make ir-maps
 
