@@ -208,7 +208,7 @@ top_timing = $(foreach corner,$(2),$(call top_corner_env,$(corner)) STAGE=$(1) \
     $(call layout,flow/timing_top.tcl,$(TOP)/logs/$(1)_timing_$(corner).log);) \
   grep -H . $(foreach corner,$(call lower,$(2)),$(TOP)/reports/$(1)_$(corner)_summary.txt) $(TOP)/reports/$(1)_ss_budgets.txt
 
-$(eval $(call stamp,$(TOP)/stamps/cts,$(TOP)/place.odb $(TOP_SDC) flow/cts_top.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/stamps/cts,$(TOP)/place.odb $(TOP_SDC) flow/cts_top.tcl flow/clock_trunk.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
 $(TOP)/cts.odb: $(TOP)/stamps/cts
 	$(top_env) $(call layout,flow/cts_top.tcl,$(TOP)/logs/cts.log)
 	grep -E 'CTS-0901|CTS-0912' $(TOP)/logs/cts.log

@@ -408,6 +408,13 @@ tree. The trunk runs along the spine to the die centre, and an H-tree in the
 spine reaches the eight slice clock pins, which lie at the same place on each
 slice's spine edge. The TAP runs on raw ``tck``.
 
+The trunk and H-tree are placed by the flow and then kept fixed: repeaters
+about 150 um apart along the middle of the spine, one buffer for each branch
+at every split, and a leaf buffer at each slice's clock pin, so every slice
+pin is about 550 um of wire from the mux. The spine's own flops and clock
+gates of each half hang from a tap on the H-tree's first split, and the
+tree builder grows their trees from the taps.
+
 .. list-table::
    :header-rows: 1
 

@@ -9,12 +9,30 @@ buffer_ports -buffer_cell $port_buffer
 insert_buffer -buffer_cell $port_buffer -net $scan_enable -buffer_name ${scan_enable}_port -net_name ${scan_enable}_tree
 detailed_placement
 
-# tree
-# the slice clock pins are sinks whose inside latency the builder reads from
-# the view's clock tree paths, so the spine flops come out level with the
-# slices' own registers. The clock gates' nets are left to the builder,
-# since a list of tree nets leaves gated branches unbalanced.
+# trunk and h-tree
+# the clock port's net is kept along with the trunk, or the builder puts its
+# root buffer between the port and the mux (31 ps at SS)
+source flow/clock_trunk.tcl
+detailed_placement
+foreach inst $clock_trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+set trunk_names $clock_trunk_nets
+foreach inst $clock_trunk_cells {
+  lappend trunk_names [$inst getName]
+}
+set_dont_touch $trunk_names
+
+# spine trees
+# the builder leaves the dont_touch trunk as placed and grows the spine trees
+# from the spine taps. No -clk_nets list is given, since it leaves the gated
+# branches unbalanced.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+set spine_names {}
+foreach tap $spine_taps {
+  lappend spine_names [[lindex $tap 1] getName]
+}
+set_dont_touch $spine_names
 set reports $build_dir/reports
 file mkdir $reports
 report_cts -out_file $reports/cts_tree.rpt

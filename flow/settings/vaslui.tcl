@@ -96,17 +96,32 @@ set scan_enable scan_en
 set inputs {in_valid in_type* in_data* out_ready scan_in*}
 
 # clock tree
-# the trunk and H-tree may spend 300 ps at SS to the slice pins, and a slice
-# adds about 155 ps inside, so every register stays within 600 ps. The builder
-# takes that inside latency from the slice's Liberty view and hangs the spine
-# flops so they match it. The slices keep 40 ps of the block's 100 ps skew,
-# which leaves the top the same again.
+# the trunk runs from the clock mux along the middle of the spine to the
+# centre of the slice columns, and the H-tree halves it down to a leaf buffer
+# for each slice clock pin, so every slice pin is about 550 um of wire from the
+# mux. In the placement estimate at SS a BUFx12f stage with 150 um of wire
+# costs about 60 ps, and shorter stages cost more a micron, which puts the
+# slice pins near 292 ps against the 300 ps budget. A slice adds about 130 to
+# 165 ps inside at the slew of the leaves (its view's clock tree paths at SS),
+# so every register stays within 600 ps. The spine flops of each half hang
+# from the H-tree's first split on the builder's own trees. The slices keep
+# 40 ps of the block's 100 ps skew, which leaves the top the same again.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_max_skew 40
 set cts_trunk_budget 300
 set cts_insertion_budget 600
 set cts_flat_skew_budget 100
+
+# trunk and h-tree
+set cts_trunk_buffer BUFx12f_ASAP7_75t_L
+set cts_trunk_spacing 160
+set cts_htree_buffer BUFx12f_ASAP7_75t_L
+
+# spine taps
+# the input buffer is a BUFx8, with a third of a BUFx12f's input capacitance
+set cts_spine_input_buffer BUFx8_ASAP7_75t_L
+set cts_spine_buffer BUFx12f_ASAP7_75t_L
 
 # repair after the tree
 set repair_corners {SS FF}
