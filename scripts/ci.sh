@@ -41,8 +41,8 @@ signoff_step() {
 }
 
 step lock signoff lock
-step slice_function signoff_step slice_function signoff/vaslui_slice.toml --only lock,design,bench,mutants --out build/ci/so_slice_function
-step top_function signoff_step top_function signoff/vaslui.toml --only lock,design,bench,mutants --out build/ci/so_top_function
+step slice_function signoff_step slice_function signoff/vaslui_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/so_slice_function
+step top_function signoff_step top_function signoff/vaslui.toml --only lock,design,bench,mutants,coverage --out build/ci/so_top_function
 step slice_flow make ci-flow
 step slice_early signoff_step slice_early signoff/vaslui_slice.toml --early build/vaslui_slice/place.def --out build/ci/so_slice_early
 step top_flow make top-place
