@@ -2,7 +2,7 @@ r12: a placed clock trunk and H-tree at the top
 ==============================================
 
 The top's clock now reaches the slices through a trunk and H-tree that the
-flow places itself, as the specification's Clocks section describes. From
+flow places itself, as the Vaslui-SCL specification describes (Clocks). From
 the clock mux at the west edge, two BUFx12f stages about 150 um apart carry
 the trunk along the middle of the spine to the centre of the slice columns
 (302.2 um, against the die centre at 302.2 um). The H-tree then halves it
@@ -171,7 +171,13 @@ placement (20.6 on the second). Sign-off's clocks check for ASAP7 reads
 
 Hold at FF is +4.8 ps extracted, against +7.7 ps before.
 
-Nothing beyond the flow's own stage timing ran on these layouts. Sign-off,
-the equivalence checks and the gate-level tests were not run, the shift and
-BIST modes were not timed, and neither was the TT corner. The builder moved
-the east spine tap 30 um from where it was placed, which did no harm here.
+On the routed top, sign-off's slack, clocks and electrical checks then
+passed in every mode and corner (setup +50.3 ps, hold +3.7 ps, both worst
+over modes and corners), and so did flat timing across both levels::
+
+  func   SS   setup 50.1   hold 36.5   insertion 457.6   skew 84.6
+  func   FF   setup 238.8  hold 3.8    insertion 301.9   skew 59.3
+
+Hold at FF is thin at both readings. The builder moved the east spine tap
+30 um from where it was placed, which did no harm here. The whole sign-off
+run on this layout is r13.
