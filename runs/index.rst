@@ -121,8 +121,42 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers
      - 27,996
      - 5,020
+   * - r11
+     - 0863bc6
+     - ``vaslui_slice``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +55.4 (sign-off)
+     - 0
+     - +7.8 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,241
+     - 3,437
+   * - r11
+     - 0863bc6
+     - ``vaslui``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +55.0 (sign-off)
+     - 0
+     - +7.8 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 27,996
+     - 5,020
+   * - r12
+     - 26ca94b
+     - ``vaslui``
+     - placed trunk, detailed route, fill, GDS
+     - +50.3 (sign-off slack check)
+     - 0
+     - +3.7 at FF (sign-off slack check)
+     - 0
+     - 0 router markers
+     - 27,845
+     - 5,002
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
 ``r07_slice_route.rst``, r08 in ``r08_top_route.rst``, r09 and r10 in
-``r09_signoff.rst``.
+``r09_signoff.rst``, r11 in ``r11_make_signoff.rst``, r12 in
+``r12_clock_trunk.rst``.
