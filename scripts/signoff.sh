@@ -29,13 +29,13 @@ step() {
 }
 
 # inputs of a level's sign-off: the committed sources it reads and the
-# layout files. A run whose inputs are unchanged since its last whole run is
-# not repeated.
+# layout files, but not the report excerpts kept beside the configuration. A
+# run whose inputs are unchanged since its last whole run is not repeated.
 level_inputs() {
   local level=$1
   shift
   {
-    git ls-files -z rtl tb constraints signoff designs model tests/cases | xargs -0 sha256sum
+    git ls-files -z rtl tb constraints signoff designs model tests/cases ':!signoff/reports' | xargs -0 sha256sum
     sha256sum "$@"
   } | sha256sum | cut -d' ' -f1
 }
@@ -79,7 +79,7 @@ step top_signoff signoff_level vaslui "${top_layout[@]}"
 final_slice=build/signoff/vaslui_slice/layout/final.v
 final_top=build/signoff/vaslui/layout/final.v
 step flat_timing make flat-timing SLICE_SIGNOFF_DIR=build/signoff/vaslui_slice TOP_SIGNOFF_DIR=build/signoff/vaslui
-step netlist_checks make netlist-checks NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top RESET_X_ALLOWED=bist_done
+step netlist_checks make netlist-checks NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top
 step netlist_bad_inputs make netlist-bad-inputs NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top
 step flat_bad_inputs make flat-bad-inputs SLICE_SIGNOFF_DIR=build/signoff/vaslui_slice TOP_SIGNOFF_DIR=build/signoff/vaslui
 step latency tests/latency/run.sh

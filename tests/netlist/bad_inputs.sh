@@ -49,16 +49,16 @@ open(sys.argv[1], "w").write(text.replace(reset, "      out_data <= '0;\n"))
 PY
 rtl_bad=$(echo "$rtl_files" | sed "s#rtl/top/out_pack.sv#$work/out_pack.sv#")
 expect pass reset_rtl "^PASS reset_x_rtl" \
-  env WORK="$work/reset_rtl" RESET_RUNS=rtl X_ALLOWED=bist_done "$here/reset_x.sh"
+  env WORK="$work/reset_rtl" RESET_RUNS=rtl "$here/reset_x.sh"
 expect fail reset_rtl_out_sof "FAIL X after reset: out_sof at 1 probe$" \
-  env WORK="$work/reset_rtl_out_sof" RESET_RUNS=rtl X_ALLOWED=bist_done RTL_FILES="$rtl_bad" "$here/reset_x.sh"
+  env WORK="$work/reset_rtl_out_sof" RESET_RUNS=rtl RTL_FILES="$rtl_bad" "$here/reset_x.sh"
 
 # reset: slice 3 of the top netlist with its rst_n pin tied high
 python3 "$here/netlist_edit.py" "$NETLIST_TOP" "$work/vaslui_slice3_reset.v" u_slice3 rst_n "1'b1" || exit 1
 expect pass reset_netlist "^PASS reset_x_netlist" \
-  env WORK="$work/reset_netlist" RESET_RUNS=netlist X_ALLOWED=bist_done "$here/reset_x.sh"
+  env WORK="$work/reset_netlist" RESET_RUNS=netlist "$here/reset_x.sh"
 expect fail reset_netlist_slice3 "FAIL X after reset;X at .* in reset_x_tb.dut.u_slice3" \
-  env WORK="$work/reset_netlist_slice3" RESET_RUNS=netlist X_ALLOWED=bist_done NETLIST_TOP="$work/vaslui_slice3_reset.v" "$here/reset_x.sh"
+  env WORK="$work/reset_netlist_slice3" RESET_RUNS=netlist NETLIST_TOP="$work/vaslui_slice3_reset.v" "$here/reset_x.sh"
 
 # scan: the middle flop of a chain with its scan input tied low, in the
 # slice and in a spine segment of the top

@@ -15,10 +15,9 @@ ram=u_coef_g${group}_l${lane}.u_ram
 python3 "$here/stuck_ram.py" tb/models/fakeram_256x64.v "$work/fakeram_256x64_stuck.v" || exit 1
 sim_copy "$NETLIST_SLICE" "$work/vaslui_slice.v" || exit 1
 
-# the top starts from random flop values, because the slices' bist_done is
-# unknown until a first run has ended, and in four states the sequencer, which
-# waits to see it low, then never ends the run (BIST_START=x shows it)
-top_start=${BIST_START:-random}
+# the top starts with every flop unknown, and BIST_START=random draws start
+# values instead
+top_start=${BIST_START:-x}
 
 for run in $runs; do
   case $run in
