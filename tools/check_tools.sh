@@ -7,4 +7,8 @@ for tool in signoff gatesyn laypnr eqcheck poppy verilator openroad klayout; do
     status=1
   fi
 done
+if [ ! -d "${FLOW_HOME:-}/platforms/asap7" ]; then
+  echo "missing platform files: FLOW_HOME/platforms/asap7 (FLOW_HOME is '${FLOW_HOME:-}')"
+  status=1
+fi
 exit $status
