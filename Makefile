@@ -246,6 +246,23 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/gds/vaslui_slice.lef $(TOP_GDS) flow/g
 	$(call stream,$(TOP)/final.def,$(TOP_LEFS),$(TOP_GDS),$(subst $(space),|,$(MACROS)),$@,$(TOP)/logs/gds.log)
 	tail -1 $(TOP)/logs/gds.log
 
+# hand-off views of each level: GDS, netlist, SPEF and the constraints of
+# every mode, and for the slice its LEF and Liberty of each corner
+HANDOFF_MODES := func shift bist
+.PHONY: slice-handoff top-handoff handoff
+$(SLICE)/handoff/vaslui_slice.spef: $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_VIEWS) flow/handoff.tcl
+	mkdir -p $(SLICE)/handoff
+	$(foreach mode,$(HANDOFF_MODES),$(slice_env) SDC_MODE=$(mode) $(call layout,flow/handoff.tcl,$(SLICE)/logs/handoff_$(mode).log);)
+	cp $(SLICE)/final.gds $(SLICE)/handoff/vaslui_slice.gds
+	cp $(SLICE)/views/vaslui_slice.lef $(SLICE)/views/vaslui_slice_*.lib $(SLICE)/handoff/
+slice-handoff: $(SLICE)/handoff/vaslui_slice.spef
+$(TOP)/handoff/vaslui.spef: $(TOP)/final.odb $(TOP)/final.gds flow/handoff.tcl
+	mkdir -p $(TOP)/handoff
+	$(foreach mode,$(HANDOFF_MODES),$(call top_corner_env,SS) SDC_MODE=$(mode) $(call layout,flow/handoff.tcl,$(TOP)/logs/handoff_$(mode).log);)
+	cp $(TOP)/final.gds $(TOP)/handoff/vaslui.gds
+top-handoff: $(TOP)/handoff/vaslui.spef
+handoff: slice-handoff top-handoff
+
 # top timing at sign-off, every mode at the slow and fast corners
 top-signoff-timing: $(TOP)/final.def $(TOP)/final.gds
 	signoff run signoff/vaslui.toml --only slack,electrical,clocks -j $(THREADS) --out $(TOP)/so_slack

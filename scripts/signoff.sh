@@ -74,6 +74,7 @@ step slice_layout make slice-gds slice-views
 step slice_signoff signoff_level vaslui_slice "${slice_layout[@]}"
 step top_layout make top-gds
 step top_signoff signoff_level vaslui "${top_layout[@]}"
+step handoff make handoff
 
 # the project's own checks, on the layouts and netlists that sign-off read
 final_slice=build/signoff/vaslui_slice/layout/final.v
