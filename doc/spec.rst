@@ -450,11 +450,13 @@ row for even s. Input, clock and test pins are on the west edge at the spine,
 output on the east edge.
 
 Slice size: 10 macros of 5,337 um2 (four line buffers of 8.36 x 33.6 um, six
-filter RAMs of 16.72 x 42.0 um), and about 3,700 um2 of standard cells once
-scan, the clock tree and repair are in. At 52% utilization the core is
-(3,700 + 5,337) / 0.52 = 17,400 um2, 140 x 125 um. With channels of 10 um
-and margins of 5 um, the die is 600 x 300 um and the spine 40 um high. These
-numbers are reset from the placed slice.
+filter RAMs of 16.72 x 42.0 um), and, routed, 3,424 um2 of standard cells
+and 78 um2 of taps. The three filter RAM pairs with their lane channels take
+138.3 um of the width, so the core is 140 um wide, and 52% utilization sets
+its height: 140.0 x 121.5 um (17,013 um2), in a slice die of 141.1 x
+122.6 um. With channels of 10 um and margins of 5 um to the east and west
+edges, the 2:1 die is 604.4 x 302.4 um. The two rows stand centred beside
+the 40 um spine, about 8.6 um from the north and south edges.
 
 In the slice as placed in the upper row (ports on the south edge), the six
 filter RAMs sit flush with the north edge as three lane pairs whose pins face
@@ -490,3 +492,11 @@ follows the rule of 2.5 mW at one access a cycle, scaled by access rate:
 1.25 mW for a filter RAM, read twice in every four cycles, and about 0.3 mW
 for a line-buffer bank, read and written about once in 16 cycles each. The
 power report is checked macro by macro against the rule (``tests/power``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 57003ae, the RTL of the sign-off runs r11 and
+r13. From then on a change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and its commit names that reason. Coverage at
+both levels runs in CI from the freeze on.

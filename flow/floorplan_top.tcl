@@ -19,9 +19,9 @@ set height [microns [$slice_master getHeight]]
 if {abs($width - $slice_width) > 0.001 || abs($height - $slice_height) > 0.001} {
   fail "the slice abstract is $width x $height um, the settings plan $slice_width x $slice_height"
 }
-set lower_y [snap $margin $slice_grid_y]
+set lower_y [snap [expr {($die_height - 2 * $height - $spine) / 2}] $slice_grid_y]
 set upper_y [expr {ceil(($lower_y + $height + $spine) / $slice_grid_y - 1e-9) * $slice_grid_y}]
-if {$upper_y + $height > $die_height - $margin + 0.5} {
+if {$lower_y < $margin || $upper_y + $height > $die_height - $margin + 0.5} {
   fail "two rows of slices and the spine do not fit in $die_height um"
 }
 set previous_right {}

@@ -1,9 +1,10 @@
 # outline
-# the placed slice abstract is 141.102 x 126.090 um. Four across with 10 um
-# channels and 5 um margins give 604.408 um, and two high beside a 40 um
-# spine give 302.180 um. The die is that, put on the site and row grid.
+# the placed slice abstract is 141.102 x 122.580 um. Four across with 10 um
+# channels and 5 um margins give 604.408 um, put on the site grid, and the
+# 2:1 die is half that high. Two rows beside a 40 um spine take 285.160 um,
+# so the rows stand centred with about 8.6 um to the north and south edges.
 set slice_width  141.102
-set slice_height 126.090
+set slice_height 122.580
 set channel 10.0
 set margin  5.0
 set spine   40.0

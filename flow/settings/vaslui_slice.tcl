@@ -1,24 +1,21 @@
 # outline
-# standard cells of about 3,700 um2 once scan, the clock tree and repair are
-# in, and 5,337 um2 of macros, need 17,400 um2 of core at 52%. The top is a
-# 2:1 die of four slices across and two high with 10 um channels, 5 um
-# margins and a 40 um spine, so 4 W + 40 = 2 (2 H + 50), which gives
-# W = H + 15 and a core of 140 x 125 um. A margin of two rows keeps the outer
-# rails and their vias inside the outline, so the abstract is 1.08 um larger
-# each way.
+# the three filter RAM pairs with their lane channels take 138.3 um of the
+# width, so the core is 140 um wide, and the height sets the utilization.
+# Routed, the slice holds 3,424 um2 of cells, 78 um2 of taps and 5,337 um2 of
+# macros, which fill 52% of a 140 x 121.5 um core (17,013 um2). A margin of
+# two rows keeps the outer rails and their vias inside the outline, so the
+# abstract is 1.08 um larger each way.
 set core_width  140.0
-set core_height 125.0
+set core_height 121.5
 set core_margin 0.54
 
 # utilization
-# the tree, hold buffers on the SRAM inputs and routing repair add 8 to 16%
-# to the placed cell area. With 5,417 um2 of macros and taps in 17,504 um2, a
-# routed 52% then needs 49.1 to 50.4% at placement. The first placement of
-# the full RTL held 3,336 um2 of cells (50.0%), which with 12% more is the
-# 3,700 um2 planned, so the core stays as it is.
+# the tree, hold buffers on the SRAM inputs and routing repair added 2.7% to
+# the placed cell area. With 5,415 um2 of macros and taps in 17,013 um2, a
+# routed 51 to 53% at 2 to 6% of growth needs 50.0 to 52.0% at placement.
 set target_utilization 0.52
-set placed_utilization {49.0 50.5}
-set routed_growth 1.12
+set placed_utilization {50.0 52.0}
+set routed_growth 1.03
 
 # routing
 set signal_layers M2-M6
