@@ -1,11 +1,11 @@
 import argparse
 import math
 import os
-import struct
 import sys
-import zlib
 
 import numpy
+
+from image_scale import write_png
 
 COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 MAP_WIDTH = 600
@@ -129,25 +129,6 @@ def read_rail(path):
     if not numpy.isfinite(points).all():
         raise SystemExit(f"ir_map.py: {path} holds values that are not numbers")
     return points
-
-
-def chunk(kind, payload):
-    body = kind + payload
-    return struct.pack(">I", len(payload)) + body + struct.pack(">I", zlib.crc32(body))
-
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    rows = image.reshape(height, width * 3).astype(numpy.int16)
-    above = numpy.vstack([numpy.zeros((1, width * 3), numpy.int16), rows[:-1]])
-    filtered = ((rows - above) % 256).astype(numpy.uint8)
-    raw = numpy.hstack([numpy.full((height, 1), 2, numpy.uint8), filtered]).tobytes()
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", header))
-        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        handle.write(chunk(b"IEND", b""))
 
 
 def draw_map(level, rail, points, supply, die, bin_um, out):

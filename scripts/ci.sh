@@ -4,25 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name="$1"
-  shift
-  local log="build/ci/${name}.log"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS ${name} ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL ${name} ($((SECONDS - start)) s), last lines of ${log}:"
-    tail -n 20 "$log"
-  fi
-}
+log_dir=build/ci
+source scripts/steps.sh || exit 1
 
 verdict() {
   # a signoff run passes here when its last line is PASS, OPEN or PARTIAL
@@ -49,6 +32,4 @@ step top_flow make top-place
 step floorplan_check make check-floorplan
 step top_early signoff_step top_early signoff/vaslui.toml --early build/vaslui/place.def --out build/ci/so_top_early
 
-echo "failed steps: ${failures[*]:-none}"
-echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+steps_verdict

@@ -8,25 +8,7 @@ cd "$(dirname "$0")/.."
 threads=${SIGNOFF_THREADS:-8}
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name="$1"
-  shift
-  local log="$log_dir/${name}.log"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS ${name} ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL ${name} ($((SECONDS - start)) s), last lines of ${log}:"
-    tail -n 20 "$log"
-  fi
-}
+source scripts/steps.sh || exit 1
 
 # inputs of a level's sign-off: the committed sources it reads and the
 # layout files, but not the report excerpts kept beside the configuration. A
@@ -89,6 +71,4 @@ step metrics_bad_inputs make metrics-bad-inputs
 step sram_power tests/power/sram_rule.sh
 step ir_maps make ir-maps
 
-echo "failed steps: ${failures[*]:-none}"
-echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+steps_verdict

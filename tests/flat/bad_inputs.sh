@@ -14,36 +14,13 @@ rm -rf "$work"
 mkdir -p "$work"
 status=0
 
-# expect RESULT NAME PATTERNS COMMAND...
-# the check must pass or fail as RESULT says and print every pattern, the
-# patterns separated by ';'
-expect() {
-  local result=$1
-  local name=$2
-  local patterns=$3
-  shift 3
-  local out=$work/$name.out
-  local code=0
-  "$@" > "$out" 2>&1 || code=$?
-  local missing=""
-  local pattern
-  IFS=';' read -ra list <<< "$patterns"
-  for pattern in "${list[@]}"; do
-    grep -q -E -- "$pattern" "$out" || missing="$missing '$pattern'"
-  done
-  if [ "$result" = pass ] && [ $code -eq 0 ] && [ -z "$missing" ]; then
-    echo "PASS $name passes on the sound input"
-  elif [ "$result" = fail ] && [ $code -ne 0 ] && [ -z "$missing" ]; then
-    echo "PASS $name fails on the faulty input"
-    for pattern in "${list[@]}"; do
-      grep -E -- "$pattern" "$out" | head -2 | sed 's/^/  /'
-    done
-  else
-    echo "FAIL $name: exit $code, expected to $result${missing:+, missing$missing}"
-    tail -15 "$out" | sed 's/^/  /'
-    status=1
-  fi
-}
+# the faulty copies link to the sound slice files, wherever they lie
+case $slice_dir in
+  /*) slice_source=$slice_dir ;;
+  *) slice_source=$root/$slice_dir ;;
+esac
+
+source "$root/tests/expect.sh" || exit 1
 
 for file in "$slice_dir/layout/final.v" "$top_dir/layout/final.v" \
     "$slice_dir"/parasitics/{SS,FF}.spef "$top_dir"/parasitics/{SS,FF}.spef; do
@@ -127,15 +104,15 @@ expect fail slice_clock_delay "^FAIL func SS: insertion [0-9.]+ ps over [0-9.]+ 
 # the slice's parasitics without the FF file
 missing=$work/slice_missing
 mkdir -p "$missing/layout" "$missing/parasitics"
-ln -s "$root/$slice_dir/layout/final.v" "$missing/layout/final.v"
-ln -s "$root/$slice_dir/parasitics/SS.spef" "$missing/parasitics/SS.spef"
+ln -s "$slice_source/layout/final.v" "$missing/layout/final.v"
+ln -s "$slice_source/parasitics/SS.spef" "$missing/parasitics/SS.spef"
 expect fail missing_spef "^FAIL func FF: session exited 1: FLOW-CHECK FAILED: no input .*/parasitics/FF.spef$" \
   env FLAT_BUILD="$work/missing" FLAT_RUNS="func:FF" SLICE_SIGNOFF_DIR="$missing" "$here/run.sh"
 
 # the slice's parasitics without its clock root net
 unannotated=$work/slice_unannotated
 mkdir -p "$unannotated/layout" "$unannotated/parasitics"
-ln -s "$root/$slice_dir/layout/final.v" "$unannotated/layout/final.v"
+ln -s "$slice_source/layout/final.v" "$unannotated/layout/final.v"
 python3 - "$slice_dir/parasitics/SS.spef" "$unannotated/parasitics/SS.spef" clknet_0_clk <<'PY' || exit 1
 import re
 import sys
@@ -154,7 +131,7 @@ expect fail unannotated_spef "^FAIL func SS: session exited 1: FLOW-CHECK FAILED
 unlinked=$work/slice_unlinked
 mkdir -p "$unlinked/layout" "$unlinked/parasitics"
 sed 's/^module vaslui_slice (/module vaslui_slice_old (/' "$slice_dir/layout/final.v" > "$unlinked/layout/final.v"
-ln -s "$root/$slice_dir/parasitics/SS.spef" "$unlinked/parasitics/SS.spef"
+ln -s "$slice_source/parasitics/SS.spef" "$unlinked/parasitics/SS.spef"
 expect fail unlinked_slice "^FAIL func SS: session exited 1: FLOW-CHECK FAILED: link of vaslui" \
   env FLAT_BUILD="$work/unlinked" FLAT_RUNS="func:SS" SLICE_SIGNOFF_DIR="$unlinked" "$here/run.sh"
 

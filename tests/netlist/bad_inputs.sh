@@ -4,37 +4,7 @@ work=${WORK:-build/netlist/bad}
 mkdir -p "$work"
 status=0
 
-# expect RESULT NAME PATTERNS COMMAND...
-# a faulty input must make the check fail and print every one of the
-# patterns, which are separated by ';'. The same check on the sound input
-# runs first and must pass.
-expect() {
-  local result=$1
-  local name=$2
-  local patterns=$3
-  shift 3
-  local out=$work/$name.out
-  local code=0
-  "$@" > "$out" 2>&1 || code=$?
-  local missing=""
-  local pattern
-  IFS=';' read -ra list <<< "$patterns"
-  for pattern in "${list[@]}"; do
-    grep -q -E -- "$pattern" "$out" || missing="$missing '$pattern'"
-  done
-  if [ "$result" = pass ] && [ $code -eq 0 ] && [ -z "$missing" ]; then
-    echo "PASS $name passes on the sound input"
-  elif [ "$result" = fail ] && [ $code -ne 0 ] && [ -z "$missing" ]; then
-    echo "PASS $name fails on the faulty input"
-    for pattern in "${list[@]}"; do
-      grep -E -- "$pattern" "$out" | head -2 | sed 's/^/  /'
-    done
-  else
-    echo "FAIL $name: exit $code, expected to $result${missing:+, missing$missing}"
-    tail -15 "$out" | sed 's/^/  /'
-    status=1
-  fi
-}
+source "$root/tests/expect.sh" || exit 1
 
 # reset: out_sof of the output stage without its reset, in the rtl
 python3 - "$work/out_pack.sv" <<'PY' || exit 1
