@@ -497,6 +497,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 57003ae, the RTL of the sign-off runs r11 and
-r13. From then on a change to ``rtl/`` needs a reason from a report, a
+r14. From then on a change to ``rtl/`` needs a reason from a report, a
 review or a failing test, and its commit names that reason. Coverage at
 both levels runs in CI from the freeze on.

@@ -154,9 +154,42 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers
      - 27,845
      - 5,002
+   * - r13
+     - 7cad858
+     - ``vaslui``
+     - ``make signoff``, stopped in the top's DRC
+     - +50.3 (sign-off)
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0
+     - 0 router markers, LVS pass, DRC not finished
+     - 27,845
+     - 5,002
+   * - r14
+     - 4a3fd31
+     - ``vaslui_slice``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +46.3 (sign-off)
+     - 0
+     - +11.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,116
+     - 3,424
+   * - r14
+     - 4a3fd31
+     - ``vaslui``
+     - ``make signoff``, every check passed but DRC, still running
+     - +51.3 (sign-off)
+     - 0
+     - +9.5 at FF (sign-off)
+     - 0
+     - 0 router markers, LVS pass, DRC running
+     - 28,201
+     - 5,038
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
 ``r07_slice_route.rst``, r08 in ``r08_top_route.rst``, r09 and r10 in
 ``r09_signoff.rst``, r11 in ``r11_make_signoff.rst``, r12 in
-``r12_clock_trunk.rst``.
+``r12_clock_trunk.rst``, r13 and r14 in ``r13_r14_outline.rst``.

@@ -11,44 +11,59 @@ registers are in `doc/interface.rst`.
 
 ![The top level after placement: eight slices in two rows of four, the lower row mirrored, beside the spine](doc/images/vaslui_placed.png)
 
-The design is **not signed off**: the slice gives SIGNOFF PASS on its own
-(run r09); the top is routed to GDS, and its first whole sign-off run fails
-gate simulation (see `signoff/pending`).
+In run r14, `make signoff` from a clean checkout of commit 4a3fd31 gave
+SIGNOFF PASS for the slice, and the top's whole run passed every check that
+had ended (all but DRC, which was still running when these figures were
+taken). The project's own checks all pass on the layouts of that run. The
+last whole top run with SIGNOFF PASS is r11, on the previous slice outline
+and clock tree. The design is therefore **not yet signed off** at this
+commit: the top's DRC on the r14 layout is the open item.
 
 ## Targets and results
 
-Figures are from commit 673a040 and the runs named (table in
-`runs/index.rst`). Timing is at SS, 0.63 V, 100 C with 5% OCV and the SDC's
-uncertainty, with hold also at FF. Slice figures are sign-off's own; top
-figures come from the flow's extracted timing, not from sign-off. SRAM power
-rests on the macros' typical-only Liberty, so power and IR drop are
-estimates.
+Figures are from commit 4a3fd31 and run r14 unless a row names another
+(table in `runs/index.rst`). Timing is at SS, 0.63 V, 100 C with 5% OCV and
+the SDC's uncertainty, with hold also at FF. Sign-off times the top with the
+slice's Liberty views; the flat figures come from the project's flat timing
+of both levels (`tests/flat`). SRAM power rests on the macros' typical-only
+Liberty, so power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 943 ps | slice setup +55.4 ps, hold +7.8 ps at FF (sign-off); top setup +43.5 ps, hold +7.7 ps at FF (flow) | r09, r10 |
-| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels | r09, r10 |
-| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r09, r10 |
-| Insertion delay | at most 600 ps | 505.5 ps, flat estimate (slice pin arrival plus the slice view's latency) | r10 |
-| Skew | within 100 ps | 92.0 ps, flat estimate | r10 |
-| Top trunk and tree | 300 ps (plan) | 315.6 ps, missed | r10 |
-| SLVT share | at most 28% | 0% at both levels | r09, r10 |
-| Slice utilization | 52% routed | 50.58% routed | r09 |
-| Channels between slices | at most 12 um | 10 um | r05 |
-| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r09, r10 |
-| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | each level within its share, top fed from the bump map | r09, r10 |
-| Latency | at most 36 cycles | 24 cycles on every window | latency script |
-| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | top bench, `test=workload` |
-| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,035 at synthesis, `TAPS` = 21 | r09, r04 |
+| Clock `clk` | 943 ps | slice setup +46.3 ps, hold +11.1 ps; top setup +51.3 ps, hold +9.5 ps (sign-off); flat setup +41.1 ps, hold +9.5 ps | r14 |
+| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r14 |
+| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r14 |
+| Insertion delay | at most 600 ps | 439.8 ps, flat | r14 |
+| Skew | within 100 ps | 63.7 ps, flat | r14 |
+| Top trunk and H-tree | 300 ps (plan) | 261.2 ps, placed trunk | r14 |
+| SLVT share | at most 28% | 0% at both levels | r14 |
+| Slice utilization | 52% routed | 51.96% routed | r14 |
+| Channels between slices | at most 12 um | 9.99 um | r14 |
+| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r14 |
+| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.19%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.68% | r14 |
+| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule | r14 |
+| Latency | at most 36 cycles | 24 cycles on every window | r14 |
+| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | r14, top bench `test=workload` |
+| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21 | r14 |
 | SRAMs | 80 | 80 (10 a slice) | |
-| BIST on the final netlist | passes | passes through the TAP on the routed netlists of both levels, and fails on exactly the macro made faulty | netlist checks, r10 |
+| BIST on the final netlist | passes | passes through the TAP on the routed netlists of both levels, and fails on exactly the macro made faulty | r14 |
 
 `TAPS` is 21, its largest accepted value; the slice still lands below its
 estimate because `grad_tensor` shares nine multipliers over the three rows of
 a window. The top is above its estimate because the eight 16-quad output
 FIFOs in `out_pack`, which the latency bound needs, take about 9,700 cells.
 
+Static IR drop at peak, each rail at each level (`make ir-maps`):
+
+![Static IR drop of the top's VDD at peak](doc/images/ir_vaslui_vdd.png)
+
+The other three maps are `doc/images/ir_vaslui_vss.png`,
+`ir_vaslui_slice_vdd.png` and `ir_vaslui_slice_vss.png`.
+
 ## Status
+
+The RTL is frozen at commit 57003ae. From then on a change to `rtl/` needs
+a reason from a report, a review or a failing test, named in its commit.
 
 Closed:
 
@@ -57,23 +72,29 @@ Closed:
 - bit-exact reference model and generated test cases (`model/`, `tests/cases/`)
 - full-size RTL of both levels (`rtl/`), with latency assertions
 - self-checking testbenches of both levels, passing every run, with mutants
-  at both levels in CI (`tb/`, `runs/r06_mutants.rst`)
+  and coverage at both levels in CI (`tb/`, `runs/r06_mutants.rst`)
 - constraints of both levels for func, shift and bist (`constraints/`)
-- the slice from RTL to routed GDS and views, with SIGNOFF PASS
-- the top through clock tree, routing and GDS
-- the project's own netlist checks: four-state reset, scan shift through
-  every chain, and BIST through the TAP (`tests/netlist/`)
+- both levels from RTL to routed GDS, views and hand-off files, with SIGNOFF
+  PASS at each from `make signoff` in a clean checkout (runs r11 and r14)
+- the top's placed clock trunk and H-tree within the plan's 300 ps (r12)
+- the slice outline for 52% utilization (r14)
+- the project's own checks, which `make signoff` runs: flat timing
+  (`tests/flat`), netlist checks of four-state reset, scan shift through
+  every chain and BIST through the TAP (`tests/netlist`), latency
+  (`tests/latency`), the SRAM power rule (`tests/power`) and the level
+  metrics (`tests/metrics`), each seen to fail on a faulty input
 
-Open (each also in `signoff/pending`):
+Open: the top's DRC in run r14 had not finished (see above); nothing is
+listed in `signoff/pending`.
 
-- the top's gate simulation: the slice RTL's own assertions fire on the
-  random start state before the reset reaches the slices
-- `make signoff` rebuilding every level from a clean checkout
-- the top trunk's 300 ps budget (315.6 ps) and flat timing across both levels
-- RTL freeze and coverage in CI
+Weaknesses that no check fails:
+
+- power and IR drop rest on the SRAMs' typical-only Liberty, and DRC runs on
+  a sample of windows (379 of 1,891 at the top)
 - the lane mux is not in the channels between the filter RAM pairs, which
   the floorplan keeps empty; the filter RAMs' last clock buffers stand about
   42 um from their pins
+- top mutant survivors 10 and 109 rest on arguments, not proofs
 
 ## Building and testing
 
@@ -84,9 +105,15 @@ is downloaded.
 
     make slice-place     # slice: synthesis, floorplan, power grid, scan, placement
     make top-place       # top, with the slice's abstract
+    make slice-gds top-gds slice-views   # both levels to GDS, and the slice's views
+    make handoff         # GDS, netlist, SPEF and each mode's SDC of both levels, the slice's LEF and Liberty
+    make signoff         # every level to GDS, sign-off at each, and the own checks
     make ci              # the test command that CI runs
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at both levels,
+`make signoff` runs outside CI. It takes about two hours on this machine,
+most of it in the top's DRC, and repeats a level's sign-off only when its
+sources or layout change. `make ci` runs
+`signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the slice's flow through placement with its equivalence and floorplan
 checks, and `signoff run --early` on the placed slice and the synthesized
 top, and ends with a line of passed and failed steps. Build results go to
@@ -100,10 +127,10 @@ top, and ends with a line of passed and failed steps. Build results go to
 | `rtl/` | SystemVerilog: `slice/`, `top/` and shared wrappers in `common/` |
 | `tb/` | testbenches and macro models |
 | `model/` | reference model and its self-check |
-| `tests/` | generated cases, unit benches, the latency measurement |
+| `tests/` | generated cases, unit benches, and the project's own checks: latency, netlist simulations, flat timing, SRAM power, level metrics |
 | `constraints/` | SDC of each level |
 | `flow/`, `floorplan/` | layout scripts, settings and the bump map |
 | `tools/` | everything that names the team's tools |
 | `signoff/`, `designs/` | sign-off configuration and design descriptions |
 | `runs/` | run table and run records |
-| `scripts/` | CI driver and the floorplan check |
+| `scripts/` | CI and `make signoff` drivers, and the floorplan check |
