@@ -179,12 +179,12 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
    * - r14
      - 4a3fd31
      - ``vaslui``
-     - ``make signoff``, every check passed but DRC, still running
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
      - +51.3 (sign-off)
      - 0
      - +9.5 at FF (sign-off)
      - 0
-     - 0 router markers, LVS pass, DRC running
+     - 0 router markers, DRC and LVS pass
      - 28,201
      - 5,038
 

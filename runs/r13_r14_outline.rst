@@ -61,11 +61,16 @@ In r14 the slice gave SIGNOFF PASS::
 
   SIGNOFF PASS vaslui_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The top's whole run passed lock, size, structure, design, equiv, rtl,
-placement, bench, coverage, gatesim, grid, lvs, parasitics, electrical,
-slack, corners, crossings, power, macros, constrained, exceptions, clocks,
-sdc, ir and mutants and routing; its DRC was still running (290 of 379
-windows) when this record was written. The project's own checks ran on the
+The top gave SIGNOFF PASS as well, after 124 minutes, most of them in DRC::
+
+  PASS  drc          3 of 3 items passed, 7466 s
+  SIGNOFF PASS vaslui: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top power is 158.4 mW, static IR drop 0.35% at peak and coverage 99.6% of
+lines and 96.9% of branches. DRC ran on 379 of 1,891 windows and leaves out
+387,832 markers in 17 rules that stock blocks break too.
+
+The project's own checks ran, while the top's DRC went on, on the
 same layouts (sign-off's ``layout`` and ``parasitics`` output of r14) and
 all passed: flat timing in every mode at SS and FF, the netlist checks with
 no allowed unknown, latency (24 cycles), the SRAM power rule, the level
