@@ -75,3 +75,10 @@ same layouts (sign-off's ``layout`` and ``parasitics`` output of r14) and
 all passed: flat timing in every mode at SS and FF, the netlist checks with
 no allowed unknown, latency (24 cycles), the SRAM power rule, the level
 metrics, and every faulty input of the flat, netlist and metrics checks.
+
+``make signoff`` itself then ran the hand-off and all these checks again on
+the finished runs and ended::
+
+  14 passed, 0 failed
+
+in 158 minutes from the empty build folder.

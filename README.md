@@ -106,7 +106,7 @@ is downloaded.
     make signoff         # every level to GDS, sign-off at each, and the own checks
     make ci              # the test command that CI runs
 
-`make signoff` runs outside CI. It takes about two hours on this machine,
+`make signoff` runs outside CI. It took 158 minutes in run r14 on this machine,
 most of it in the top's DRC, and repeats a level's sign-off only when its
 sources or layout change. `make ci` runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels,
