@@ -90,3 +90,8 @@ corner = "SS"                      # targets hold at SS, 0.63 V, 100 C
 [[goal]]
 figure = "bench_mpixel_per_s"      # FIGURE mpixel_per_s: whole output lines in steady state, noise-texture workload
 min = 8450                         # 8 pixels a cycle at 943 ps is 8484
+
+# outline at RTL freeze: the 2:1 die of 604.4 x 302.4 um around two rows of four slices
+[[goal]]
+figure = "die_area_um2"
+max = 182800

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"                      # targets hold at SS, 0.63 V, 100 C
+
+# outline at RTL freeze: 52% utilization of a 140.0 x 121.5 um core, die 141.1 x 122.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 17300
