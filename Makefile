@@ -87,7 +87,7 @@ $(eval $(call stamp,$(SLICE)/stamps/pdn,$(SLICE)/floorplan.odb $(SLICE_SDC) flow
 $(SLICE)/pdn.odb: $(SLICE)/stamps/pdn
 	$(slice_env) $(call layout,flow/pdn_slice.tcl,$(SLICE)/logs/pdn.log)
 
-$(eval $(call stamp,$(SLICE)/stamps/place,$(SLICE)/pdn.odb $(SLICE_SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/summary.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(SLICE)/stamps/place,$(SLICE)/pdn.odb $(SLICE_SDC) flow/place.tcl flow/lane_channels.tcl flow/channel_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/summary.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
 $(SLICE)/place.odb: $(SLICE)/stamps/place
 	$(slice_env) $(call layout,flow/place.tcl,$(SLICE)/logs/place.log)
 	$(call placement_overflow,$(SLICE)/logs/place.log,$(SLICE)/place_summary.txt)
@@ -104,7 +104,7 @@ stage_timing = for corner in $(2); do \
     $(slice_env) STAGE=$(1) CORNER=$$corner $(call layout,flow/timing.tcl,$(SLICE)/logs/$(1)_timing_$$corner.log); \
   done; grep -H . $(foreach corner,$(call lower,$(2)),$(SLICE)/reports/$(1)_$(corner)_summary.txt)
 
-$(eval $(call stamp,$(SLICE)/stamps/cts,$(SLICE)/place.odb $(SLICE_SDC) flow/cts.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(SLICE)/stamps/cts,$(SLICE)/place.odb $(SLICE_SDC) flow/cts.tcl flow/channel_place.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
 $(SLICE)/cts.odb: $(SLICE)/stamps/cts
 	$(slice_env) $(call layout,flow/cts.tcl,$(SLICE)/logs/cts.log)
 	grep -E 'CTS-0901|CTS-0912' $(SLICE)/logs/cts.log
@@ -154,6 +154,14 @@ $(SLICE)/views/vaslui_slice_ss.lib: $(SLICE)/views/vaslui_slice.lef
 # slice timing at sign-off, every mode at the slow and fast corners
 slice-signoff-timing: $(SLICE)/final.def $(SLICE)/final.gds
 	signoff run signoff/vaslui_slice.toml --only slack,electrical,clocks -j $(THREADS) --out $(SLICE)/so_slack
+
+# filter RAM lanes of the routed slice: clock at every SRAM pin, the lane
+# mux, the tree and the coefficient paths, every mode at every corner
+.PHONY: slice-lanes
+slice-lanes: $(SLICE)/final.odb
+	$(foreach mode,func shift bist,$(foreach corner,SS TT FF,$(slice_env) SDC_MODE=$(mode) CORNER=$(corner) \
+	  $(call layout,flow/report_lanes.tcl,$(SLICE)/logs/lanes_$(mode)_$(corner).log);))
+	head -n 14 $(SLICE)/reports/lanes_*_??.txt | grep -v '^$$'
 
 # slice equivalence, placed netlist against the rtl
 SLICE_LIBERTY = $(foreach vt,$(VT_LIST),$(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \

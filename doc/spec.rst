@@ -460,7 +460,9 @@ the 40 um spine, about 8.6 um from the north and south edges.
 
 In the slice as placed in the upper row (ports on the south edge), the six
 filter RAMs sit flush with the north edge as three lane pairs whose pins face
-a shared channel with the lane mux; each lane's multipliers lie in the band
+a shared channel with the lane mux, level with the read-data pins at the
+channel's south end, and the two RAMs' clock gates beside their clock pins at
+its north end; each lane's multipliers lie in the band
 below its pair and the adder tree in the middle; the four line buffers stand
 on the south edge in the west half beside ``lb_write`` and ``window``; and
 ``grad_tensor`` and ``eigen_hash`` take the south-east quarter, with

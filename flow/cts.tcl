@@ -17,6 +17,39 @@ set reports $build_dir/reports
 file mkdir $reports
 report_cts -out_file $reports/cts_tree.rpt
 
+# lane clock buffers
+# the buffers that the tree puts after a filter RAM's clock gate are held
+# beside the gate, or legalization takes them out of the channel again
+if {[info exists filter_ram_pattern]} {
+  source flow/channel_place.tcl
+  find_fixed
+  foreach inst [macros] {
+    if {![regexp $filter_ram_pattern [$inst getName] -> group lane]} {
+      continue
+    }
+    set ram($group,$lane) $inst
+  }
+  foreach key [array names ram] {
+    lassign [split $key ,] group lane
+    set inst $ram($key)
+    lassign [channel_span $ram(0,$lane) $ram(1,$lane)] x0 x1
+    set side [expr {$group == 0 ? $x0 : $x1}]
+    lassign [pin_centre $inst clk] pin_x pin_y
+    set pin [$inst findITerm clk]
+    for {set depth 0} {1} {incr depth} {
+      set driver [net_driver [$pin getNet]]
+      if {$driver eq "" || $depth > 4} {
+        fail "no clock gate found ahead of [$inst getName]"
+      }
+      if {[string match $clock_gate_master [[$driver getMaster] getName]]} {
+        break
+      }
+      place_in_channel $driver $side $pin_y $x0 $x1
+      set pin [$driver findITerm A]
+    }
+  }
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints

@@ -86,21 +86,24 @@ check_macros $macro_orients
 # keep-outs
 # rows stop short of every macro, which keeps each pin edge free for the M4
 # pin escape and leaves no rows between pairs that stand back to back. The
-# lane and bank channels are half filled at most, because every macro pin of
-# the pair is routed through them. The endcaps at the row ends stay outside
+# bank channels are half filled at most, because every macro pin of the pair
+# is routed through them. The endcaps at the row ends stay outside
 # these blockages, or the placement check rejects them.
 set endcap [microns [[[ord::get_db] findMaster $tap_cell] getWidth]]
-proc channel {west_pins east_pins y0 y1} {
+proc channel {west_pins east_pins y0 y1 args} {
   global core_x0 halo_rows endcap channel_density
   set x0 [expr {$core_x0 + [snap_up [expr {$west_pins + $halo_rows - $core_x0}] 0.054] + $endcap}]
   set x1 [expr {$core_x0 + [snap [expr {$east_pins - $halo_rows - $core_x0}] 0.054] - $endcap}]
-  create_blockage -region "$x0 $y0 $x1 $y1" -max_density $channel_density
+  create_blockage -region "$x0 $y0 $x1 $y1" {*}$args
 }
+
+# the lane channels hold the lane mux and the RAMs' clock gates, placed at
+# placement and held there, and the legalizer may use what they leave
 foreach lane {0 1 2} {
-  channel [expr {$ram_x(0,$lane) + $ram_shift + $ram_width}] [expr {$ram_x(1,$lane) + $ram_shift}] $ram_y $core_top
+  channel [expr {$ram_x(0,$lane) + $ram_shift + $ram_width}] [expr {$ram_x(1,$lane) + $ram_shift}] $ram_y $core_top -soft
 }
 foreach pair {0 1} {
-  channel [expr {$lb_x([expr {2 * $pair}]) + $lb_width}] $lb_x([expr {2 * $pair + 1}]) $lb_y [expr {$lb_y + $lb_height}]
+  channel [expr {$lb_x([expr {2 * $pair}]) + $lb_width}] $lb_x([expr {2 * $pair + 1}]) $lb_y [expr {$lb_y + $lb_height}] -max_density $channel_density
 }
 
 # taps and endcaps

@@ -5,6 +5,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 check_constrained
 
 source flow/scan_swap.tcl
+if {[info exists filter_ram_pattern]} {
+  source flow/lane_channels.tcl
+}
 
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl

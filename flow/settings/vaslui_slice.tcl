@@ -102,6 +102,15 @@ set scan_enable_fanout 32
 # placement
 set place_density 0.60
 
+# lane channels
+# each filter RAM's clock gate sits beside its clock pin, at the far end of
+# the pin edge from the logic, so that the gated clock is not carried 42 um
+# up the channel. The lane mux takes the channel's read-data end.
+set filter_ram_pattern {^u_coef_g([01])_l([0-2])\.u_ram$}
+set clock_gate_master ICG*
+set lane_mux_pattern u_coef_fetch.*
+set lane_mux_min_cells 40
+
 # port buffers
 set port_buffer BUFx4_ASAP7_75t_R
 set scan_enable scan_en
