@@ -141,13 +141,15 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/gds.py tools/tools.mk
 	tail -1 $(SLICE)/logs/gds.log
 
 # slice views for the top, one corner a session
+# the top's sign-off reads them in every mode, so they come from the func
+# constraints with scan_en left free
 SLICE_VIEWS := $(SLICE)/views/vaslui_slice.lef $(SLICE)/views/vaslui_slice_ss.lib
-$(eval $(call stamp,$(SLICE)/stamps/views,$(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_SDC) flow/views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) SS FF TT))
+$(eval $(call stamp,$(SLICE)/stamps/views,$(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_SDC) flow/views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) SS FF TT func))
 $(SLICE)/views/vaslui_slice.lef: $(SLICE)/stamps/views
 	mkdir -p $(SLICE)/views
-	$(slice_env) CORNER=SS $(call layout,flow/views.tcl,$(SLICE)/logs/views_ss.log)
-	$(slice_env) CORNER=FF $(call layout,flow/views.tcl,$(SLICE)/logs/views_ff.log)
-	$(slice_env) CORNER=TT $(call layout,flow/views.tcl,$(SLICE)/logs/views_tt.log)
+	$(slice_env) SDC_MODE=func CORNER=SS $(call layout,flow/views.tcl,$(SLICE)/logs/views_ss.log)
+	$(slice_env) SDC_MODE=func CORNER=FF $(call layout,flow/views.tcl,$(SLICE)/logs/views_ff.log)
+	$(slice_env) SDC_MODE=func CORNER=TT $(call layout,flow/views.tcl,$(SLICE)/logs/views_tt.log)
 	cp $(SLICE)/final.gds $(SLICE)/views/vaslui_slice.gds
 $(SLICE)/views/vaslui_slice_ss.lib: $(SLICE)/views/vaslui_slice.lef
 

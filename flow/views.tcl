@@ -6,9 +6,15 @@ set views $build_dir/views
 set source [open $::env(SDC)]
 set copy [open $views/views.sdc w]
 foreach line [split [read $source] \n] {
-  if {![regexp {^\s*set_driving_cell} $line]} {
-    puts $copy $line
+  if {[regexp {^\s*set_driving_cell} $line]} {
+    continue
   }
+  # the top's sign-off reads these views in every mode, so scan_en is left
+  # free and keeps its arcs, which a case analysis would drop
+  if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports scan_en\]} $line]} {
+    continue
+  }
+  puts $copy $line
 }
 close $source
 close $copy
