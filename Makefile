@@ -256,22 +256,63 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/gds/vaslui_slice.lef $(TOP_GDS) flow/g
 	$(call stream,$(TOP)/final.def,$(TOP_LEFS),$(TOP_GDS),$(subst $(space),|,$(MACROS)),$@,$(TOP)/logs/gds.log)
 	tail -1 $(TOP)/logs/gds.log
 
-# hand-off views of each level: GDS, netlist, SPEF and the constraints of
-# every mode, and for the slice its LEF and Liberty of each corner
+# hand-off views of each level: GDS, LEF, netlist, SPEF at SS and FF, the
+# constraints of every mode and a timing model of each mode and corner, one
+# corner a session
 HANDOFF_MODES := func shift bist
-.PHONY: slice-handoff top-handoff handoff
-$(SLICE)/handoff/vaslui_slice.spef: $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_VIEWS) flow/handoff.tcl
-	mkdir -p $(SLICE)/handoff
-	$(foreach mode,$(HANDOFF_MODES),$(slice_env) SDC_MODE=$(mode) $(call layout,flow/handoff.tcl,$(SLICE)/logs/handoff_$(mode).log);)
+HANDOFF_CORNERS := SS TT FF
+RUN ?= unnamed
+.PHONY: slice-handoff top-handoff handoff handoff-check handoff-bad-inputs handoff-commit
+
+slice_corner_env = $(slice_env) CORNER=$(1)
+
+# $(call handoff_sessions,ENV,BUILD): the constraints of each mode at SS, then
+# each mode's model at each corner
+handoff_sessions = $(foreach mode,$(HANDOFF_MODES),$(call $(1),SS) HANDOFF_PART=constraints SDC_MODE=$(mode) \
+    $(call layout,flow/handoff.tcl,$(2)/logs/handoff_$(mode).log);) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call $(1),$(corner)) HANDOFF_PART=model SDC_MODE=$(mode) \
+    $(call layout,flow/handoff.tcl,$(2)/logs/handoff_$(mode)_$(call lower,$(corner)).log);))
+
+$(eval $(call stamp,$(SLICE)/stamps/handoff,$(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_SDC) flow/handoff.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(HANDOFF_MODES) $(HANDOFF_CORNERS)))
+$(SLICE)/handoff/vaslui_slice.v: $(SLICE)/stamps/handoff
+	rm -rf $(SLICE)/handoff $(SLICE)/handoff_work
+	mkdir -p $(SLICE)/handoff $(SLICE)/logs
+	$(call handoff_sessions,slice_corner_env,$(SLICE))
 	cp $(SLICE)/final.gds $(SLICE)/handoff/vaslui_slice.gds
-	cp $(SLICE)/views/vaslui_slice.lef $(SLICE)/views/vaslui_slice_*.lib $(SLICE)/handoff/
-slice-handoff: $(SLICE)/handoff/vaslui_slice.spef
-$(TOP)/handoff/vaslui.spef: $(TOP)/final.odb $(TOP)/final.gds flow/handoff.tcl
-	mkdir -p $(TOP)/handoff
-	$(foreach mode,$(HANDOFF_MODES),$(call top_corner_env,SS) SDC_MODE=$(mode) $(call layout,flow/handoff.tcl,$(TOP)/logs/handoff_$(mode).log);)
+	rm -rf $(SLICE)/handoff_work
+slice-handoff: $(SLICE)/handoff/vaslui_slice.v
+	python3 flow/manifest.py $(SLICE)/handoff --run $(RUN)
+
+$(eval $(call stamp,$(TOP)/stamps/handoff,$(TOP)/final.odb $(TOP)/final.gds $(TOP_SDC) flow/handoff.tcl flow/corners.tcl flow/corners_top.tcl $(TOP_VIEWS) $(SLICE)/views/vaslui_slice_tt.lib $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(HANDOFF_MODES) $(HANDOFF_CORNERS)))
+$(TOP)/handoff/vaslui.v: $(TOP)/stamps/handoff
+	rm -rf $(TOP)/handoff $(TOP)/handoff_work
+	mkdir -p $(TOP)/handoff $(TOP)/logs
+	$(call handoff_sessions,top_corner_env,$(TOP))
 	cp $(TOP)/final.gds $(TOP)/handoff/vaslui.gds
-top-handoff: $(TOP)/handoff/vaslui.spef
+	rm -rf $(TOP)/handoff_work
+top-handoff: $(TOP)/handoff/vaslui.v
+	python3 flow/manifest.py $(TOP)/handoff --run $(RUN)
+
+# each level's netlist against its own func model at SS
+handoff-check:
+	PNR_TOOL=$(PNR_TOOL) MODEL_LEVEL=vaslui_slice tests/handoff/model_check.sh
+	PNR_TOOL=$(PNR_TOOL) MODEL_LEVEL=vaslui tests/handoff/model_check.sh
+handoff-bad-inputs:
+	PNR_TOOL=$(PNR_TOOL) tests/handoff/bad_inputs.sh
 handoff: slice-handoff top-handoff
+	$(MAKE) handoff-check
+
+# the committed abstracts, which sign-off's rebuilt check compares with the
+# hand-off just built
+HANDOFF_COMMITTED = $(foreach level,vaslui_slice vaslui,$(level).lef \
+  $(foreach mode,func shift,$(foreach corner,ss tt ff,$(level)_$(mode)_$(corner).lib)))
+handoff-commit:
+	mkdir -p views
+	for file in $(HANDOFF_COMMITTED); do \
+	  level=$${file%%_func_*}; level=$${level%%_shift_*}; level=$${level%.lef}; \
+	  cp build/$$level/handoff/$$file views/$$file || exit 1; \
+	done
+	git status --short views
 
 # top timing at sign-off, every mode at the slow and fast corners
 top-signoff-timing: $(TOP)/final.def $(TOP)/final.gds
