@@ -105,4 +105,32 @@ foreach group $pins_east {
 set east_start [expr {$track - ($east_bits * $pin_pitch_east) / 2}]
 place_column $pins_east $die_width $east_start 1 $pin_pitch_east
 
+# spine guides
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach guide $spine_guides {
+  lassign $guide name x0 x1 inset members exceptions
+  set region [odb::dbRegion_create [block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu [expr {$spine_y0 + $inset}]] [dbu $x1] [dbu [expr {$spine_y1 - $inset}]]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [[block] getInsts] {
+    set inst_name [$inst getName]
+    if {[matches $inst_name $members] && ![matches $inst_name $exceptions]} {
+      $group addInst $inst
+    }
+  }
+  if {[llength [$group getInsts]] == 0} {
+    fail "spine guide $name holds no cells"
+  }
+  puts "spine guide $name: [llength [$group getInsts]] cells, x $x0 to $x1 um, inset $inset um"
+}
+
 save_stage floorplan

@@ -4,7 +4,26 @@ load_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_constrained
 
+# the scan swap makes each twin anew, so at the top the twins are put back
+# into the spine guides of the flops they replace
+set guided {}
+if {$level eq "vaslui"} {
+  foreach group [[block] getGroups] {
+    foreach inst [$group getInsts] {
+      lappend guided [$inst getName] $group
+    }
+  }
+}
 source flow/scan_swap.tcl
+foreach {name group} $guided {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    fail "guided cell $name is gone after the scan swap"
+  }
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+}
 if {[info exists filter_ram_pattern]} {
   source flow/lane_channels.tcl
 }

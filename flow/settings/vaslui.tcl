@@ -87,6 +87,17 @@ set scan_enable_fanout 32
 # placement
 set place_density 0.60
 
+# spine guides
+# a unit named here is held to a box of the spine band: x from and to, and
+# the inset from both slice edges, in um. The placer keeps other cells out of
+# a box, so a box stays small. The input stage sits at the west pins. Boxes
+# for the broadcast's first stage at the die centre and for the packer at the
+# east pins cost 20 ps of slack and 16% of wire (run r15), so the placer
+# places those.
+set spine_guides {
+  {in_stage 0.54 40.0 0.0 {u_in_stage.*} {}}
+}
+
 # port buffers
 set port_buffer BUFx4_ASAP7_75t_R
 set scan_enable scan_en
