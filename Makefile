@@ -361,7 +361,11 @@ doc/images/vaslui_placed.png: $(TOP)/place.odb flow/image.tcl flow/image_scale.p
 	IMAGE_LEFS="$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef" IMAGE_DEF=$(TOP)/place.def IMAGE_RESOLUTION=0.125 IMAGE_PNG=$(TOP)/place.ppm \
 	  $(call picture,$(TOP)/logs/image.log)
 	python3 flow/image_scale.py $(TOP)/place.ppm 4 $@
-images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png
+# the spine band of the placed top, cells coloured by unit, guide boxes dashed
+doc/images/vaslui_spine_placed.png: $(TOP)/place.odb flow/spine_image.py flow/image_scale.py
+	mkdir -p doc/images
+	python3 flow/spine_image.py --def $(TOP)/place.def $(foreach lef,$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef,--lef $(lef)) --out $@
+images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png doc/images/vaslui_spine_placed.png
 
 # static IR drop maps of each level at peak, from its sign-off run, with the
 # die that sign-off measured
