@@ -469,6 +469,62 @@ on the south edge in the west half beside ``lb_write`` and ``window``; and
 ``quad_out`` at the south edge next to the output pins. Macros keep R0 or MY,
 because their pins are on M4 along one vertical edge.
 
+The spine runs along the data flow, west to east. Its units lie as in the
+table, x measured from the west die edge (the die centre is at 302.2 um).
+Every slice pin row faces the spine: in each slice column the pixel pins lie
+28 to 52 um from the slice's west edge, the row and clock pins 54 to 73 um,
+the configuration pins 74 to 108 um and the quad pins 117 to 135 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+   * - ``clk_rst``
+     - clock mux and reset synchronizer at the west edge beside ``clk`` and
+       ``rst_n``; each reset copy beside the unit that it resets
+   * - ``in_stage``
+     - at the west input pins, in a guide box from 0.5 to 40 um
+   * - ``tap``
+     - free; its registers meet ``row_seq`` only through synchronized
+       crossings and test ports with 4 ns
+   * - ``pkt_decode``
+     - west of the centre (about 190 to 220 um), between ``in_stage`` and
+       the units that it feeds
+   * - ``stripe_router``
+     - core near the centre, port s at the pixel pins of slice s
+   * - ``row_seq``
+     - centre, beside ``pkt_decode`` and the broadcast's first stage
+   * - ``cfg_bcast``
+     - first stage beside ``pkt_decode`` and ``row_seq``, each column copy
+       at the configuration pins of its column
+   * - ``out_pack``
+     - the eight FIFOs together in columns 2 and 3, with the output
+       registers east of them; each input register between its slice's
+       quad pins and the FIFOs
+
+The filter-load broadcast reaches all eight slices in two register stages.
+``pkt_decode`` registers a filter write (``filter_valid``, ``filter_addr``,
+``filter_data``), the first stage of ``cfg_bcast`` (``centre``) merges it
+with the sequencer's commands, and one column copy (``column``) for each
+slice column drives the 103 bits of both slices facing each other across
+the spine. The slice registers its configuration pins, so the last hop has
+the 40% of the period given to a slice port. This path is the spine's named
+risk. The column copies sit at their pins, so the long wire is the hop from
+the first stage to the far column copy, which has a whole period.
+
+The FIFOs stay in one group because the packer's round-robin select
+(``turn``) steers a mux over all eight, and that select is the worst path of
+the packer. Spread to their slices, the FIFOs would stretch it across the
+spine, so the input registers and the write data cross it instead, between
+registers.
+
+Only ``in_stage`` is held by a guide box. A box in the placer keeps other
+cells out of its area, so boxes for the broadcast's first stage at the die
+centre and for the packer at the east pins pushed the column copies and the
+packer's input registers off their pins and cost slack and wire length
+(run r15).
+
 Power grid and power
 --------------------
 
