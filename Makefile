@@ -365,7 +365,16 @@ doc/images/vaslui_placed.png: $(TOP)/place.odb flow/image.tcl flow/image_scale.p
 doc/images/vaslui_spine_placed.png: $(TOP)/place.odb flow/spine_image.py flow/image_scale.py
 	mkdir -p doc/images
 	python3 flow/spine_image.py --def $(TOP)/place.def $(foreach lef,$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef,--lef $(lef)) --out $@
-images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png doc/images/vaslui_spine_placed.png
+# the routed top, for the README; routing fills every pixel, so it is drawn
+# coarser than the placed pictures to stay small
+ROUTED_RESOLUTION := 0.25
+ROUTED_SHRINK := 3
+doc/images/vaslui_routed.png: $(TOP)/final.def $(SLICE)/views/vaslui_slice.lef flow/image.tcl flow/image_scale.py
+	mkdir -p doc/images $(TOP)/logs
+	IMAGE_LEFS="$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef" IMAGE_DEF=$(TOP)/final.def IMAGE_RESOLUTION=$(ROUTED_RESOLUTION) IMAGE_PNG=$(TOP)/final.ppm \
+	  $(call picture,$(TOP)/logs/image_routed.log)
+	python3 flow/image_scale.py $(TOP)/final.ppm $(ROUTED_SHRINK) $@
+images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png doc/images/vaslui_spine_placed.png doc/images/vaslui_routed.png
 
 # static IR drop maps of each level at peak, from its sign-off run, with the
 # die that sign-off measured
