@@ -1,7 +1,11 @@
 # Vaslui-SCL
 
 Vaslui-SCL is a learned-filter, edge-aware 2x upscaler for 10-bit luma, built
-on ASAP7 for 1.06 GHz (943 ps). Each input pixel is classified by the
+on ASAP7 for 1.06 GHz (943 ps).
+
+![The routed top level: eight slices in two rows of four beside the routed spine](doc/images/vaslui_routed.png)
+
+Each input pixel is classified by the
 structure tensor of its 5x5 neighbourhood into one of 128 buckets, and each
 of its four output pixels is made by a 21-tap filter chosen by bucket and
 output phase. The design is hierarchical: one slice, `vaslui_slice`, is
