@@ -484,7 +484,7 @@ the configuration pins 74 to 108 um and the quad pins 117 to 135 um.
      - clock mux and reset synchronizer at the west edge beside ``clk`` and
        ``rst_n``; each reset copy beside the unit that it resets
    * - ``in_stage``
-     - at the west input pins, in a guide box from 0.5 to 40 um
+     - at the west input pins
    * - ``tap``
      - free; its registers meet ``row_seq`` only through synchronized
        crossings and test ports with 4 ns
@@ -519,11 +519,14 @@ the packer. Spread to their slices, the FIFOs would stretch it across the
 spine, so the input registers and the write data cross it instead, between
 registers.
 
-Only ``in_stage`` is held by a guide box. A box in the placer keeps other
-cells out of its area, so boxes for the broadcast's first stage at the die
-centre and for the packer at the east pins pushed the column copies and the
-packer's input registers off their pins and cost slack and wire length
-(run r15).
+No unit is held by a guide box, since the placer's result follows the table.
+A box in the placer keeps other cells out of its area, so boxes for the
+broadcast's first stage at the die centre and for the packer at the east
+pins pushed the column copies and the packer's input registers off their
+pins and cost slack and wire length (run r15). A box for ``in_stage`` at the
+west pins gained 65 ps on the input paths at placement, but it also pushed
+the clock mux 20 um south of the ``clk`` pin, and the trunk reached the
+slice pins in 331 ps after the tree, over its 300 ps plan (run r17).
 
 Power grid and power
 --------------------

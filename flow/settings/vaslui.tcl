@@ -90,13 +90,9 @@ set place_density 0.60
 # spine guides
 # a unit named here is held to a box of the spine band: x from and to, and
 # the inset from both slice edges, in um. The placer keeps other cells out of
-# a box, so a box stays small. The input stage sits at the west pins. Boxes
-# for the broadcast's first stage at the die centre and for the packer at the
-# east pins cost 20 ps of slack and 16% of wire (run r15), so the placer
-# places those.
-set spine_guides {
-  {in_stage 0.54 40.0 0.0 {u_in_stage.*} {}}
-}
+# a box. Every box tried cost more than it gained (runs r15 and r17), so the
+# list is empty.
+set spine_guides {}
 
 # port buffers
 set port_buffer BUFx4_ASAP7_75t_R
