@@ -187,9 +187,54 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers, DRC and LVS pass
      - 28,201
      - 5,038
+   * - r15
+     - 04b7d65
+     - ``vaslui``
+     - placement, four runs of spine guide boxes
+     - +58.4 (placement, in_stage box)
+     - 0
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - r16
+     - ac9a98b
+     - ``vaslui_slice``
+     - routed and filled, lane channels (flow)
+     - +38.5 (flow)
+     - 0
+     - +6.8 at FF (flow)
+     - 0
+     - 0 router markers
+     - 24,219
+     - 3,421
+   * - r17
+     - d4fcce3
+     - ``vaslui_slice``
+     - whole sign-off, SIGNOFF PASS (not from a clean checkout)
+     - +42.4 (sign-off)
+     - 0
+     - +5.5 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,219
+     - 3,421
+   * - r17
+     - d4fcce3
+     - ``vaslui``
+     - routed and filled; sign-off in part, without DRC
+     - +76.3 (flow)
+     - 0
+     - +9.1 at FF (flow)
+     - 0
+     - 0 router markers
+     - 28,224
+     - 5,138
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
 ``r07_slice_route.rst``, r08 in ``r08_top_route.rst``, r09 and r10 in
 ``r09_signoff.rst``, r11 in ``r11_make_signoff.rst``, r12 in
-``r12_clock_trunk.rst``, r13 and r14 in ``r13_r14_outline.rst``.
+``r12_clock_trunk.rst``, r13 and r14 in ``r13_r14_outline.rst``, r15 in ``r15_spine.rst``, r16 in
+``r16_lanes.rst``, r17 in ``r17_lanes_signoff.rst``.

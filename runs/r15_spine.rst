@@ -41,7 +41,7 @@ c. the centre and packer boxes inset 8.1 um from the slice edges, leaving
      [INFO GPL-0047] Routing estimate: top 1% at 1.584 of the target, top 5% 1.446 horizontal, 1.093 vertical, wire 357001 um.
 
 d. ``in_stage`` alone, in a box from 0.54 to 40 um at the west pins. This
-   is the committed plan (commit a64696b)::
+   is the committed plan (commit 04b7d65)::
 
      [INFO GPL-0047] Routing estimate: top 1% at 0.976 of the target, top 5% 0.858 horizontal, 0.464 vertical, wire 283489 um.
      setup_wns_ps 58.4
@@ -58,7 +58,7 @@ placement stage reports it. The broadcast and packer paths were read with
      - r14, before (4a3fd31)
      - r15 b
      - r15 c
-     - r15 d (a64696b)
+     - r15 d (04b7d65)
    * - legalized HPWL after repair
      - 294,703 um
      - 429,064 um

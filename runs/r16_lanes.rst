@@ -10,9 +10,9 @@ gate and the tree's buffer after it stood about 45 um from the RAM's clock
 pin, which is at the far (north) end of the pin edge. That wire gave 51 to
 56 ps of clock slew at the pin.
 
-r16 is the slice flow of the working tree that adds ``flow/lane_channels.tcl``
-and ``flow/channel_place.tcl``, run to the routed, filled layout. It did not
-run sign-off.
+r16 is the slice flow of commit ac9a98b, which adds
+``flow/lane_channels.tcl`` and ``flow/channel_place.tcl``, run to the routed,
+filled layout. Its sign-off is run r17.
 
 - Before global placement, each RAM's clock gate is placed in the channel
   beside its clock pin, and the lane's mux cells (the cells of
@@ -36,7 +36,7 @@ no channel figure is given beyond the whole slice's zero.
 
 Figures from ``make slice-lanes`` (``flow/report_lanes.tcl``) on the routed
 slice, one mode and one corner a session, r14 from its build (commit
-4a3fd31) and r16 from the working tree. Slews and distances are for the six
+4a3fd31) and r16 from commit ac9a98b. Slews and distances are for the six
 filter RAMs. The latency and skew columns are those of
 ``report_clock_latency`` over every clock pin, SRAMs included, with the
 derates. The read path runs from a filter RAM's read data through the lane
@@ -301,6 +301,6 @@ leaves, and TT setup fell by 41 ps. The read path lost 10 to 30 ps, since the
 mux now drives the wire down to ``mac_coef``, and keeps over 430 ps of
 slack. The M5 and M6 straps over the channels did not bind.
 
-Not checked in r16: sign-off of the slice and the top, flat timing, and the
-project's netlist checks. The hold figure at FF is the flow's, and sign-off
-read r14's 0.1 ps worse than the flow.
+Not checked in r16: flat timing and the project's netlist checks. The hold
+figure at FF is the flow's. Sign-off of the same layout (run r17) read
+5.5 ps.

@@ -13,15 +13,15 @@ vaslui,setup_slack_ns,0.05131
 vaslui,synth_cells,19027
 vaslui,timed_endpoints,54407
 vaslui,wire_length_um,333857
-vaslui_slice,cell_area_um2,3424.3
+vaslui_slice,cell_area_um2,3420.69
 vaslui_slice,core_area_um2,17012.7
 vaslui_slice,die_area_um2,17296.3
 vaslui_slice,excepted_endpoints,0
 vaslui_slice,exceptions,3
-vaslui_slice,hold_slack_ns,0.011127
+vaslui_slice,hold_slack_ns,0.00548
 vaslui_slice,period_ns,0.943
-vaslui_slice,power_mw,18.9395
-vaslui_slice,setup_slack_ns,0.046277
+vaslui_slice,power_mw,18.9742
+vaslui_slice,setup_slack_ns,0.042396
 vaslui_slice,synth_cells,21488
 vaslui_slice,timed_endpoints,22708
-vaslui_slice,wire_length_um,157170
+vaslui_slice,wire_length_um,150122

@@ -13,12 +13,14 @@ hardened once and placed eight times beside a spine of top logic, `vaslui`,
 with 80 SRAMs in all. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-![The top level after placement: eight slices in two rows of four, the lower row mirrored, beside the spine](doc/images/vaslui_placed.png)
-
-The design is signed off: in run r14, `make signoff` from a clean checkout
+The design was signed off in run r14: `make signoff` from a clean checkout
 of commit 4a3fd31 gave SIGNOFF PASS at both levels, and every script of the
 project's own passed on the same layouts. Power and IR drop rest on the
-SRAMs' typical-only Liberty and are estimates.
+SRAMs' typical-only Liberty and are estimates. The layout has changed since:
+the lane mux and the filter RAM clock gates now sit in the slice's lane
+channels (run r16), and the slice's timing views keep the arcs of `scan_en`.
+These layouts have not yet passed a whole `make signoff`; what was run on
+them is listed under Status (run r17).
 
 ## Targets and results
 
@@ -32,6 +34,9 @@ Liberty, so power and IR drop are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `clk` | 943 ps | slice setup +46.3 ps, hold +11.1 ps; top setup +51.3 ps, hold +9.5 ps (sign-off); flat setup +41.1 ps, hold +9.5 ps | r14 |
+| Clock `clk`, present slice layout (lane channels) | 943 ps | slice setup +42.4 ps, hold +5.5 ps (sign-off, SIGNOFF PASS) | r17 |
+| Filter RAM clock slew | within 60 ps | 14 to 21 ps at SS, TT and FF in every mode (was 51 to 56 ps) | r16 |
+| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | slice 17,296.3 um2 (goal passed in r17), top 182,777 um2 (r14, same outline) | r17, r14 |
 | Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r14 |
 | Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r14 |
 | Insertion delay | at most 600 ps | 439.8 ps, flat | r14 |
@@ -84,17 +89,34 @@ Closed:
   every chain and BIST through the TAP (`tests/netlist`), latency
   (`tests/latency`), the SRAM power rule (`tests/power`) and the level
   metrics (`tests/metrics`), each seen to fail on a faulty input
+- the lane mux and each filter RAM's clock gate and last clock buffer in
+  the lane channels, as the specification places them: clock slew at the
+  filter RAM pins 14 to 21 ps, was 51 to 56 ps (run r16,
+  `runs/r16_lanes.rst`)
+- the spine's plan in the specification's Floorplan section, with the
+  filter-load broadcast's path and stages; the placer's result follows it,
+  and the guide boxes tried cost more than they gained (runs r15 and r17)
+- the slice's timing views keep the setup and hold arcs of `scan_in` and
+  `scan_en` (written without case analysis on `scan_en`), with every func
+  arc unchanged
 
-Open: nothing; `signoff/pending` is empty.
+Open (`signoff/pending` is empty; these items have no sign-off failure
+behind them, only work not yet done):
 
-Weaknesses that no check fails:
-
-- power and IR drop rest on the SRAMs' typical-only Liberty, and DRC runs on
-  a sample of windows (379 of 1,891 at the top)
-- the lane mux is not in the channels between the filter RAM pairs, which
-  the floorplan keeps empty; the filter RAMs' last clock buffers stand about
-  42 um from their pins
-- top mutant survivors 10 and 109 rest on arguments, not proofs
+- a whole `make signoff` from a clean checkout of the present layouts, with
+  the die area goals of both levels in; r17 ran sign-off on them in part
+  (see `runs/r17_lanes_signoff.rst`)
+- hand-off: `make handoff` writes each level's LEF, Liberty of func, shift
+  and bist at SS, TT and FF, SPEF, netlist, SDC and a manifest, but it has
+  run through only at the slice; the top's views, the model check of the
+  top's Liberty (`tests/handoff`, written, never run), the committed
+  abstracts with their `[[rebuilt]]` entries, and the integration notes are
+  not done
+- release 1.0 is not named
+- a top bench test that starts BIST with an odd count in every `out_pack`
+  FIFO is not in; the case stays untested
+- top mutant survivors 10 and 109 rest on arguments, not proofs; a bounded
+  proof of 10 on `stripe_router` did not end in ten minutes
 
 ## Building and testing
 
@@ -106,7 +128,7 @@ is downloaded.
     make slice-place     # slice: synthesis, floorplan, power grid, scan, placement
     make top-place       # top, with the slice's abstract
     make slice-gds top-gds slice-views   # both levels to GDS, and the slice's views
-    make handoff         # GDS, netlist, SPEF and each mode's SDC of both levels, the slice's LEF and Liberty
+    make handoff         # each level's GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC and manifest
     make signoff         # every level to GDS, sign-off at each, and the own checks
     make ci              # the test command that CI runs
 
