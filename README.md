@@ -118,6 +118,16 @@ behind them, only work not yet done):
 - top mutant survivors 10 and 109 rest on arguments, not proofs; a bounded
   proof of 10 on `stripe_router` did not end in ten minutes
 
+Weaknesses that no check fails:
+
+- power and IR drop rest on the SRAMs' typical-only Liberty, and DRC runs on
+  a sample of windows (379 of 1,891 at the top)
+- hold at FF inside the slice fell from 11.1 to 5.5 ps at sign-off with the
+  lane channels (r17), under the 10 ps that repair leaves, and flat timing,
+  not yet run on it, read hold inside a block 4 to 6 ps worse before
+- static IR drop inside the slice rose from 0.19% to 0.30% at peak (r17),
+  against its 0.8% share
+
 ## Building and testing
 
 The project needs the `signoff` command (the project's sign-off), and the
