@@ -1,0 +1,473 @@
+Vaslui-SCL integration
+======================
+
+Vaslui-SCL is a learned-filter, edge-aware 2x upscaler for 10-bit luma,
+hardened on ASAP7 for ``clk`` at 943 ps (1.06 GHz). The block ``vaslui`` is
+a spine of top logic with eight placed copies of one hardened slice,
+``vaslui_slice``, and 80 SRAMs in all.
+
+Figures name their run. Run r14 is ``make signoff`` from a clean checkout of commit
+4a3fd31, which gave SIGNOFF PASS at both levels. Run r17 is the present
+layout from commit d4fcce3, with the lane mux and filter RAM clock gates in
+the slice's lane channels. The slice of r17 gave SIGNOFF PASS, and the top
+of r17 has no whole sign-off run.
+
+Views
+-----
+
+``make handoff`` builds the views of each level, one timing session for
+each mode and corner, and writes them with a manifest to the level's
+``handoff`` folder in the build area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files (``LEVEL`` is ``vaslui`` or ``vaslui_slice``)
+   * - layout
+     - ``LEVEL.gds``
+   * - abstract
+     - ``LEVEL.lef``
+   * - timing model
+     - ``LEVEL_MODE_CORNER.lib`` for the modes func, shift and bist at the
+       corners ss, tt and ff
+   * - netlist
+     - ``LEVEL.v``
+   * - parasitics
+     - ``LEVEL_ss.spef`` and ``LEVEL_ff.spef``, of func
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` and ``LEVEL_bist.sdc``
+   * - manifest
+     - ``manifest.txt``: run name, commit, whether the tree was dirty, and
+       the size and SHA-256 of every file
+
+``make handoff RUN=name`` records the run name in the manifest. After both
+levels are written, ``make handoff`` checks each level's netlist against its
+own func model at SS. The kit's rules hold one RC model, so the SS and FF
+parasitics are the same extraction.
+
+Note that at the time of writing the top's views have not been built
+through. ``make handoff`` has run to the end only at the slice, the model
+check of the top's Liberty has never run, and no committed abstracts exist
+yet (``make handoff-commit`` would copy each level's LEF and its func and
+shift Liberty at every corner into ``views/``). Until they exist, the chip
+team must build the views from a named commit and keep the manifest with
+them.
+
+Outline and pins
+----------------
+
+The die of ``vaslui`` is 604.422 x 302.4 um (182,777 um2, run r14, the same
+outline in r17), and the slice die is 141.102 x 122.58 um. The slices stand
+in two rows of four beside a horizontal spine 40 um high, and the top routes
+M1 to M7, with M8 and M9 for power only.
+
+Every signal pin is on M4, at the west or east die edge, within the spine's
+height. The table gives the pins of the routed top of run r14, with y
+measured from the south die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Pins
+     - Edge
+     - y (um)
+   * - ``in_valid``, ``in_type[1:0]``, ``in_data[19:0]``
+     - in
+     - 23
+     - west
+     - 153.948 to 167.196
+   * - ``in_ready``
+     - out
+     - 1
+     - west
+     - 154.524
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - 152.220
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - 151.068
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - 4
+     - west
+     - 147.612 to 149.916
+   * - ``tdo``
+     - out
+     - 1
+     - west
+     - 148.188
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 2
+     - west
+     - 145.308 to 145.884
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - west
+     - 139.548 to 143.580
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - west
+     - 134.940 to 138.972
+   * - ``out_ready``
+     - in
+     - 1
+     - east
+     - 133.356
+   * - ``out_valid``, ``out_sof``, ``out_eol``, ``out_data[79:0]``
+     - out
+     - 83
+     - east
+     - 132.924 to 168.780
+   * - ``VDD``, ``VSS``
+     - supply
+     - 96 straps each
+     - whole width
+     - M9, full height
+
+Every signal port is registered next to its pin. Port functions are in the
+Vaslui-SCL interface (Top level ports).
+
+Clocks
+------
+
+``clk`` is the core clock at 943 ps. ``tck`` is the test clock at 10 ns and
+is asynchronous to ``clk``. Both enter on the west edge. A clock mux at the
+root passes ``tck`` to the whole core when ``test_mode`` is 1, and the TAP
+runs on raw ``tck``. Inside the block, a placed trunk and H-tree reach the
+eight slice clock pins, and each slice grows its own tree.
+
+The insertion delay is the arrival of ``clk`` at every flop and SRAM clock
+pin, from the ``clk`` pin, with the derates taken off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - insertion, earliest to latest
+     - 376.1 to 439.8 ps
+     - 250.2 to 296.5 ps
+     - flat timing of both levels, run r14
+   * - skew
+     - 63.7 ps
+     - 46.3 ps
+     - flat timing of both levels, run r14
+   * - insertion, earliest to latest
+     - 369.7 to 431.5 ps
+     - 243.5 to 287.6 ps
+     - the flow's final timing of the top, run r14
+   * - skew
+     - 61.8 ps
+     - 44.1 ps
+     - the flow's final timing of the top, run r14
+   * - trunk and H-tree to the slice pins
+     - 261.2 ps
+     -
+     - run r14 (260.0 ps in r17)
+
+The specification allows at most 600 ps of insertion at SS and 100 ps of
+skew over the whole block. The flow's figures of r14 are its estimate from
+the top with the slices' timing views, and the flat figures come from both
+routed netlists with their parasitics. The flat timing of r17 has not been run.
+
+Port budgets
+------------
+
+Every budget is the time outside the block, in either direction, against
+the mean arrival of the named clock at the block's port registers, so the
+chip's registers that face the block must be balanced to the block's
+insertion delay. Every minimum is 0 ps, so every clocked
+port keeps a hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func and bist (ps)
+     - shift (ps)
+   * - ``in_valid``, ``in_type``, ``in_data``, ``in_ready``
+     - ``clk``; ``tck`` in shift
+     - 470
+     - 4,000
+   * - ``out_ready``, ``out_valid``, ``out_data``, ``out_sof``, ``out_eol``
+     - ``clk``; ``tck`` in shift
+     - 380
+     - 4,000
+   * - ``scan_in``
+     - ``clk``; ``tck`` in shift
+     - 377
+     - 4,000
+   * - ``scan_out``
+     - ``tck`` in shift
+     - not timed
+     - 4,000
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 4,000
+     - 4,000
+   * - ``rst_n``, ``trst_n``
+     - none
+     - at most 943 to the first flop, no hold
+     - at most 943, no hold
+   * - ``test_mode``, ``scan_en``
+     - none
+     - static at 0
+     - static at 1
+
+``tdo`` changes on the falling edge of ``tck`` and is sampled on the rising
+one. ``scan_out`` shows the last chain flop of each slice in func and bist,
+which nothing samples, so it is timed in shift alone.
+
+The budgets hold under these conditions:
+
+- every input driven by ``BUFx4_ASAP7_75t_R``, every output loaded with
+  10 fF
+- 30 ps setup and 8 ps hold uncertainty on both clocks
+- 5% early and late derates on cells and nets
+- transitions of at most 200 ps on every net
+
+In run r14 every port budget passed sign-off at both levels in every mode
+at SS, TT and FF.
+
+Supplies and power
+------------------
+
+``VDD`` and ``VSS`` are the block's only supply pins, each 96 vertical M9
+straps 1.6 um wide across the whole height, one pair every 6.25 um. Below
+them run M8 and M9 meshes for power, M7 straps from M6 to M8, and in each
+slice M5 and M6 straps over M1 and M2 rails.
+
+The block is fed from a bump array at a 50 um pitch over the outline, 12
+columns by 6 rows with 16 um pads, VDD and VSS alternating in a checkerboard
+(36 each). The first bump is at (27.211, 26.200) um and the last at
+(577.211, 276.200) um. ``make bumps`` writes the bump map from the outline.
+
+Static IR drop is budgeted at 3% of the supply at 1.25 times peak power,
+which is 2.4% at peak because the drop is linear in current. The block takes
+1.6% in the top and 0.8% inside a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget at peak
+     - Run r14
+     - Run r17
+   * - static IR drop, top
+     - 1.6%
+     - 0.35%
+     - not run
+   * - static IR drop, inside a slice
+     - 0.8%
+     - 0.19%
+     - 0.30%
+   * - power, whole block
+     -
+     - 158.4 mW
+     - not run
+   * - power, one slice
+     -
+     - 18.94 mW
+     - 18.97 mW
+
+Peak power is taken on the top bench's workload (``test=workload``),
+full-rate noise texture in steady state. Of the 158.4 mW, 151.5 mW is in the
+SRAMs.
+
+Resets
+------
+
+``rst_n`` resets the core and is active low. It passes two synchronizer
+flops on the core clock, so it acts only while the core clock runs, and
+both of its edges reach every flop on the same edge, four or five rising
+edges of ``clk`` after the pin changes. The core's reset flops use a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+
+``trst_n`` resets the TAP asynchronously and is active low. It does not
+reset the ``clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - ``rst_n`` low
+     - at least 2 rising edges of ``clk``, with ``clk`` running
+   * - ``trst_n`` low
+     - at least one ``tck`` period (10 ns), with ``tms`` high while it is
+       released
+   * - order at power-up
+     - both asserted, ``rst_n`` released no earlier than ``trst_n``
+   * - ``test_mode`` during reset
+     - 0, or ``tck`` running, since in shift mode the core clock is ``tck``
+
+``rst_n`` must not be released before ``trst_n``, because the core's BIST
+request detector samples the TAP's request bit, which is unknown until
+``trst_n`` has acted. ``in_ready`` and ``out_valid`` are low while the logic
+behind them is in reset, and beats accepted before the reset takes effect
+are lost. The filter RAMs and line buffers keep their contents through
+``rst_n``.
+
+Test
+----
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - ``scan_en``
+     - Mode
+     - Core clock
+   * - 0
+     - 0
+     - func or bist
+     - ``clk``
+   * - 1
+     - 1
+     - shift
+     - ``tck``
+
+``test_mode`` is static. There are eight scan chains, chain n from
+``scan_in[n]`` through a segment of the spine and then ``u_slice``\ n to
+``scan_out[n]``. Each slice holds 3,333 scan flops and the spine 8,188, and
+each chain inverts the data. The TAP and the synchronizers are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan flops (run r14)
+   * - 0 to 6
+     - 4,357 each
+   * - 7
+     - 4,353
+
+The chain lengths were measured by shifting 256 bits through every chain of
+the routed netlists in run r14.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP follows the IEEE 1149.1 state machine with a four-bit instruction
+register, which captures 0001 and is reset to IDCODE in Test-Logic-Reset.
+Every register shifts least significant bit first, and any other code
+selects BYPASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IR
+     - Register
+     - Bits
+     - Use
+   * - 0001
+     - IDCODE
+     - 32
+     - captures 0x15C1A001
+   * - 0010
+     - BIST_CTRL
+     - 1
+     - captures the request bit, and Update-DR loads it with the shifted
+       bit; a rise from 0 to 1 starts BIST
+   * - 0011
+     - BIST_STATUS
+     - 81
+     - bit 0 done, bit 1 + 10s + m fail of macro m of slice s; read only
+   * - 0100
+     - ERROR_STATUS
+     - 7
+     - sticky error flags of the ``clk`` domain; read only
+   * - other
+     - BYPASS
+     - 1
+     - captures 0
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs at speed on ``clk``, with ``test_mode`` and ``scan_en`` at 0
+(the bist mode of the constraints). The procedure is:
+
+1. Shift 0010 into the instruction register.
+2. Write BIST_CTRL with 1, after writing 0 if it already holds 1.
+3. Shift 0011 into the instruction register and read BIST_STATUS until
+   bit 0 (done) is 1.
+4. Read the 80 fail bits, which are valid only with done.
+5. Load the filters again before the next frame, because the March leaves
+   test patterns in the filter RAMs and line buffers.
+
+On the start the block drops ``in_ready``, lets the windows in flight leave,
+abandons the frame and runs March C- on every slice's ten macros at once. In
+run r14 a slice's routed netlist set done after 2,564 ``clk`` cycles. The run through the TAP passed on the routed netlists of both levels
+and failed on exactly the macro made faulty. A run stopped by ``rst_n``
+never sets done.
+
+Sign-off and what it did not check
+----------------------------------
+
+The block rests on run r14: SIGNOFF PASS at both levels, then flat timing of
+both levels in every mode at SS and FF, the netlist checks of reset, scan
+and BIST, latency and the SRAM power rule, all passing on the same
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r14
+     - Run r17
+   * - slice setup, SS (sign-off)
+     - +46.3 ps
+     - +42.4 ps
+   * - slice hold, FF (sign-off)
+     - +11.1 ps
+     - +5.5 ps
+   * - top setup, SS (sign-off)
+     - +51.3 ps
+     - not run whole
+   * - top hold, FF (sign-off)
+     - +9.5 ps
+     - not run whole
+   * - flat setup, SS
+     - +41.1 ps
+     - not run
+   * - flat hold, FF
+     - +9.5 ps
+     - not run
+   * - flat hold from the input ports, FF
+     - +37.6 ps
+     - not run
+   * - flat hold to the output ports, FF
+     - +62.2 ps
+     - not run
+
+These points were not checked, and the chip team must allow for them:
+
+- The SRAMs' Liberty is typical only. Power and IR drop are therefore
+  estimates, and flat timing puts a 10% derate on the SRAMs.
+- DRC at the top ran on 379 of 1,891 windows in r14 and left out 387,832
+  markers in 17 rules that stock blocks break too.
+- Hold inside the slice fell to +5.5 ps at FF in r17, under the 10 ps that
+  repair leaves. Flat timing read hold inside a block 4 to 6 ps worse than
+  the block alone in earlier runs and has not been run on r17, so the
+  present layout may have no hold margin left in the slices.
+- The top of r17 ran sign-off without DRC, bench, coverage and mutants, and
+  its views and a clean ``make signoff`` of the present layouts are still
+  to come.
