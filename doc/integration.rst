@@ -46,13 +46,16 @@ levels are written, ``make handoff`` checks each level's netlist against its
 own func model at SS. The kit's rules hold one RC model, so the SS and FF
 parasitics are the same extraction.
 
-Note that at the time of writing the top's views have not been built
-through. ``make handoff`` has run to the end only at the slice, the model
-check of the top's Liberty has never run, and no committed abstracts exist
-yet (``make handoff-commit`` would copy each level's LEF and its func and
-shift Liberty at every corner into ``views/``). Until they exist, the chip
-team must build the views from a named commit and keep the manifest with
-them.
+In run r17 ``make slice-handoff top-handoff`` wrote every view of both
+levels. The model check then ran once and failed: the data ports of both
+levels agree with their netlists within 0.05 ps, but the rows of the clock
+ports (``clk``, ``tck``) and of three outputs (the slice's ``bist_fail[4]``
+and ``bist_fail[5]``, the top's ``in_ready``) differ by 80 to 6,000 ps. The
+cause, in the models or in the check, is not yet found, so the timing
+models are not yet fit for use. No committed abstracts exist yet
+(``make handoff-commit`` would copy each level's LEF and its func and shift
+Liberty at every corner into ``views/``). Until they exist, the chip team
+must build the views from a named commit and keep the manifest with them.
 
 Outline and pins
 ----------------

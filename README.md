@@ -107,11 +107,12 @@ behind them, only work not yet done):
   the die area goals of both levels in; r17 ran sign-off on them in part
   (see `runs/r17_lanes_signoff.rst`)
 - hand-off: `make handoff` writes each level's LEF, Liberty of func, shift
-  and bist at SS, TT and FF, SPEF, netlist, SDC and a manifest, but it has
-  run through only at the slice; the top's views, the model check of the
-  top's Liberty (`tests/handoff`, written, never run), the committed
-  abstracts with their `[[rebuilt]]` entries, and the integration notes are
-  not done
+  and bist at SS, TT and FF, SPEF, netlist, SDC and a manifest (run r17 at
+  both levels). Its model check (`tests/handoff`) fails: data ports agree
+  within 0.05 ps, but the clock ports and three outputs differ by 80 to
+  6,000 ps, cause not found. The committed abstracts with their
+  `[[rebuilt]]` entries, and the timing, IR and BIST records are not done;
+  the integration notes are in `doc/integration.rst`
 - release 1.0 is not named
 - a top bench test that starts BIST with an odd count in every `out_pack`
   FIFO is not in; the case stays untested
