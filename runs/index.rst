@@ -223,10 +223,10 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
    * - r17
      - d4fcce3
      - ``vaslui``
-     - routed and filled; sign-off in part, without DRC
-     - +76.3 (flow)
+     - routed and filled; sign-off of all but DRC, bench, coverage and mutants, passed but for the bench's goal
+     - +76.6 (sign-off)
      - 0
-     - +9.1 at FF (flow)
+     - +8.9 at FF (sign-off)
      - 0
      - 0 router markers
      - 28,224

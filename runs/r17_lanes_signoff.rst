@@ -80,7 +80,40 @@ the top routed with no router violation:
      - 5,038.3 um2
      - 5,138.2 um2
 
-The top's sign-off in r17 ran without DRC, bench, coverage and mutants
-(those three depend on the RTL alone, which is unchanged, and CI ran them
-on this RTL). Its result is below where it ended in time; the top has no
-whole sign-off run on this layout.
+The top's sign-off in r17 ran every check but DRC, bench, coverage and
+mutants (``--only``, 46 minutes at six threads). Bench, coverage and mutants
+depend on the RTL alone, which is unchanged, and CI ran them on it. Every
+check that ran passed but goals: the die area goal passed (182,777 um2
+against at most 182,800), and the throughput goal failed only because its
+figure comes from the bench, which this run left out::
+
+  PASS  slack        63 of 63 items passed, 1893 s
+  PASS  clocks       21 of 21 items passed, 2523 s
+  PASS  ir           2 of 2 items passed, 2629 s
+  PASS  levels       1 of 1 items passed, 0 s
+  ERROR goals        1 of 2 items passed, 0 s
+        error bench_mpixel_per_s: this run measured no figure bench_mpixel_per_s
+  figures: ... power_mw=158.85 ... setup_slack_ns=0.076593 hold_slack_ns=0.008937 ...
+  SIGNOFF FAIL vaslui (not signed off): 24 passed; failed: goals; not applicable: record; not run: bench, coverage, mutants, frozen, antenna, drc, rebuilt, faults
+
+Top at sign-off in r17: setup +76.6 ps (r14 +51.3), hold +8.9 ps at FF
+(r14 +9.5), IR drop 0.35% at peak, power 158.9 mW. Its figures are recorded
+in ``runs/signoff.csv``. The top has no whole sign-off run on this layout,
+and DRC, flat timing and the netlist checks did not run on it.
+
+``make slice-handoff top-handoff RUN=r17`` then wrote every view of both
+levels, and the model check (``make handoff-check``) failed at both levels:
+every data port agreed with the netlist within 0.05 ps, but the clock ports
+and the slice's ``bist_fail[4]`` and ``bist_fail[5]`` and the top's
+``in_ready`` did not::
+
+  FAIL setup slack of clk: netlist 38.48 ps, model -42.73 ps
+  FAIL setup slack of bist_fail[4]: netlist 228.40 ps, model -42.73 ps
+  model check: 13 passed, 3 failed
+  FAIL setup slack of in_ready: netlist 112.02 ps, model -678.57 ps
+  FAIL hold slack of tck: netlist 53.08 ps, model 6083.04 ps
+  model check: 12 passed, 4 failed
+
+The failing outputs share the clock port's figure in the model, which
+points at the way the check or the model treats arcs from the clock port.
+The cause was not found in this run.

@@ -1,18 +1,18 @@
 name,figure,value
 vaslui,bench_mpixel_per_s,8462.2
-vaslui,cell_area_um2,5038.32
+vaslui,cell_area_um2,5138.15
 vaslui,core_area_um2,181799
 vaslui,die_area_um2,182777
 vaslui,excepted_endpoints,1441
 vaslui,exceptions,15
-vaslui,hold_slack_ns,0.009543
+vaslui,hold_slack_ns,0.008937
 vaslui,max_delays_ns,0.943
 vaslui,period_ns,0.943
-vaslui,power_mw,158.419
-vaslui,setup_slack_ns,0.05131
+vaslui,power_mw,158.85
+vaslui,setup_slack_ns,0.076593
 vaslui,synth_cells,19027
 vaslui,timed_endpoints,54407
-vaslui,wire_length_um,333857
+vaslui,wire_length_um,332060
 vaslui_slice,cell_area_um2,3420.69
 vaslui_slice,core_area_um2,17012.7
 vaslui_slice,die_area_um2,17296.3

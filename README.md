@@ -34,7 +34,7 @@ Liberty, so power and IR drop are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `clk` | 943 ps | slice setup +46.3 ps, hold +11.1 ps; top setup +51.3 ps, hold +9.5 ps (sign-off); flat setup +41.1 ps, hold +9.5 ps | r14 |
-| Clock `clk`, present slice layout (lane channels) | 943 ps | slice setup +42.4 ps, hold +5.5 ps (sign-off, SIGNOFF PASS) | r17 |
+| Clock `clk`, present layouts (lane channels) | 943 ps | slice setup +42.4 ps, hold +5.5 ps (sign-off, SIGNOFF PASS); top setup +76.6 ps, hold +8.9 ps (sign-off without DRC, bench, coverage and mutants) | r17 |
 | Filter RAM clock slew | within 60 ps | 14 to 21 ps at SS, TT and FF in every mode (was 51 to 56 ps) | r16 |
 | Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | slice 17,296.3 um2 (goal passed in r17), top 182,777 um2 (r14, same outline) | r17, r14 |
 | Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r14 |
@@ -104,8 +104,10 @@ Open (`signoff/pending` is empty; these items have no sign-off failure
 behind them, only work not yet done):
 
 - a whole `make signoff` from a clean checkout of the present layouts, with
-  the die area goals of both levels in; r17 ran sign-off on them in part
-  (see `runs/r17_lanes_signoff.rst`)
+  the die area goals of both levels in; r17 ran the slice's sign-off whole
+  (SIGNOFF PASS) and the top's without DRC, bench, coverage and mutants,
+  where every check passed but the throughput goal, whose figure comes from
+  the bench (see `runs/r17_lanes_signoff.rst`)
 - hand-off: `make handoff` writes each level's LEF, Liberty of func, shift
   and bist at SS, TT and FF, SPEF, netlist, SDC and a manifest (run r17 at
   both levels). Its model check (`tests/handoff`) fails: data ports agree
