@@ -20,7 +20,7 @@ SRAMs' typical-only Liberty and are estimates. The layout has changed since:
 the lane mux and the filter RAM clock gates now sit in the slice's lane
 channels (run r16), and the slice's timing views keep the arcs of `scan_en`.
 These layouts have not yet passed a whole `make signoff`; what was run on
-them is listed under Status (run r17).
+them is listed under Status (run r17, commit d4fcce3).
 
 ## Targets and results
 
