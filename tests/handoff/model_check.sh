@@ -43,4 +43,4 @@ python3 tests/handoff/model_ports.py constraints "$work/ports.sdc" "$work/refere
 session model || exit 1
 echo "reference pins (clock arrival early, late in ps):"
 sed 's/^/  /' "$work/references.txt"
-python3 tests/handoff/model_ports.py compare "$work/netlist_slacks.txt" "$work/model_slacks.txt" --margin "$margin" | tee "$work/summary.txt"
+python3 tests/handoff/model_ports.py compare "$work/netlist_slacks.txt" "$work/model_slacks.txt" --margin "$margin" --clocks "$work/ports.sdc" | tee "$work/summary.txt"

@@ -36,6 +36,10 @@ if {$part eq "netlist"} {
   read_verilog $::env(MODEL_NETLIST)
   link_design $level
   read_spef $::env(MODEL_SPEF)
+
+  # a model holds no clock tree to share with the reference pin, so its arcs
+  # are compared without the reconvergence credit
+  set ::sta_crpr_enabled 0
   report_tns
   read_constraints $::env(MODEL_SDC)
   write_sdc -no_timestamp $out/ports.sdc
