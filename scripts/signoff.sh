@@ -6,6 +6,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${SIGNOFF_THREADS:-8}
+# SIGNOFF_RELEASE=1 runs each level against the release bars
+release=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
 source scripts/steps.sh || exit 1
@@ -17,8 +22,9 @@ level_inputs() {
   local level=$1
   shift
   {
-    git ls-files -z rtl tb constraints signoff designs model tests/cases ':!signoff/reports' | xargs -0 sha256sum
+    git ls-files -z rtl tb constraints signoff designs model tests/cases views ':!signoff/reports' | xargs -0 sha256sum
     sha256sum "$@"
+    echo "${release[*]}"
   } | sha256sum | cut -d' ' -f1
 }
 
@@ -35,7 +41,7 @@ signoff_level() {
   else
     rm -f "$stamp"
     mkdir -p build/signoff_stamps "$out"
-    signoff run "signoff/$level.toml" -j "$threads" --record > "build/signoff_stamps/$level.log" 2>&1
+    signoff run "signoff/$level.toml" -j "$threads" --record "${release[@]}" > "build/signoff_stamps/$level.log" 2>&1
     cp "build/signoff_stamps/$level.log" "$out/run.log"
     cat "$out/run.log"
     echo "$hash" > "$stamp"
@@ -45,18 +51,31 @@ signoff_level() {
 
 slice=build/vaslui_slice
 top=build/vaslui
-slice_layout=(build/vaslui_slice/synth.v build/vaslui_slice/final.def build/vaslui_slice/final.gds)
+# the hand-off views that the rebuilt check compares with the committed ones
+handoff_views() {
+  local level=$1
+  echo "build/$level/handoff/$level.lef"
+  local mode corner
+  for mode in func shift; do
+    for corner in ss tt ff; do
+      echo "build/$level/handoff/${level}_${mode}_$corner.lib"
+    done
+  done
+}
+slice_layout=(build/vaslui_slice/synth.v build/vaslui_slice/final.def build/vaslui_slice/final.gds $(handoff_views vaslui_slice))
 top_layout=(build/vaslui/synth.v build/vaslui/final.def build/vaslui/final.gds
   build/vaslui_slice/views/vaslui_slice.lef build/vaslui_slice/views/vaslui_slice_ss.lib
-  build/vaslui_slice/views/vaslui_slice_tt.lib build/vaslui_slice/views/vaslui_slice_ff.lib)
+  build/vaslui_slice/views/vaslui_slice_tt.lib build/vaslui_slice/views/vaslui_slice_ff.lib $(handoff_views vaslui))
 
 # layout and sign-off, slice first, since the top's levels check reads the
 # slice's run
 step slice_layout make slice-gds slice-views
+step slice_handoff make slice-handoff
 step slice_signoff signoff_level vaslui_slice "${slice_layout[@]}"
 step top_layout make top-gds
+step top_handoff make top-handoff
 step top_signoff signoff_level vaslui "${top_layout[@]}"
-step handoff make handoff
+step handoff_check make handoff-check
 
 # the project's own checks, on the layouts and netlists that sign-off read
 final_slice=build/signoff/vaslui_slice/layout/final.v

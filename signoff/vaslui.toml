@@ -113,3 +113,16 @@ reason = "the flops are swapped for scan flops and stitched by placement after s
 
 [power]
 workload = "test=workload"
+
+# abstracts for the integrator, written by make handoff and copied by make handoff-commit
+[[rebuilt]]
+committed = "views/vaslui.lef"
+built = "build/vaslui/handoff/vaslui.lef"
+
+[[rebuilt]]
+committed = "views/vaslui_func_*.lib"
+built = "build/vaslui/handoff/vaslui_func_*.lib"
+
+[[rebuilt]]
+committed = "views/vaslui_shift_*.lib"
+built = "build/vaslui/handoff/vaslui_shift_*.lib"

@@ -49,3 +49,16 @@ reason = "the flops are swapped for scan flops and stitched by placement after s
 
 [power]
 workload = "test=workload"
+
+# abstracts for the integrator, written by make handoff and copied by make handoff-commit
+[[rebuilt]]
+committed = "views/vaslui_slice.lef"
+built = "build/vaslui_slice/handoff/vaslui_slice.lef"
+
+[[rebuilt]]
+committed = "views/vaslui_slice_func_*.lib"
+built = "build/vaslui_slice/handoff/vaslui_slice_func_*.lib"
+
+[[rebuilt]]
+committed = "views/vaslui_slice_shift_*.lib"
+built = "build/vaslui_slice/handoff/vaslui_slice_shift_*.lib"
