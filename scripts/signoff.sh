@@ -6,10 +6,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${SIGNOFF_THREADS:-8}
-# SIGNOFF_RELEASE=1 runs each level against the release bars
-release=()
+# SIGNOFF_RELEASE=1 runs each level against the release bars, which compare
+# the figures with the committed record instead of writing it
+run_options=(--record)
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  release=(--release)
+  run_options=(--release)
 fi
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
@@ -24,7 +25,7 @@ level_inputs() {
   {
     git ls-files -z rtl tb constraints signoff designs model tests/cases views ':!signoff/reports' | xargs -0 sha256sum
     sha256sum "$@"
-    echo "${release[*]}"
+    echo "${run_options[*]}"
   } | sha256sum | cut -d' ' -f1
 }
 
@@ -41,7 +42,7 @@ signoff_level() {
   else
     rm -f "$stamp"
     mkdir -p build/signoff_stamps "$out"
-    signoff run "signoff/$level.toml" -j "$threads" --record "${release[@]}" > "build/signoff_stamps/$level.log" 2>&1
+    signoff run "signoff/$level.toml" -j "$threads" "${run_options[@]}" > "build/signoff_stamps/$level.log" 2>&1
     cp "build/signoff_stamps/$level.log" "$out/run.log"
     cat "$out/run.log"
     echo "$hash" > "$stamp"
