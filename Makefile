@@ -440,3 +440,11 @@ netlist-checks: $(NETLIST_SLICE) $(NETLIST_TOP)
 # each check on inputs made faulty on purpose must fail
 netlist-bad-inputs: $(NETLIST_SLICE) $(NETLIST_TOP)
 	$(netlist_env) tests/netlist/bad_inputs.sh
+
+# BIST started on the RTL with an odd count in every out_pack FIFO, outside
+# sign-off's bench
+.PHONY: bist-odd bist-odd-bad-inputs
+bist-odd:
+	NETSIM=$(NETSIM) THREADS=$(THREADS) tests/bist/run.sh
+bist-odd-bad-inputs:
+	NETSIM=$(NETSIM) THREADS=$(THREADS) tests/bist/run.sh --bad
