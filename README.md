@@ -116,8 +116,10 @@ behind them, only work not yet done):
   `[[rebuilt]]` entries, and the timing, IR and BIST records are not done;
   the integration notes are in `doc/integration.rst`
 - release 1.0 is not named
-- a top bench test that starts BIST with an odd count in every `out_pack`
-  FIFO is not in; the case stays untested
+- a BIST start with an odd count in every `out_pack` FIFO is checked on
+  the RTL by a bench of its own outside sign-off's (`make bist-odd`,
+  `tests/bist`), but the windows in flight bring every FIFO to an even count
+  (8) before the flush, so the flush of an odd count stays untested
 - top mutant survivors 10 and 109 rest on arguments, not proofs; a bounded
   proof of 10 on `stripe_router` did not end in ten minutes
 
@@ -162,7 +164,7 @@ top, and ends with a line of passed and failed steps. Build results go to
 | `rtl/` | SystemVerilog: `slice/`, `top/` and shared wrappers in `common/` |
 | `tb/` | testbenches and macro models |
 | `model/` | reference model and its self-check |
-| `tests/` | generated cases, unit benches, and the project's own checks: latency, netlist simulations, flat timing, SRAM power, level metrics |
+| `tests/` | generated cases, unit benches, and the project's own checks: latency, netlist simulations, flat timing, SRAM power, level metrics, BIST with odd FIFO counts |
 | `constraints/` | SDC of each level |
 | `flow/`, `floorplan/` | layout scripts, settings and the bump map |
 | `tools/` | everything that names the team's tools |
