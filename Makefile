@@ -448,3 +448,29 @@ bist-odd:
 	NETSIM=$(NETSIM) THREADS=$(THREADS) tests/bist/run.sh
 bist-odd-bad-inputs:
 	NETSIM=$(NETSIM) THREADS=$(THREADS) tests/bist/run.sh --bad
+
+# timing, IR and BIST records of a run in runs/, from the sign-off folders of
+# both levels, the flat timing and the netlist checks of that run. The IR maps
+# are drawn again from the same folders, so the records and the maps agree.
+RECORD_SLICE_DIR ?= build/signoff/vaslui_slice
+RECORD_TOP_DIR ?= build/signoff/vaslui
+RECORD_FLAT_DIR ?= build/flat
+RECORD_NETLIST_DIR ?= build/netlist
+RECORD_NETLIST_LOG ?= build/signoff_logs/netlist_checks.log
+RECORD_COMMIT ?= HEAD
+RECORD_OUT ?= runs
+record_args = --run $(RUN) --commit $(RECORD_COMMIT) --slice $(RECORD_SLICE_DIR) --top $(RECORD_TOP_DIR) \
+  --flat $(RECORD_FLAT_DIR) --netlist $(RECORD_NETLIST_DIR) --netlist-log $(RECORD_NETLIST_LOG)
+.PHONY: records records-bad-inputs
+records:
+	@test "$(RUN)" != unnamed || { echo "records: name the run, as in make records RUN=r18 RECORD_COMMIT=abc1234"; exit 1; }
+	@for file in $(RECORD_SLICE_DIR)/report.json $(RECORD_TOP_DIR)/report.json; do \
+	  test -s $$file || { echo "records: no sign-off report $$file"; exit 1; }; \
+	done
+	mkdir -p build/records
+	$(MAKE) --no-print-directory ir-maps IR_SLICE_DIR=$(RECORD_SLICE_DIR) IR_TOP_DIR=$(RECORD_TOP_DIR) > build/records/ir_maps.log
+	python3 scripts/record_tables.py $(record_args) --ir-log build/records/ir_maps.log --out $(RECORD_OUT)
+records-bad-inputs:
+	RUN=$(RUN) RECORD_COMMIT=$(RECORD_COMMIT) RECORD_SLICE_DIR=$(RECORD_SLICE_DIR) RECORD_TOP_DIR=$(RECORD_TOP_DIR) \
+	  RECORD_FLAT_DIR=$(RECORD_FLAT_DIR) RECORD_NETLIST_DIR=$(RECORD_NETLIST_DIR) RECORD_NETLIST_LOG=$(RECORD_NETLIST_LOG) \
+	  tests/records/bad_inputs.sh
