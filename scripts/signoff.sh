@@ -77,6 +77,7 @@ step top_layout make top-gds
 step top_handoff make top-handoff
 step top_signoff signoff_level vaslui "${top_layout[@]}"
 step handoff_check make handoff-check
+step handoff_bad_inputs make handoff-bad-inputs
 
 # the project's own checks, on the layouts and netlists that sign-off read
 final_slice=build/signoff/vaslui_slice/layout/final.v
@@ -90,5 +91,13 @@ step level_metrics make metrics
 step metrics_bad_inputs make metrics-bad-inputs
 step sram_power tests/power/sram_rule.sh
 step ir_maps make ir-maps
+step bist_odd make bist-odd
+step bist_odd_bad_inputs make bist-odd-bad-inputs
+
+# timing, IR and BIST records of this run, named by SIGNOFF_RUN
+run_name=${SIGNOFF_RUN:-local}
+commit=$(git rev-parse --short HEAD)
+step records make records RUN="$run_name" RECORD_COMMIT="$commit"
+step records_bad_inputs make records-bad-inputs RUN="$run_name" RECORD_COMMIT="$commit"
 
 steps_verdict
