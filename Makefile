@@ -441,13 +441,15 @@ netlist-checks: $(NETLIST_SLICE) $(NETLIST_TOP)
 netlist-bad-inputs: $(NETLIST_SLICE) $(NETLIST_TOP)
 	$(netlist_env) tests/netlist/bad_inputs.sh
 
-# BIST started on the RTL with an odd count in every out_pack FIFO, outside
-# sign-off's bench
-.PHONY: bist-odd bist-odd-bad-inputs
+# BIST started on the RTL with an odd count in every out_pack FIFO, and
+# BIST flushing an odd count in every one, outside sign-off's bench
+.PHONY: bist-odd bist-odd-bad-inputs bist-odd-search
 bist-odd:
 	NETSIM=$(NETSIM) THREADS=$(THREADS) tests/bist/run.sh
 bist-odd-bad-inputs:
 	NETSIM=$(NETSIM) THREADS=$(THREADS) tests/bist/run.sh --bad
+bist-odd-search:
+	NETSIM=$(NETSIM) THREADS=$(THREADS) tests/bist/run.sh --search
 
 # timing, IR and BIST records of a run in runs/, from the sign-off folders of
 # both levels, the flat timing and the netlist checks of that run. The IR maps

@@ -65,10 +65,12 @@ module vaslui_bist_odd_tb;
     end
   endtask
 
-  task automatic odd_start(input bit skip_flush);
+  task automatic odd_start(input bit skip_flush, input bit odd_at_flush);
     longint start;
     longint cycles;
     bit flush_seen;
+    bit flush_odd;
+    string flush_counts;
     logic done;
     logic [79:0] fails;
 
@@ -79,7 +81,7 @@ module vaslui_bist_odd_tb;
     force bench.dut.u_row_seq.request_sync = 1'b1;
     $display("BIST start at cycle %0d, input word %0d of %0d, FIFO counts%s",
              start, bench.in_index, event_index, fifo_counts());
-    if (!fifo_counts_odd()) begin
+    if (!odd_at_flush && !fifo_counts_odd()) begin
       bench.fail($sformatf("FIFO counts at the BIST start:%s, expected every one odd", fifo_counts()));
     end
     if (skip_flush) begin
@@ -95,13 +97,16 @@ module vaslui_bist_odd_tb;
     // drain, flush and march, with the input held and the output quiet
     cycles = 1;
     flush_seen = 1'b0;
+    flush_odd = 1'b0;
     while (bench.dut.u_row_seq.bist_done_clk !== 1'b1) begin
       if (cycles >= IN_READY_LOW_CYCLES && bench.in_ready !== 1'b0) begin
         bench.fail($sformatf("in_ready high %0d cycles after the BIST start", cycles));
       end
       if (bench.dut.u_row_seq.spine_flush === 1'b1) begin
         flush_seen = 1'b1;
-        $display("flush %0d cycles after the start, FIFO counts%s", cycles, fifo_counts());
+        flush_odd = fifo_counts_odd();
+        flush_counts = fifo_counts();
+        $display("flush %0d cycles after the start, FIFO counts%s", cycles, flush_counts);
       end
       if (cycles == bench.BIST_DRAIN_CYCLES) begin
         bench.output_barred = 1'b1;
@@ -116,6 +121,8 @@ module vaslui_bist_odd_tb;
     end
     if (!flush_seen) begin
       bench.fail("no spine flush during the BIST run");
+    end else if (odd_at_flush && !flush_odd) begin
+      bench.fail($sformatf("FIFO counts at the flush:%s, expected every one odd", flush_counts));
     end
     if (!fifo_counts_zero()) begin
       bench.fail($sformatf("FIFO counts at the end of the BIST run:%s, expected zero", fifo_counts()));
@@ -145,7 +152,12 @@ module vaslui_bist_odd_tb;
 
   initial begin
     bit skip_flush;
+    bit odd_at_flush;
+    int start_delay;
     skip_flush = $test$plusargs("skip_pack_flush");
+    odd_at_flush = $test$plusargs("odd_at_flush");
+    start_delay = 0;
+    void'($value$plusargs("start_delay=%d", start_delay));
 
     // the case is loaded and the block reset before judging starts
     @(posedge bench.judging);
@@ -175,7 +187,16 @@ module vaslui_bist_odd_tb;
       bench.fail($sformatf("no cycle before input word %0d in which every out_pack FIFO held an odd count", event_index));
       bench.finish_run();
     end
-    odd_start(skip_flush);
+
+    // a later start for the run that must flush odd counts
+    repeat (start_delay) begin
+      @(negedge bench.clk);
+    end
+    if (bench.in_index >= event_index) begin
+      bench.fail($sformatf("the start, %0d cycles after the first odd counts, reached input word %0d, the case's BIST event", start_delay, event_index));
+      bench.finish_run();
+    end
+    odd_start(skip_flush, odd_at_flush);
     checked = 1'b1;
   end
 
