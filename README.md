@@ -99,6 +99,10 @@ Closed:
 - the slice's timing views keep the setup and hold arcs of `scan_in` and
   `scan_en` (written without case analysis on `scan_en`), with every func
   arc unchanged
+- BIST on the RTL with an odd count in every `out_pack` FIFO, in a bench
+  of its own outside sign-off's (`make bist-odd`, `tests/bist`). One run
+  starts with odd counts and another flushes odd counts (7 or 9), but no
+  run has both
 
 Open (`signoff/pending` is empty; these items have no sign-off failure
 behind them, only work not yet done):
@@ -116,10 +120,6 @@ behind them, only work not yet done):
   `[[rebuilt]]` entries, and the timing, IR and BIST records are not done;
   the integration notes are in `doc/integration.rst`
 - release 1.0 is not named
-- a BIST start with an odd count in every `out_pack` FIFO is checked on
-  the RTL by a bench of its own outside sign-off's (`make bist-odd`,
-  `tests/bist`), but the windows in flight bring every FIFO to an even count
-  (8) before the flush, so the flush of an odd count stays untested
 - top mutant survivors 10 and 109 rest on arguments, not proofs; a bounded
   proof of 10 on `stripe_router` did not end in ten minutes
 
