@@ -64,6 +64,44 @@ module bist_tap_tb;
 
   int faults = 0;
 
+  // rising edges of tck, counted with a nonblocking update so that a read at
+  // an edge sees the count before it
+  int unsigned tck_edges = 0;
+  int unsigned capture_edge = 0;
+
+  always @(posedge tck) begin
+    tck_edges <= tck_edges + 1;
+  end
+
+  // the host enters Capture-DR on this edge, and the register captures on the next
+  always @(u_tap.capture_count) begin
+    capture_edge = tck_edges + 2;
+  end
+
+  // with in_valid at 0, in_ready is low for exactly the cycles of the run, one
+  // edge behind the core's own state; it is sampled on the falling edge, clear
+  // of the flops
+  bit          watching = 1'b0;
+  logic        ready_before;
+  int unsigned ready_low = 0;
+  int unsigned ready_falls = 0;
+  int unsigned ready_unknown = 0;
+
+  always @(negedge clk) begin
+    if (watching) begin
+      if (in_ready === 1'b0) begin
+        ready_low++;
+        if (ready_before === 1'b1) begin
+          ready_falls++;
+        end
+      end
+      else if (in_ready !== 1'b1) begin
+        ready_unknown++;
+      end
+      ready_before = in_ready;
+    end
+  end
+
   function automatic void fail(input string message);
     faults++;
     $display("FAIL %s", message);
@@ -75,6 +113,7 @@ module bist_tap_tb;
     logic [80:0]  expected;
     int           expect_fail;
     int           polls;
+    int unsigned  request_edge;
 
     // +expect_fail=N names the one BIST_STATUS bit that a faulty macro sets
     expected = '0;
@@ -105,7 +144,13 @@ module bist_tap_tb;
     // a start needs the request written 0, then 1
     u_tap.scan_ir(IR_BIST_CTRL, captured);
     u_tap.scan_dr(1, 128'd0, data);
+    if (in_ready !== 1'b1) begin
+      fail($sformatf("in_ready is %b before BIST", in_ready));
+    end
+    ready_before = in_ready;
+    watching = 1'b1;
     u_tap.scan_dr(1, 128'd1, data);
+    request_edge = tck_edges + 1;
 
     u_tap.scan_ir(IR_BIST_STATUS, captured);
     polls = 0;
@@ -113,6 +158,7 @@ module bist_tap_tb;
       u_tap.scan_dr(STATUS_BITS, 128'd0, data);
       polls++;
     end while (data[0] !== 1'b1 && polls < POLL_LIMIT);
+    watching = 1'b0;
 
     if (data[0] !== 1'b1) begin
       fail($sformatf("BIST_STATUS showed no done after %0d reads", polls));
@@ -128,6 +174,18 @@ module bist_tap_tb;
     end
     else begin
       $display("BIST_STATUS done after %0d reads, fail bits %h", polls, data[80:1]);
+    end
+
+    // done must come after exactly one stretch of in_ready low
+    if (data[0] === 1'b1) begin
+      if (ready_falls != 1 || ready_unknown != 0 || ready_before !== 1'b1) begin
+        fail($sformatf("in_ready fell %0d times, was unknown in %0d cycles and is %b at done", ready_falls,
+                       ready_unknown, ready_before));
+      end
+      else begin
+        $display("BIST took %0d clk cycles (in_ready low) and %0d tck cycles (BIST_CTRL update to the capture of done)",
+                 ready_low, capture_edge - request_edge);
+      end
     end
 
     if (faults != 0) begin

@@ -46,7 +46,7 @@ simulate() {
   local start=$SECONDS
   local status=0
   "$NETSIM" "$work/$name.log" "$top" "$list" "+seed=$seed" "$@" || status=$?
-  grep -E '^(PASS|FAIL|chain|IDCODE|BIST_STATUS|bist_done|X |stuck)' "$work/$name.log" | sed 's/^/  /'
+  grep -E '^(PASS|FAIL|chain|IDCODE|BIST_STATUS|BIST took|bist_done|X |stuck)' "$work/$name.log" | sed 's/^/  /'
   if [ $status -eq 0 ] && grep -q '^PASS' "$work/$name.log"; then
     echo "PASS $name ($((SECONDS - start)) s)"
     return 0
