@@ -434,7 +434,8 @@ def bist_record(args, commit, compared, reports):
             match = re.fullmatch(r"bist_done after (\d+) cycles, bist_fail ([01]+)", text)
             if not match:
                 raise RecordError(f"{where}: unparsed line '{text}'")
-            current["end"] = f"``bist_done`` after {match.group(1)} cycles of ``clk``"
+            current["end"] = "``bist_done`` rises"
+            current["cycles"] = f"{match.group(1)} of ``clk``"
             current["bits"] = set_bits(int(match.group(2), 2))
             current["shown"] = f"``bist_fail`` {match.group(2)}"
         elif text.startswith("BIST_STATUS"):
@@ -445,12 +446,20 @@ def bist_record(args, commit, compared, reports):
             # the printed fail bits are the register's bits 80 to 1
             current["bits"] = [bit + 1 for bit in set_bits(int(match.group(2), 16))]
             current["shown"] = f"fail bits 0x{match.group(2)}"
+        elif text.startswith("BIST took"):
+            match = re.fullmatch(r"BIST took (\d+) clk cycles \(in_ready low\) and (\d+) tck cycles "
+                                 r"\(BIST_CTRL update to the capture of done\)", text)
+            if not match:
+                raise RecordError(f"{where}: unparsed line '{text}'")
+            current["cycles"] = f"{match.group(1)} of ``clk``, {match.group(2)} of ``tck``"
         elif re.match(r"(PASS|FAIL) bist_", text):
             match = re.fullmatch(r"(PASS|FAIL) (bist_\w+) \((.*)\)", text)
             if not match or match.group(2) not in BIST_RUNS:
                 raise RecordError(f"{where}: unparsed line '{text}'")
             if "end" not in current:
                 raise RecordError(f"{where}: {match.group(2)} printed no end of BIST")
+            if "cycles" not in current:
+                raise RecordError(f"{where}: {match.group(2)} printed no BIST run time")
             runs[match.group(2)] = dict(current, verdict=match.group(1), where=where)
             current = {}
         elif text == "PASS BIST":
@@ -467,7 +476,7 @@ def bist_record(args, commit, compared, reports):
         if run["bits"] != expected:
             raise RecordError(f"{run['where']}: {name} fails macros at bits {run['bits']}, expected {expected}")
         result = "no macro fails" if not expected else f"only bit {expected[0]} fails, the faulty macro"
-        rows.append([level, fault, run["end"], f"{run['shown']}, {result}", run["verdict"]])
+        rows.append([level, fault, run["end"], run["cycles"], f"{run['shown']}, {result}", run["verdict"]])
     if not passed or any(run["verdict"] != "PASS" for run in runs.values()):
         raise RecordError(f"{args.netlist_log}: BIST did not pass")
     out = [stamp(args, commit, [args.netlist, args.netlist_log]),
@@ -477,7 +486,13 @@ def bist_record(args, commit, compared, reports):
            "the memory models of ``tb/models``, once with sound memories and once with one filter RAM "
            "bit stuck. The netlists were checked to be those below.\n",
            table("Netlists", ["Level", "Netlist", "SHA-256 (first 16 digits)"], netlist_rows(args)),
-           table("BIST runs", ["Level", "Stuck bit", "End", "Fail bits", "Verdict"], rows)]
+           table("BIST runs", ["Level", "Stuck bit", "End", "Cycles", "Fail bits", "Verdict"], rows),
+           "On the slice the cycles of ``clk`` are those in which ``bist_done`` is low after the ``bist_start`` "
+           "pulse. On the top they are those in which ``in_ready`` is low with ``in_valid`` held at 0, which "
+           "run from the edge that takes the request from its synchronizer to the edge that sets done in the "
+           "``clk`` domain. They include the drain of the spine before the slices start. The cycles of ``tck`` "
+           "run from the edge that loads ``BIST_CTRL`` to the edge that captures ``BIST_STATUS`` with done, so "
+           "they include both synchronizers and the wait for the read.\n"]
     return "\n".join(out)
 
 

@@ -114,6 +114,10 @@ sed -E '/stuck bit .*u_slice/,/bist_top_stuck/ s/fail bits ([0-9a-f]*)4([0-9a-f]
 expect fail wrong_macro "bist_top_stuck fails macros at bits \[60\], expected \[59\]" \
   record wrong_macro --netlist-log "$work/wrong_macro.log"
 
+# the sound top's BIST run without its run time
+sed '0,/^ *BIST took /{/^ *BIST took /d}' "$netlist_log" > "$work/no_cycles.log"
+expect fail no_cycles "bist_top printed no BIST run time" record no_cycles --netlist-log "$work/no_cycles.log"
+
 # a top netlist in the BIST folder other than the one sign-off read
 shadow "$netlist_dir" "$work/other_netlist/netlist"
 rm "$work/other_netlist/netlist/bist"
