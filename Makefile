@@ -476,3 +476,18 @@ records-bad-inputs:
 	RUN=$(RUN) RECORD_COMMIT=$(RECORD_COMMIT) RECORD_SLICE_DIR=$(RECORD_SLICE_DIR) RECORD_TOP_DIR=$(RECORD_TOP_DIR) \
 	  RECORD_FLAT_DIR=$(RECORD_FLAT_DIR) RECORD_NETLIST_DIR=$(RECORD_NETLIST_DIR) RECORD_NETLIST_LOG=$(RECORD_NETLIST_LOG) \
 	  tests/records/bad_inputs.sh
+
+# the top's surviving mutants: port traces of every bench run, RTL against the
+# mutant; exit 1 where a port differs
+MUTANT ?= 109
+.PHONY: mutant-ports
+mutant-ports:
+	NETSIM=$(NETSIM) FLOW_HOME=$(FLOW_HOME) tests/mutants/port_diff.sh $(MUTANT)
+
+# mutant 10 acts only behind a held column 2 of the router; count such cycles
+.PHONY: mutant10-probe mutant10-probe-bad-input
+mutant10-probe:
+	NETSIM=$(NETSIM) FLOW_HOME=$(FLOW_HOME) tests/mutants/probe10.sh
+mutant10-probe-bad-input:
+	NETSIM=$(NETSIM) FLOW_HOME=$(FLOW_HOME) tests/mutants/probe10.sh --slow-port; \
+	  code=$$?; echo "exit $$code on a router whose port 7 refuses beats, 1 expected"; test $$code -eq 1

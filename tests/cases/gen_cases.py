@@ -415,6 +415,22 @@ def case_stalls(ctx):
     return s
 
 
+def case_narrow(ctx):
+    s = ctx.configured(300, 64, 24)
+    s.frame(noise(301, 64, 24))
+    cut = noise(302, 64, 24)
+    for lines in range(3, 9):
+        s.frame_start()
+        s.lines(cut, 0, lines)
+        s.pairs(cut, lines, 0, lines + 2)
+    s.frame(textured(303, 64, 24))
+    s.drain()
+    s.geometry(80, 16)
+    s.frame(noise(304, 80, 16))
+    s.drain()
+    return s
+
+
 def case_reset_mid(ctx):
     s = ctx.configured(104, 128, 8)
     first = textured(16, 128, 8)
@@ -688,6 +704,7 @@ TOP_CASES = (
     ("packets", case_packets),
     ("edges", case_edges),
     ("classes", case_classes),
+    ("narrow", case_narrow),
 )
 
 SLICE_VIEWS = {"config_change": {7: "slice_cfg"}, "classes": {CLASSES_STRIPE: "slice_classes"}}

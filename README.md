@@ -120,8 +120,10 @@ behind them, only work not yet done):
   `[[rebuilt]]` entries, and the timing, IR and BIST records are not done;
   the integration notes are in `doc/integration.rst`
 - release 1.0 is not named
-- top mutant survivors 10 and 109 rest on arguments, not proofs; a bounded
-  proof of 10 on `stripe_router` did not end in ten minutes
+- top mutant survivors 10 and 109 stay. 10 changes no port in any bench run
+  and never meets the router state it needs, but that rests on simulation,
+  not on a proof. 109 moves `in_ready` by a cycle, a timing that the
+  specification does not fix (`runs/r06_mutants.rst`)
 
 Weaknesses that no check fails:
 
