@@ -231,10 +231,34 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers
      - 28,224
      - 5,138
+   * - r18
+     - e922d69
+     - ``vaslui_slice``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS
+     - +42.4 (sign-off)
+     - 0
+     - +5.5 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,219
+     - 3,421
+   * - r18
+     - e922d69
+     - ``vaslui``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS
+     - +76.6 (sign-off)
+     - 0
+     - +8.9 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 28,224
+     - 5,138
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
 ``r07_slice_route.rst``, r08 in ``r08_top_route.rst``, r09 and r10 in
 ``r09_signoff.rst``, r11 in ``r11_make_signoff.rst``, r12 in
 ``r12_clock_trunk.rst``, r13 and r14 in ``r13_r14_outline.rst``, r15 in ``r15_spine.rst``, r16 in
-``r16_lanes.rst``, r17 in ``r17_lanes_signoff.rst``.
+``r16_lanes.rst``, r17 in ``r17_lanes_signoff.rst``, r18 in ``r18_release.rst``, with its
+timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
+``bist_record.rst``.
