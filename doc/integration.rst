@@ -6,11 +6,11 @@ hardened on ASAP7 for ``clk`` at 943 ps (1.06 GHz). The block ``vaslui`` is
 a spine of top logic with eight placed copies of one hardened slice,
 ``vaslui_slice``, and 80 SRAMs in all.
 
-Figures name their run. Run r14 is ``make signoff`` from a clean checkout of commit
-4a3fd31, which gave SIGNOFF PASS at both levels. Run r17 is the present
-layout from commit d4fcce3, with the lane mux and filter RAM clock gates in
-the slice's lane channels. The slice of r17 gave SIGNOFF PASS, and the top
-of r17 has no whole sign-off run.
+Figures name their run. Run r18 is ``make signoff`` from a clean checkout
+of commit e922d69 against the release bars, which gave SIGNOFF PASS at both
+levels. It is the layout of release 1.0, with the lane mux and filter RAM
+clock gates in the slice's lane channels, and it repeats the layout of run
+r17 exactly. Run r14 is the earlier signed-off layout.
 
 Views
 -----
@@ -66,20 +66,20 @@ clock port by the measured arrival at its reference pin. Setup and hold
 slack must agree within 5 ps at every data port. Clock ports are compared
 through the arcs of the data ports, and the top's ``rst_n`` and ``trst_n``
 are left out, since their bound (one period without clock latency) cannot be
-written against arcs that count from the clock port. On the views of run
-r17 every port agreed: 446 checks at the slice within 0.41 ps, and 238 at
+written against arcs that count from the clock port. On the views of runs
+r17 and r18 every port agreed: 446 checks at the slice within 0.41 ps, and 238 at
 the top within 1.09 ps.
 
 Outline and pins
 ----------------
 
-The die of ``vaslui`` is 604.422 x 302.4 um (182,777 um2, run r14, the same
-outline in r17), and the slice die is 141.102 x 122.58 um. The slices stand
+The die of ``vaslui`` is 604.422 x 302.4 um (182,777 um2, the same outline
+in runs r14 to r18), and the slice die is 141.102 x 122.58 um. The slices stand
 in two rows of four beside a horizontal spine 40 um high, and the top routes
 M1 to M7, with M8 and M9 for power only.
 
 Every signal pin is on M4, at the west or east die edge, within the spine's
-height. The table gives the pins of the routed top of run r14, with y
+height. The table gives the pins of the routed top of run r18 (the same as in r14), with y
 measured from the south die edge.
 
 .. list-table::
@@ -174,30 +174,30 @@ pin, from the ``clk`` pin, with the derates taken off.
      - FF
      - Source
    * - insertion, earliest to latest
-     - 376.1 to 439.8 ps
-     - 250.2 to 296.5 ps
-     - flat timing of both levels, run r14
+     - 386.5 to 445.0 ps
+     - 254.2 to 291.2 ps
+     - flat timing of both levels, run r18
    * - skew
-     - 63.7 ps
-     - 46.3 ps
-     - flat timing of both levels, run r14
-   * - insertion, earliest to latest
-     - 369.7 to 431.5 ps
-     - 243.5 to 287.6 ps
-     - the flow's final timing of the top, run r14
-   * - skew
-     - 61.8 ps
-     - 44.1 ps
-     - the flow's final timing of the top, run r14
-   * - trunk and H-tree to the slice pins
-     - 261.2 ps
+     - 58.6 ps
+     - 37.0 ps
+     - flat timing of both levels, run r18
+   * - insertion, latest
+     - 439.6 ps
      -
-     - run r14 (260.0 ps in r17)
+     - the flow's final timing of the top, run r18
+   * - skew
+     - 62.3 ps
+     -
+     - the flow's final timing of the top, run r18
+   * - trunk and H-tree to the slice pins
+     - 260.0 ps
+     -
+     - the flow's final timing of the top, run r18
 
 The specification allows at most 600 ps of insertion at SS and 100 ps of
-skew over the whole block. The flow's figures of r14 are its estimate from
-the top with the slices' timing views, and the flat figures come from both
-routed netlists with their parasitics. The flat timing of r17 has not been run.
+skew over the whole block. The flow's figures are its estimate from the top
+with the slices' timing views, and the flat figures come from both routed
+netlists with their parasitics.
 
 Port budgets
 ------------
@@ -256,8 +256,10 @@ The budgets hold under these conditions:
 - 5% early and late derates on cells and nets
 - transitions of at most 200 ps on every net
 
-In run r14 every port budget passed sign-off at both levels in every mode
-at SS, TT and FF.
+In run r18 every port budget passed sign-off at both levels in every mode
+at SS, TT and FF. In shift mode the top's sign-off also times the spine's
+paths into the slices' ``scan_in`` pins through the slice views: the worst
+has +9,335 ps of setup at SS and +92.7 ps of hold at FF.
 
 Supplies and power
 ------------------
@@ -282,11 +284,11 @@ which is 2.4% at peak because the drop is linear in current. The block takes
    * - Figure
      - Budget at peak
      - Run r14
-     - Run r17
+     - Run r18
    * - static IR drop, top
      - 1.6%
      - 0.35%
-     - not run
+     - 0.35%
    * - static IR drop, inside a slice
      - 0.8%
      - 0.19%
@@ -294,15 +296,17 @@ which is 2.4% at peak because the drop is linear in current. The block takes
    * - power, whole block
      -
      - 158.4 mW
-     - not run
+     - 158.9 mW
    * - power, one slice
      -
      - 18.94 mW
      - 18.97 mW
 
 Peak power is taken on the top bench's workload (``test=workload``),
-full-rate noise texture in steady state. Of the 158.4 mW, 151.5 mW is in the
-SRAMs.
+full-rate noise texture in steady state. Of the 158.9 mW of run r18,
+151.8 mW is in the SRAMs. The maps of each rail are in ``doc/images``
+(``ir_vaslui_vdd.png`` and the three beside it), and the IR record of run
+r18 gives the worst points.
 
 Resets
 ------
@@ -369,14 +373,14 @@ each chain inverts the data. The TAP and the synchronizers are on no chain.
    :header-rows: 1
 
    * - Chain
-     - Scan flops (run r14)
+     - Scan flops (run r18)
    * - 0 to 6
      - 4,357 each
    * - 7
      - 4,353
 
 The chain lengths were measured by shifting 256 bits through every chain of
-the routed netlists in run r14.
+the routed netlists in run r18.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -431,24 +435,28 @@ BIST runs at speed on ``clk``, with ``test_mode`` and ``scan_en`` at 0
 
 On the start the block drops ``in_ready``, lets the windows in flight leave,
 abandons the frame and runs March C- on every slice's ten macros at once. In
-run r14 a slice's routed netlist set done after 2,564 ``clk`` cycles. The run through the TAP passed on the routed netlists of both levels
-and failed on exactly the macro made faulty. A run stopped by ``rst_n``
+run r18 a slice's routed netlist set done after 2,564 ``clk`` cycles. The
+whole block, started through the TAP, held ``in_ready`` low for 2,632
+``clk`` cycles (the drain of the spine and the March), and done could be
+read 271 ``tck`` cycles after the update of BIST_CTRL. The run passed on
+the routed netlists of both levels and failed on exactly the macro made
+faulty. A run stopped by ``rst_n``
 never sets done.
 
 Sign-off and what it did not check
 ----------------------------------
 
-The block rests on run r14: SIGNOFF PASS at both levels, then flat timing of
-both levels in every mode at SS and FF, the netlist checks of reset, scan
-and BIST, latency and the SRAM power rule, all passing on the same
-layouts.
+The block rests on run r18: SIGNOFF PASS at both levels against the release
+bars, then flat timing of both levels in every mode at SS and FF, the model
+check of both levels' hand-off, the netlist checks of reset, scan and BIST,
+latency and the SRAM power rule, all passing on the same layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run r14
-     - Run r17
+     - Run r18
    * - slice setup, SS (sign-off)
      - +46.3 ps
      - +42.4 ps
@@ -457,33 +465,32 @@ layouts.
      - +5.5 ps
    * - top setup, SS (sign-off)
      - +51.3 ps
-     - not run whole
+     - +76.6 ps
    * - top hold, FF (sign-off)
      - +9.5 ps
-     - not run whole
+     - +8.9 ps
    * - flat setup, SS
      - +41.1 ps
-     - not run
+     - +42.0 ps
    * - flat hold, FF
      - +9.5 ps
-     - not run
+     - +8.9 ps
    * - flat hold from the input ports, FF
      - +37.6 ps
-     - not run
+     - +28.7 ps
    * - flat hold to the output ports, FF
      - +62.2 ps
-     - not run
+     - +67.5 ps
+
+The timing record of run r18 gives every mode at SS and FF for both levels
+and the three worst paths of each.
 
 These points were not checked, and the chip team must allow for them:
 
 - The SRAMs' Liberty is typical only. Power and IR drop are therefore
   estimates, and flat timing puts a 10% derate on the SRAMs.
-- DRC at the top ran on 379 of 1,891 windows in r14 and left out 387,832
+- DRC at the top ran on 379 of 1,891 windows in r18 and left out 383,715
   markers in 17 rules that stock blocks break too.
-- Hold inside the slice fell to +5.5 ps at FF in r17, under the 10 ps that
-  repair leaves. Flat timing read hold inside a block 4 to 6 ps worse than
-  the block alone in earlier runs and has not been run on r17, so the
-  present layout may have no hold margin left in the slices.
-- The top of r17 ran sign-off without DRC, bench, coverage and mutants, and
-  its views and a clean ``make signoff`` of the present layouts are still
-  to come.
+- Hold inside the slice is +5.5 ps at FF at the slice's own sign-off, under
+  the 10 ps that repair leaves. Flat timing of r18 found no worse hold
+  inside the slices than the top's own +8.9 ps, but the margin is small.

@@ -1,0 +1,73 @@
+Vaslui-SCL releases
+===================
+
+Release 1.0
+-----------
+
+Release 1.0 is tag ``v1.0``. Its layouts, and every file that sign-off
+reads, are those of commit e922d69, which run r18 signed off: ``make
+signoff`` from a clean checkout with ``SIGNOFF_RELEASE=1``, so that each
+level ran against the release bars, with nothing open in
+``signoff/pending``. The commits after e922d69 add the project's own tests,
+the run's records and documents, and change no layout and no input of
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off (release bars)
+     - Setup, SS
+     - Hold, FF
+     - Power at peak
+     - Static IR drop at peak
+     - Die area
+   * - ``vaslui_slice``
+     - SIGNOFF PASS, 30 checks passed
+     - +42.4 ps
+     - +5.5 ps
+     - 18.97 mW
+     - 0.30%
+     - 17,296.3 um2
+   * - ``vaslui``
+     - SIGNOFF PASS, 31 checks passed
+     - +76.6 ps
+     - +8.9 ps
+     - 158.9 mW
+     - 0.35%
+     - 182,777 um2
+
+The release holds:
+
+- the RTL of both levels (``rtl/``), frozen since commit 57003ae, with its
+  specification and interface manual (``doc/spec.rst``,
+  ``doc/interface.rst``);
+- each level's LEF and its func and shift Liberty at SS, TT and FF in
+  ``views/``, which sign-off's rebuilt check found equal to the views of
+  run r18;
+- the integration notes (``doc/integration.rst``);
+- the timing, IR and BIST records of run r18 (``runs/timing_record.rst``,
+  ``runs/ir_record.rst``, ``runs/bist_record.rst``).
+
+GDS, netlists, SPEF and SDC are not committed. ``make handoff`` writes them
+from the tag, with a manifest of sizes and checksums, and the layouts repeat
+exactly, so the GDS of a rebuild equals that of run r18.
+
+Limits of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAMs' Liberty is typical only, so power, IR drop and the timing of
+  paths through the macros are estimates.
+- DRC at the top runs on a sample of windows, and markers in the rules that
+  stock blocks break too are not judged.
+- Top mutant survivors 10 and 109 remain, with the analysis in the mutants
+  record. Neither changes the output pixels or their order, and 109 moves
+  ``in_ready`` by one cycle.
+- Hold at FF inside the slice is +5.5 ps at sign-off, under the 10 ps that
+  repair leaves. Flat timing found no worse hold in the slices than the
+  top's own +8.9 ps.
+- The hand-off models' clock-to-output arcs carry no on-chip variation, so
+  the integrator must derate them as the integration notes describe.
+
+Run r18 took 132 minutes on this machine. Its record gives every step, and
+the figures in the README and the integration notes come from it.

@@ -13,46 +13,48 @@ hardened once and placed eight times beside a spine of top logic, `vaslui`,
 with 80 SRAMs in all. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-The design was signed off in run r14: `make signoff` from a clean checkout
-of commit 4a3fd31 gave SIGNOFF PASS at both levels, and every script of the
-project's own passed on the same layouts. Power and IR drop rest on the
-SRAMs' typical-only Liberty and are estimates. The layout has changed since:
-the lane mux and the filter RAM clock gates now sit in the slice's lane
-channels (run r16), and the slice's timing views keep the arcs of `scan_en`.
-These layouts have not yet passed a whole `make signoff`; what was run on
-them is listed under Status (run r17, commit d4fcce3).
+The design is signed off and released as 1.0 (`doc/releases.rst`). In run
+r18, `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit
+e922d69 gave SIGNOFF PASS at both levels against the release bars, with the
+die area goals in, and every script of the project's own passed on the
+same layouts. The commits after e922d69 add own tests, records and
+documents, and change no file that sign-off reads. Power and IR drop rest
+on the SRAMs' typical-only Liberty and are estimates. The integration notes
+for the chip team are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are from commit 4a3fd31 and run r14 unless a row names another
-(table in `runs/index.rst`). Timing is at SS, 0.63 V, 100 C with 5% OCV and
-the SDC's uncertainty, with hold also at FF. Sign-off times the top with the
-slice's Liberty views; the flat figures come from the project's flat timing
-of both levels (`tests/flat`). SRAM power rests on the macros' typical-only
-Liberty, so power and IR drop are estimates.
+Figures are from run r18 at commit e922d69 (table in `runs/index.rst`,
+record in `runs/r18_release.rst`, timing, IR and BIST records beside it).
+Timing is at SS, 0.63 V, 100 C with 5% OCV and the SDC's uncertainty, with
+hold also at FF. Sign-off times the top with the slice's Liberty views; the
+flat figures come from the project's flat timing of both levels
+(`tests/flat`). SRAM power rests on the macros' typical-only Liberty, so
+power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 943 ps | slice setup +46.3 ps, hold +11.1 ps; top setup +51.3 ps, hold +9.5 ps (sign-off); flat setup +41.1 ps, hold +9.5 ps | r14 |
-| Clock `clk`, present layouts (lane channels) | 943 ps | slice setup +42.4 ps, hold +5.5 ps (sign-off, SIGNOFF PASS); top setup +76.6 ps, hold +8.9 ps (sign-off without DRC, bench, coverage and mutants) | r17 |
-| Filter RAM clock slew | within 60 ps | 14 to 21 ps at SS, TT and FF in every mode (was 51 to 56 ps) | r16 |
-| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | slice 17,296.3 um2 (goal passed in r17), top 182,777 um2 (r14, same outline) | r17, r14 |
-| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r14 |
-| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r14 |
-| Insertion delay | at most 600 ps | 439.8 ps, flat | r14 |
-| Skew | within 100 ps | 63.7 ps, flat | r14 |
-| Top trunk and H-tree | 300 ps (plan) | 261.2 ps, placed trunk | r14 |
-| SLVT share | at most 28% | 0% at both levels | r14 |
-| Slice utilization | 52% routed | 51.96% routed | r14 |
-| Channels between slices | at most 12 um | 9.99 um | r14 |
-| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r14 |
-| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.19%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.68% | r14 |
-| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule | r14 |
-| Latency | at most 36 cycles | 24 cycles on every window | r14 |
-| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | r14, top bench `test=workload` |
-| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21 | r14 |
+| Clock `clk` | 943 ps | slice setup +42.4 ps, hold +5.5 ps; top setup +76.6 ps, hold +8.9 ps (sign-off); flat setup +42.0 ps, hold +8.9 ps | r18 |
+| Filter RAM clock slew | within 60 ps | 14 to 21 ps at SS, TT and FF in every mode (was 51 to 56 ps) | r16, same slice in r18 |
+| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | 17,296.3 um2 and 182,777 um2, goals passed | r18 |
+| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r18 |
+| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r18 |
+| Slice scan pins in shift mode | timed at the top | `scan_in` setup +9,335 ps at SS, hold +92.7 ps at FF | r18 |
+| Insertion delay | at most 600 ps | 445.0 ps, flat | r18 |
+| Skew | within 100 ps | 58.6 ps, flat | r18 |
+| Top trunk and H-tree | 300 ps (plan) | 260.0 ps, placed trunk | r18 |
+| SLVT share | at most 28% | 0% at both levels | r18 |
+| Slice utilization | 52% routed | 51.94% routed | r18 |
+| Channels between slices | at most 12 um | 9.99 um | r18 |
+| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r18 |
+| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.30%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.81% | r18 |
+| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule | r18 |
+| Latency | at most 36 cycles | 24 cycles on every window | r18 |
+| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | r18, top bench `test=workload` |
+| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21; 221,976 placed in all | r18 |
 | SRAMs | 80 | 80 (10 a slice) | |
-| BIST on the final netlist | passes | passes through the TAP on the routed netlists of both levels, and fails on exactly the macro made faulty | r14 |
+| BIST on the final netlist | passes | 2,632 `clk` cycles through the TAP on the routed netlists, passes, and fails on exactly the macro made faulty | r18 |
+| Hand-off models | agree with the netlist | every port within 0.41 ps (slice) and 1.09 ps (top) | r18 |
 
 `TAPS` is 21, its largest accepted value; the slice still lands below its
 estimate because `grad_tensor` shares nine multipliers over the three rows of
@@ -81,7 +83,9 @@ Closed:
   and coverage at both levels in CI (`tb/`, `runs/r06_mutants.rst`)
 - constraints of both levels for func, shift and bist (`constraints/`)
 - both levels from RTL to routed GDS, views and hand-off files, with SIGNOFF
-  PASS at each from `make signoff` in a clean checkout (runs r11 and r14)
+  PASS at each from `make signoff` in a clean checkout (runs r11 and r14),
+  and for the present layouts against the release bars (run r18), with
+  the die area goals of both levels in
 - the top's placed clock trunk and H-tree within the plan's 300 ps (r12)
 - the slice outline for 52% utilization (r14)
 - the project's own checks, which `make signoff` runs: flat timing
@@ -103,23 +107,18 @@ Closed:
   of its own outside sign-off's (`make bist-odd`, `tests/bist`). One run
   starts with odd counts and another flushes odd counts (7 or 9), but no
   run has both
+- hand-off (`make handoff`): each level's GDS, LEF, Liberty of func,
+  shift and bist at SS, TT and FF, SPEF, netlist, SDC and a manifest. The
+  LEF and the func and shift Liberty of both levels are committed in
+  `views/`, and sign-off's rebuilt check finds them equal to the ones each
+  build writes. The model check (`tests/handoff`) times each level's
+  netlist against its own model, port by port
+- the timing, IR and BIST records of run r18 (`runs/timing_record.rst`,
+  `runs/ir_record.rst`, `runs/bist_record.rst`, `make records`)
+- release 1.0 (`doc/releases.rst`)
 
-Open (`signoff/pending` is empty; these items have no sign-off failure
-behind them, only work not yet done):
+Open (`signoff/pending` is empty):
 
-- a whole `make signoff` from a clean checkout of the present layouts, with
-  the die area goals of both levels in; r17 ran the slice's sign-off whole
-  (SIGNOFF PASS) and the top's without DRC, bench, coverage and mutants,
-  where every check passed but the throughput goal, whose figure comes from
-  the bench (see `runs/r17_lanes_signoff.rst`)
-- hand-off: `make handoff` writes each level's LEF, Liberty of func, shift
-  and bist at SS, TT and FF, SPEF, netlist, SDC and a manifest (run r17 at
-  both levels). Its model check (`tests/handoff`) fails: data ports agree
-  within 0.05 ps, but the clock ports and three outputs differ by 80 to
-  6,000 ps, cause not found. The committed abstracts with their
-  `[[rebuilt]]` entries, and the timing, IR and BIST records are not done;
-  the integration notes are in `doc/integration.rst`
-- release 1.0 is not named
 - top mutant survivors 10 and 109 stay. 10 changes no port in any bench run
   and never meets the router state it needs, but that rests on simulation,
   not on a proof. 109 moves `in_ready` by a cycle, a timing that the
@@ -130,10 +129,13 @@ Weaknesses that no check fails:
 - power and IR drop rest on the SRAMs' typical-only Liberty, and DRC runs on
   a sample of windows (379 of 1,891 at the top)
 - hold at FF inside the slice fell from 11.1 to 5.5 ps at sign-off with the
-  lane channels (r17), under the 10 ps that repair leaves, and flat timing,
-  not yet run on it, read hold inside a block 4 to 6 ps worse before
-- static IR drop inside the slice rose from 0.19% to 0.30% at peak (r17),
-  against its 0.8% share
+  lane channels (r17, r18), under the 10 ps that repair leaves. Flat timing
+  of r18 read no worse hold (+8.9 ps, the top's own)
+- static IR drop inside the slice rose from 0.19% to 0.30% at peak (r17,
+  r18), against its 0.8% share
+- the hand-off models' clock-to-output arcs carry no on-chip variation, so
+  the integrator must derate them as the top does (`doc/integration.rst`)
+- no odd-count BIST run has odd counts both at the start and at the flush
 
 ## Building and testing
 
@@ -147,10 +149,12 @@ is downloaded.
     make slice-gds top-gds slice-views   # both levels to GDS, and the slice's views
     make handoff         # each level's GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC and manifest
     make signoff         # every level to GDS, sign-off at each, and the own checks
+    SIGNOFF_RELEASE=1 make signoff   # the same against the release bars, as in run r18
+    make records RUN=name   # timing, IR and BIST records of a run in runs/
     make ci              # the test command that CI runs
 
-`make signoff` runs outside CI. It took 158 minutes in run r14 on this machine,
-most of it in the top's DRC, and repeats a level's sign-off only when its
+`make signoff` runs outside CI. It took 132 minutes in run r18 on this
+machine, most of it in the top's DRC, and repeats a level's sign-off only when its
 sources or layout change. `make ci` runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the slice's flow through placement with its equivalence and floorplan
@@ -162,14 +166,15 @@ top, and ends with a line of passed and failed steps. Build results go to
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface manual, design review, constraints notes, pictures |
+| `doc/` | specification, interface manual, design review, constraints notes, integration notes, releases, pictures |
 | `rtl/` | SystemVerilog: `slice/`, `top/` and shared wrappers in `common/` |
 | `tb/` | testbenches and macro models |
 | `model/` | reference model and its self-check |
-| `tests/` | generated cases, unit benches, and the project's own checks: latency, netlist simulations, flat timing, SRAM power, level metrics, BIST with odd FIFO counts |
+| `tests/` | generated cases, unit benches, and the project's own checks: latency, netlist simulations, flat timing, SRAM power, level metrics, BIST with odd FIFO counts, hand-off models, records, mutant probes |
 | `constraints/` | SDC of each level |
 | `flow/`, `floorplan/` | layout scripts, settings and the bump map |
 | `tools/` | everything that names the team's tools |
 | `signoff/`, `designs/` | sign-off configuration and design descriptions |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records, and the timing, IR and BIST records |
+| `views/` | committed LEF and Liberty abstracts of both levels, written by `make handoff` |
 | `scripts/` | CI and `make signoff` drivers, and the floorplan check |
