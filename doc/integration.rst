@@ -52,6 +52,13 @@ first line names its generator. Sign-off's rebuilt check compares them with
 the views of every new build (Liberty figures within 1% or 0.5 ps), so a
 committed view always belongs to the layout that was signed off.
 
+Every arc of a timing model counts from the edge at the level's clock port
+(``clk``, or ``tck`` for the TAP's ports), so the level's own insertion
+delay is inside each arc. The port budgets of the SDC count from the mean
+clock arrival at the port registers instead (a reference pin inside the
+level). A model therefore needs no clock latency of its own, while the
+netlist with its SPEF needs the SDC.
+
 The models' delay arcs (clock to output) carry no on-chip variation, while
 their setup and hold arcs include it. The integrator must therefore put the
 level's 5% early and late cell derate on the model's delay arcs, as the
