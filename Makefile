@@ -27,7 +27,7 @@ SLICE_SETTINGS := flow/settings/vaslui_slice.tcl
 TOP_SETTINGS := flow/settings/vaslui.tcl
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route \
-        slice-final slice-gds slice-views slice-equivalence slice-signoff-timing \
+        slice-final slice-eco top-eco slice-gds slice-views slice-equivalence slice-signoff-timing \
         top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-signoff-timing place ci ci-flow images check-floorplan bumps FORCE
 
 slice-synth: $(SLICE)/synth.v
@@ -87,7 +87,7 @@ $(eval $(call stamp,$(SLICE)/stamps/pdn,$(SLICE)/floorplan.odb $(SLICE_SDC) flow
 $(SLICE)/pdn.odb: $(SLICE)/stamps/pdn
 	$(slice_env) $(call layout,flow/pdn_slice.tcl,$(SLICE)/logs/pdn.log)
 
-$(eval $(call stamp,$(SLICE)/stamps/place,$(SLICE)/pdn.odb $(SLICE_SDC) flow/place.tcl flow/lane_channels.tcl flow/channel_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/summary.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(SLICE)/stamps/place,$(SLICE)/pdn.odb $(SLICE_SDC) flow/place.tcl flow/lane_channels.tcl flow/channel_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
 $(SLICE)/place.odb: $(SLICE)/stamps/place
 	$(slice_env) $(call layout,flow/place.tcl,$(SLICE)/logs/place.log)
 	$(call placement_overflow,$(SLICE)/logs/place.log,$(SLICE)/place_summary.txt)
@@ -103,6 +103,14 @@ lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 stage_timing = for corner in $(2); do \
     $(slice_env) STAGE=$(1) CORNER=$$corner $(call layout,flow/timing.tcl,$(SLICE)/logs/$(1)_timing_$$corner.log); \
   done; grep -H . $(foreach corner,$(call lower,$(2)),$(SLICE)/reports/$(1)_$(corner)_summary.txt)
+
+# $(call endpoints,ENV,BUILD,STAGE): hold endpoints under 15 ps at FF and
+# setup slack at SS of a saved stage, in every mode, one a session, and its
+# spare cells
+ENDPOINT_MODES := func shift bist
+endpoints = $(foreach mode,$(ENDPOINT_MODES),$(foreach corner,FF SS,$(call $(1),$(corner)) SDC_MODE=$(mode) STAGE=$(3) \
+    HOLD_LIMIT_PS=15 $(call layout,flow/hold_ends.tcl,$(2)/logs/$(3)_ends_$(mode)_$(call lower,$(corner)).log);)) \
+  wc -l $(2)/reports/$(3)_min_ends_*_ff.tsv
 
 $(eval $(call stamp,$(SLICE)/stamps/cts,$(SLICE)/place.odb $(SLICE_SDC) flow/cts.tcl flow/channel_place.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
 $(SLICE)/cts.odb: $(SLICE)/stamps/cts
@@ -121,12 +129,25 @@ $(SLICE)/route.odb: $(SLICE)/stamps/route
 	$(slice_env) THREADS=$(ROUTE_THREADS) $(call layout,flow/drt.tcl,$(SLICE)/logs/route.log)
 	grep 'router violations' $(SLICE)/logs/route.log
 
-$(eval $(call stamp,$(SLICE)/stamps/final,$(SLICE)/route.odb $(SLICE_SDC) flow/final.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS)))
+# the routed and filled base, which the ECO stage starts from
+$(eval $(call stamp,$(SLICE)/stamps/base,$(SLICE)/route.odb $(SLICE_SDC) flow/final.tcl flow/hold_ends.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS)))
+$(SLICE)/base.odb: $(SLICE)/stamps/base
+	$(slice_env) THREADS=$(ROUTE_THREADS) $(call layout,flow/final.tcl,$(SLICE)/logs/base.log)
+	grep 'router violations' $(SLICE)/logs/base.log
+	$(call stage_timing,base,SS TT FF)
+	$(call endpoints,slice_corner_env,$(SLICE),base)
+
+# ECO: the change file in eco/ on the base, rerouted, extracted and written
+# as the level's final database, DEF, netlist and SPEF
+SLICE_ECO := eco/vaslui_slice.eco
+$(eval $(call stamp,$(SLICE)/stamps/final,$(SLICE)/base.odb $(SLICE_ECO) flow/eco.tcl flow/hold_ends.tcl $(SLICE_SDC) $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS)))
 $(SLICE)/final.odb: $(SLICE)/stamps/final
-	$(slice_env) THREADS=$(ROUTE_THREADS) $(call layout,flow/final.tcl,$(SLICE)/logs/final.log)
-	grep 'router violations' $(SLICE)/logs/final.log
+	$(slice_env) THREADS=$(ROUTE_THREADS) ECO_FILE=$(SLICE_ECO) $(call layout,flow/eco.tcl,$(SLICE)/logs/eco.log)
+	grep -E '^change file:|router violations' $(SLICE)/logs/eco.log
 	$(call stage_timing,final,SS TT FF)
+	$(call endpoints,slice_corner_env,$(SLICE),final)
 $(SLICE)/final.def: $(SLICE)/final.odb
+slice-eco: $(SLICE)/final.odb
 
 # slice gds, with the cells' layouts; the macros have none
 empty :=
@@ -196,7 +217,7 @@ $(eval $(call stamp,$(TOP)/stamps/pdn,$(TOP)/floorplan.odb $(TOP_SDC) flow/pdn_t
 $(TOP)/pdn.odb: $(TOP)/stamps/pdn
 	$(top_env) $(call layout,flow/pdn_top.tcl,$(TOP)/logs/pdn.log)
 
-$(eval $(call stamp,$(TOP)/stamps/place,$(TOP)/pdn.odb $(TOP_SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/summary.tcl $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/stamps/place,$(TOP)/pdn.odb $(TOP_SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
 $(TOP)/place.odb: $(TOP)/stamps/place
 	$(top_env) $(call layout,flow/place.tcl,$(TOP)/logs/place.log)
 	$(call placement_overflow,$(TOP)/logs/place.log,$(TOP)/place_summary.txt)
@@ -235,12 +256,22 @@ $(TOP)/route.odb: $(TOP)/stamps/route
 	$(top_env) THREADS=$(TOP_ROUTE_THREADS) $(call layout,flow/drt_top.tcl,$(TOP)/logs/route.log)
 	grep 'router violations' $(TOP)/logs/route.log
 
-$(eval $(call stamp,$(TOP)/stamps/final,$(TOP)/route.odb $(TOP_SDC) flow/final_top.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/base,$(TOP)/route.odb $(TOP_SDC) flow/final_top.tcl flow/hold_ends.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS)))
+$(TOP)/base.odb: $(TOP)/stamps/base
+	$(top_env) THREADS=$(TOP_ROUTE_THREADS) $(call layout,flow/final_top.tcl,$(TOP)/logs/base.log)
+	grep 'router violations' $(TOP)/logs/base.log
+	$(call top_timing,base,SS FF)
+	$(call endpoints,top_corner_env,$(TOP),base)
+
+TOP_ECO := eco/vaslui.eco
+$(eval $(call stamp,$(TOP)/stamps/final,$(TOP)/base.odb $(TOP_ECO) flow/eco.tcl flow/hold_ends.tcl $(TOP_SDC) flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS)))
 $(TOP)/final.odb: $(TOP)/stamps/final
-	$(top_env) THREADS=$(TOP_ROUTE_THREADS) $(call layout,flow/final_top.tcl,$(TOP)/logs/final.log)
-	grep 'router violations' $(TOP)/logs/final.log
+	$(top_env) THREADS=$(TOP_ROUTE_THREADS) ECO_FILE=$(TOP_ECO) $(call layout,flow/eco.tcl,$(TOP)/logs/eco.log)
+	grep -E '^change file:|router violations' $(TOP)/logs/eco.log
 	$(call top_timing,final,SS FF)
+	$(call endpoints,top_corner_env,$(TOP),final)
 $(TOP)/final.def: $(TOP)/final.odb
+top-eco: $(TOP)/final.odb
 
 # top gds, the slice's layout and the cells' merged in; the slice's macros
 # have none. The stream reads a relative LEF path from the DEF's folder, so
@@ -313,6 +344,22 @@ handoff-commit:
 	  cp build/$$level/handoff/$$file views/$$file || exit 1; \
 	done
 	git status --short views
+
+# the ECO stage on faulty change files must stop
+.PHONY: eco-bad-inputs slice-base top-base
+eco-bad-inputs: $(SLICE)/final.odb
+	PNR_TOOL=$(PNR_TOOL) tests/eco/bad_inputs.sh
+slice-base: $(SLICE)/base.odb
+top-base: $(TOP)/base.odb
+
+# hold margin change files from each base's endpoint reports. They are
+# written by hand with these targets and committed, so that the layout
+# rebuilds from the committed change.
+.PHONY: slice-eco-file top-eco-file
+slice-eco-file: $(SLICE)/base.odb
+	python3 eco/hold_fix.py --level vaslui_slice --reports $(SLICE)/reports --source "make slice-base" --out $(SLICE_ECO)
+top-eco-file: $(TOP)/base.odb
+	python3 eco/hold_fix.py --level vaslui --reports $(TOP)/reports --source "make top-base" --out $(TOP_ECO)
 
 # top timing at sign-off, every mode at the slow and fast corners
 top-signoff-timing: $(TOP)/final.def $(TOP)/final.gds

@@ -32,5 +32,5 @@ if {$markers > 0} {
   fail "the filled layout has $markers violations, see $reports/final_drc.rpt"
 }
 
-save_stage final
-write_verilog $build_dir/final.v
+save_stage base
+write_verilog $build_dir/base.v

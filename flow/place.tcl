@@ -30,6 +30,7 @@ if {[info exists filter_ram_pattern]} {
 
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 save_stage global
 
 # repair

@@ -23,7 +23,7 @@ level_inputs() {
   local level=$1
   shift
   {
-    git ls-files -z rtl tb constraints signoff designs model tests/cases views ':!signoff/reports' | xargs -0 sha256sum
+    git ls-files -z rtl tb constraints signoff designs model tests/cases views eco ':!signoff/reports' | xargs -0 sha256sum
     sha256sum "$@"
     echo "${run_options[*]}"
   } | sha256sum | cut -d' ' -f1
@@ -63,8 +63,8 @@ handoff_views() {
     done
   done
 }
-slice_layout=(build/vaslui_slice/synth.v build/vaslui_slice/final.def build/vaslui_slice/final.gds $(handoff_views vaslui_slice))
-top_layout=(build/vaslui/synth.v build/vaslui/final.def build/vaslui/final.gds
+slice_layout=(build/vaslui_slice/synth.v build/vaslui_slice/base.def build/vaslui_slice/final.def build/vaslui_slice/final.gds $(handoff_views vaslui_slice))
+top_layout=(build/vaslui/synth.v build/vaslui/base.def build/vaslui/final.def build/vaslui/final.gds
   build/vaslui_slice/views/vaslui_slice.lef build/vaslui_slice/views/vaslui_slice_ss.lib
   build/vaslui_slice/views/vaslui_slice_tt.lib build/vaslui_slice/views/vaslui_slice_ff.lib $(handoff_views vaslui))
 
@@ -78,6 +78,19 @@ step top_handoff make top-handoff
 step top_signoff signoff_level vaslui "${top_layout[@]}"
 step handoff_check make handoff-check
 step handoff_bad_inputs make handoff-bad-inputs
+
+# each level's timing before its ECO, for the run record, and the ECO stage
+# on faulty change files
+base_slack() {
+  local level=$1
+  signoff run "signoff/$level.toml" -D stage=base --only slack -j "$threads" --out "build/signoff_base/$level" \
+    > "$log_dir/base_slack_$level.log" 2>&1
+  tail -n 3 "$log_dir/base_slack_$level.log"
+  grep -q '^PASS  slack' "$log_dir/base_slack_$level.log"
+}
+step slice_base_slack base_slack vaslui_slice
+step top_base_slack base_slack vaslui
+step eco_bad_inputs make eco-bad-inputs
 
 # the project's own checks, on the layouts and netlists that sign-off read
 final_slice=build/signoff/vaslui_slice/layout/final.v

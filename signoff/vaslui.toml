@@ -5,10 +5,22 @@ design = "designs/vaslui.json"
 [vars]
 slice_views = "build/vaslui_slice/views"
 
+# the signed-off layout is the ECO's; -D stage=base times the layout before it
+[vars]
+stage = "final"
+
 [files]
 synth = "build/vaslui/synth.v"
-def = "build/vaslui/final.def"
-gds = "build/vaslui/final.gds"
+def = "build/vaslui/$stage.def"
+gds = "build/vaslui/$stage.gds"
+
+# ECO
+# the change file in eco/ rewires spare cells on the routed base, so only
+# wires may differ from it
+[frozen]
+start = "build/vaslui/base.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "a metal-only ECO: spares are connected in place of new cells, and only the nets that it touched are routed again"
 
 # modes
 [[mode]]

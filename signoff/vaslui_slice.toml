@@ -1,10 +1,22 @@
 include = "signoff/vaslui_slice.limits.toml"
 design = "designs/vaslui_slice.json"
 
+# the signed-off layout is the ECO's; -D stage=base times the layout before it
+[vars]
+stage = "final"
+
 [files]
 synth = "build/vaslui_slice/synth.v"
-def = "build/vaslui_slice/final.def"
-gds = "build/vaslui_slice/final.gds"
+def = "build/vaslui_slice/$stage.def"
+gds = "build/vaslui_slice/$stage.gds"
+
+# ECO
+# the change file in eco/ rewires spare cells on the routed base, so only
+# wires may differ from it
+[frozen]
+start = "build/vaslui_slice/base.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "a metal-only ECO: spares are connected in place of new cells, and only the nets that it touched are routed again"
 
 # modes
 [[mode]]

@@ -138,3 +138,20 @@ set hold_margin 10
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
+
+# spare cells
+# groups as in the slice, spread over the spine and the channels, with more
+# beside each unit of the spine, and most at the packer, which holds half of
+# the top's cells
+set spare_cells {INVx2 INVx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1 BUFx2 BUFx2 BUFx2 BUFx2 BUFx4}
+set spare_focus {
+  *                  16
+  u_out_pack.*        8
+  u_stripe_router.*   4
+  u_cfg_bcast.*       4
+  u_row_seq.*         3
+  u_pkt_decode.*      3
+  u_in_stage.*        3
+  u_clk_rst.*         2
+  u_tap.*             2
+}

@@ -138,3 +138,19 @@ set pin_edge_strip 0.1
 # fill
 # each threshold takes fillers of its own implant, which the names end in
 set fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
+
+# spare cells
+# a group holds the gates that common fixes are built from and buffers for
+# hold fixes. The kit has no mux, so a mux is an AO22 with an inverter. A
+# spare flop is left out, because the timer counts a flop with a tied clock
+# as unclocked, which fails the constraint checks. 40 groups take about 1.5%
+# of the cell area. Most of them sit at the
+# port registers, the configuration registers, the hash and the adder tree.
+set spare_cells {INVx2 INVx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1 BUFx2 BUFx2 BUFx2 BUFx2 BUFx4}
+set spare_focus {
+  *              16
+  ports          10
+  u_cfg_regs.*    6
+  u_eigen_hash.*  4
+  u_mac_tree.*    4
+}
