@@ -352,14 +352,18 @@ eco-bad-inputs: $(SLICE)/final.odb
 slice-base: $(SLICE)/base.odb
 top-base: $(TOP)/base.odb
 
-# hold margin change files from each base's endpoint reports. They are
-# written by hand with these targets and committed, so that the layout
-# rebuilds from the committed change.
+# hold margin change files from sign-off's timing of each base. They are
+# written with these targets and committed, so that the layout rebuilds from
+# the committed change.
 .PHONY: slice-eco-file top-eco-file
 slice-eco-file: $(SLICE)/base.odb
-	python3 eco/hold_fix.py --level vaslui_slice --reports $(SLICE)/reports --source "make slice-base" --out $(SLICE_ECO)
+	signoff run signoff/vaslui_slice.toml -D stage=base --only slack -j $(THREADS) --out build/signoff_base/vaslui_slice | tail -n 3
+	python3 eco/hold_fix.py --level vaslui_slice --timing build/signoff_base/vaslui_slice/timing --def $(SLICE)/base.def \
+	  --spares $(SLICE)/reports/base_spares.tsv --out $(SLICE_ECO)
 top-eco-file: $(TOP)/base.odb
-	python3 eco/hold_fix.py --level vaslui --reports $(TOP)/reports --source "make top-base" --out $(TOP_ECO)
+	signoff run signoff/vaslui.toml -D stage=base --only slack -j $(THREADS) --out build/signoff_base/vaslui | tail -n 3
+	python3 eco/hold_fix.py --level vaslui --timing build/signoff_base/vaslui/timing --def $(TOP)/base.def \
+	  --spares $(TOP)/reports/base_spares.tsv --out $(TOP_ECO)
 
 # top timing at sign-off, every mode at the slow and fast corners
 top-signoff-timing: $(TOP)/final.def $(TOP)/final.gds
@@ -508,7 +512,8 @@ RECORD_NETLIST_DIR ?= build/netlist
 RECORD_NETLIST_LOG ?= build/signoff_logs/netlist_checks.log
 RECORD_COMMIT ?= HEAD
 RECORD_OUT ?= runs
-record_args = --run $(RUN) --commit $(RECORD_COMMIT) --slice $(RECORD_SLICE_DIR) --top $(RECORD_TOP_DIR) \
+RECORD_BUILD ?= build
+record_args = --run $(RUN) --commit $(RECORD_COMMIT) --build $(RECORD_BUILD) --slice $(RECORD_SLICE_DIR) --top $(RECORD_TOP_DIR) \
   --flat $(RECORD_FLAT_DIR) --netlist $(RECORD_NETLIST_DIR) --netlist-log $(RECORD_NETLIST_LOG)
 .PHONY: records records-bad-inputs
 records:
@@ -520,7 +525,7 @@ records:
 	$(MAKE) --no-print-directory ir-maps IR_SLICE_DIR=$(RECORD_SLICE_DIR) IR_TOP_DIR=$(RECORD_TOP_DIR) > build/records/ir_maps.log
 	python3 scripts/record_tables.py $(record_args) --ir-log build/records/ir_maps.log --out $(RECORD_OUT)
 records-bad-inputs:
-	RUN=$(RUN) RECORD_COMMIT=$(RECORD_COMMIT) RECORD_SLICE_DIR=$(RECORD_SLICE_DIR) RECORD_TOP_DIR=$(RECORD_TOP_DIR) \
+	RUN=$(RUN) RECORD_COMMIT=$(RECORD_COMMIT) RECORD_BUILD=$(RECORD_BUILD) RECORD_SLICE_DIR=$(RECORD_SLICE_DIR) RECORD_TOP_DIR=$(RECORD_TOP_DIR) \
 	  RECORD_FLAT_DIR=$(RECORD_FLAT_DIR) RECORD_NETLIST_DIR=$(RECORD_NETLIST_DIR) RECORD_NETLIST_LOG=$(RECORD_NETLIST_LOG) \
 	  tests/records/bad_inputs.sh
 

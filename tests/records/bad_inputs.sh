@@ -4,7 +4,6 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 cd "$root"
 export PYTHONDONTWRITEBYTECODE=1
 
-work=${RECORD_BAD_BUILD:-build/records_bad}
 run=${RUN:-unnamed}
 commit=${RECORD_COMMIT:-HEAD}
 slice_dir=${RECORD_SLICE_DIR:-build/signoff/vaslui_slice}
@@ -12,6 +11,10 @@ top_dir=${RECORD_TOP_DIR:-build/signoff/vaslui}
 flat_dir=${RECORD_FLAT_DIR:-build/flat}
 netlist_dir=${RECORD_NETLIST_DIR:-build/netlist}
 netlist_log=${RECORD_NETLIST_LOG:-build/signoff_logs/netlist_checks.log}
+build_dir=${RECORD_BUILD:-build}
+# the faulty copies stand inside the run's build folder, as the record's
+# folders must
+work=${RECORD_BAD_BUILD:-$build_dir/records_bad}
 rm -rf "$work"
 mkdir -p "$work"
 status=0
@@ -57,7 +60,7 @@ done > "$work/ir_maps.log"
 record() {
   local name=$1
   shift
-  declare -A given=([--run]=$run [--commit]=$commit [--slice]=$slice_dir [--top]=$top_dir [--flat]=$flat_dir
+  declare -A given=([--run]=$run [--commit]=$commit [--build]=$build_dir [--slice]=$slice_dir [--top]=$top_dir [--flat]=$flat_dir
     [--netlist]=$netlist_dir [--netlist-log]=$netlist_log [--ir-log]=$work/ir_maps.log [--out]=$work/$name/out)
   while [ $# -gt 0 ]; do
     given[$1]=$2
@@ -72,6 +75,9 @@ record() {
 }
 
 expect pass sound "^wrote .*timing_record.rst$;^wrote .*ir_record.rst$;^wrote .*bist_record.rst$" record sound
+
+# a flat timing folder outside the build folder that the record names
+expect fail outside_build "is not inside the build folder" record outside_build --build "$slice_dir"
 
 # the top's report without its timing section
 shadow "$top_dir" "$work/no_timing/top"
