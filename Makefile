@@ -441,8 +441,9 @@ netlist-checks: $(NETLIST_SLICE) $(NETLIST_TOP)
 netlist-bad-inputs: $(NETLIST_SLICE) $(NETLIST_TOP)
 	$(netlist_env) tests/netlist/bad_inputs.sh
 
-# BIST started on the RTL with an odd count in every out_pack FIFO, and
-# BIST flushing an odd count in every one, outside sign-off's bench
+# BIST started on the RTL with an odd count in every out_pack FIFO, BIST
+# flushing an odd count in every one, and BIST that does both, outside
+# sign-off's bench
 .PHONY: bist-odd bist-odd-bad-inputs bist-odd-search
 bist-odd:
 	NETSIM=$(NETSIM) THREADS=$(THREADS) tests/bist/run.sh

@@ -12,6 +12,10 @@ module vaslui_bist_odd_tb;
 
   int  event_index = -1;
   int  next_tap_index = -1;
+  int  last_pair_index = -1;
+  bit  input_held = 0;
+  longint second_row_cycle = -1;
+  int  rows_taken [8];
   bit  checked = 0;
   longint beats_before = 0;
 
@@ -63,9 +67,30 @@ module vaslui_bist_odd_tb;
     if (next_tap_index < 0) begin
       next_tap_index = bench.in_length;
     end
+    if (event_index >= 0) begin
+      last_pair_index = event_index;
+      while (last_pair_index + 1 < bench.in_length && bench.in_words[last_pair_index + 1][23:20] == 4'd0) begin
+        last_pair_index++;
+      end
+    end
   endtask
 
-  task automatic odd_start(input bit skip_flush, input bit odd_at_flush);
+  // rows taken by each slice since power-up
+  always @(negedge bench.clk) begin
+    bit all_taken;
+    all_taken = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      if (bench.dut.u_row_seq.row_taken[s] === 1'b1) begin
+        rows_taken[s]++;
+      end
+      all_taken &= rows_taken[s] >= 2;
+    end
+    if (all_taken && second_row_cycle < 0) begin
+      second_row_cycle = bench.cycle;
+    end
+  end
+
+  task automatic odd_start(input bit skip_flush, input bit odd_at_start, input bit odd_at_flush);
     longint start;
     longint cycles;
     bit flush_seen;
@@ -79,9 +104,9 @@ module vaslui_bist_odd_tb;
     // before the rising edge that takes the start
     start = bench.cycle;
     force bench.dut.u_row_seq.request_sync = 1'b1;
-    $display("BIST start at cycle %0d, input word %0d of %0d, FIFO counts%s",
+    $display("BIST start at cycle %0d, input word %0d, case's BIST event at word %0d, FIFO counts%s",
              start, bench.in_index, event_index, fifo_counts());
-    if (!odd_at_flush && !fifo_counts_odd()) begin
+    if (odd_at_start && !fifo_counts_odd()) begin
       bench.fail($sformatf("FIFO counts at the BIST start:%s, expected every one odd", fifo_counts()));
     end
     if (skip_flush) begin
@@ -92,6 +117,9 @@ module vaslui_bist_odd_tb;
     release bench.dut.u_row_seq.request_sync;
     if (bench.dut.u_row_seq.bist_busy !== 1'b1) begin
       bench.fail("the forced request started no BIST run");
+    end
+    if (input_held) begin
+      release bench.dut.u_in_stage.block;
     end
 
     // drain, flush and march, with the input held and the output quiet
@@ -150,12 +178,66 @@ module vaslui_bist_odd_tb;
     end
   endtask
 
+  task automatic first_odd_start(input bit skip_flush, input bit odd_at_flush, input int start_delay);
+    // first falling edge at which every out_pack FIFO holds an odd count
+    do begin
+      @(negedge bench.clk);
+    end while (!fifo_counts_odd() && bench.in_index < event_index);
+    if (!fifo_counts_odd()) begin
+      bench.fail($sformatf("no cycle before input word %0d in which every out_pack FIFO held an odd count", event_index));
+      bench.finish_run();
+    end
+
+    // a later start for the run that must flush odd counts
+    repeat (start_delay) begin
+      @(negedge bench.clk);
+    end
+    if (bench.in_index >= event_index) begin
+      bench.fail($sformatf("the start, %0d cycles after the first odd counts, reached input word %0d, the case's BIST event", start_delay, event_index));
+      bench.finish_run();
+    end
+    odd_start(skip_flush, !odd_at_flush, odd_at_flush);
+  endtask
+
+  // the line's last pair is held back, so that the run meets the second row
+  // in flight and the pair is still discarded after it, as the case expects
+  task automatic second_row_start(input bit skip_flush, input int start_delay);
+    if (last_pair_index <= event_index) begin
+      bench.fail($sformatf("no pixel pair follows the case's BIST event at input word %0d", event_index));
+      bench.finish_run();
+    end
+    // the input stage is blocked as BIST blocks it, so the top bench waits on
+    // in_ready with the pair offered
+    wait (bench.in_index >= last_pair_index - 1);
+    force bench.dut.u_in_stage.block = 1'b1;
+    input_held = 1'b1;
+    $display("input held at cycle %0d, input word %0d, last pair of the line at word %0d", bench.cycle, bench.in_index, last_pair_index);
+
+    // start a fixed delay after every slice took its second row
+    wait (second_row_cycle >= 0);
+    if (bench.cycle > second_row_cycle + start_delay) begin
+      bench.fail($sformatf("every slice took its second row at cycle %0d, and the start point had passed when the input was held", second_row_cycle));
+      bench.finish_run();
+    end
+    $display("second row taken by every slice at cycle %0d", second_row_cycle);
+    while (bench.cycle < second_row_cycle + start_delay) begin
+      @(negedge bench.clk);
+    end
+    if (bench.in_index > last_pair_index) begin
+      bench.fail($sformatf("the start reached input word %0d, after the line's last pair", bench.in_index));
+      bench.finish_run();
+    end
+    odd_start(skip_flush, 1'b1, 1'b1);
+  endtask
+
   initial begin
     bit skip_flush;
     bit odd_at_flush;
+    bit second_row;
     int start_delay;
     skip_flush = $test$plusargs("skip_pack_flush");
     odd_at_flush = $test$plusargs("odd_at_flush");
+    second_row = $test$plusargs("second_row");
     start_delay = 0;
     void'($value$plusargs("start_delay=%d", start_delay));
 
@@ -179,24 +261,11 @@ module vaslui_bist_odd_tb;
       bench.fail("the BIST request did not reach the synchronizer");
     end
 
-    // first falling edge at which every out_pack FIFO holds an odd count
-    do begin
-      @(negedge bench.clk);
-    end while (!fifo_counts_odd() && bench.in_index < event_index);
-    if (!fifo_counts_odd()) begin
-      bench.fail($sformatf("no cycle before input word %0d in which every out_pack FIFO held an odd count", event_index));
-      bench.finish_run();
+    if (second_row) begin
+      second_row_start(skip_flush, start_delay);
+    end else begin
+      first_odd_start(skip_flush, odd_at_flush, start_delay);
     end
-
-    // a later start for the run that must flush odd counts
-    repeat (start_delay) begin
-      @(negedge bench.clk);
-    end
-    if (bench.in_index >= event_index) begin
-      bench.fail($sformatf("the start, %0d cycles after the first odd counts, reached input word %0d, the case's BIST event", start_delay, event_index));
-      bench.finish_run();
-    end
-    odd_start(skip_flush, odd_at_flush);
     checked = 1'b1;
   end
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # run.sh [--bad | --search]: BIST started with an odd count in every out_pack
-# FIFO, and BIST flushing an odd count in every one.
-# --bad holds out_pack's flush low, or starts the second run where the flush
-# meets even counts, and passes only when every one of those runs fails.
-# --search prints the flush counts for each start delay of the second run.
+# FIFO, BIST flushing an odd count in every one, and BIST that does both.
+# --bad holds out_pack's flush low, or starts the second and third runs where
+# the start or the flush meets even counts, and passes only when every one of
+# those runs fails.
+# --search prints the counts for each start delay of the second and third runs.
 set -uo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 cd "$root"
@@ -38,15 +39,28 @@ list=$work/files.f
   echo tb/vaslui_bist_odd_tb.sv
 } > "$list" || { echo "FAIL bist odd: cannot write $list"; exit 1; }
 
-# start delay of the odd-at-flush run, in cycles after the first odd counts
+# start delays: the odd-at-flush run's after the first odd counts, the
+# second-row run's after every slice took the second row
 delay_file=tests/cases/bist_mid.start_delay
 delay=$(tr -d ' \n' 2>/dev/null < "$delay_file")
 if ! [[ $delay =~ ^[0-9]+$ ]]; then
   echo "FAIL bist odd: no start delay in $delay_file"
   exit 1
 fi
+row_delay_file=tests/cases/bist_mid.row_delay
+row_delay=$(tr -d ' \n' 2>/dev/null < "$row_delay_file")
+if ! [[ $row_delay =~ ^[0-9]+$ ]]; then
+  echo "FAIL bist odd: no start delay in $row_delay_file"
+  exit 1
+fi
 
-# run NAME PLUSARGS...: sets log, status, seconds, started, passed, flush_odd
+# all eight counts odd on the first line that matches
+counts_odd() {
+  grep -m1 "$1" "$log" | awk '{ for (i = NF - 7; i <= NF; i++) if ($i !~ /^[0-9]+$/ || $i % 2 == 0) even++ } END { exit NR != 1 || even > 0 }'
+}
+
+# run NAME PLUSARGS...: sets log, status, seconds, started, passed, start_odd,
+# flush_odd
 run() {
   local name=$1
   shift
@@ -64,14 +78,16 @@ run() {
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q -E '^(BENCH FAIL|ERROR|FATAL|error)' "$log"; then
     passed=1
   fi
+  start_odd=0
+  counts_odd '^BIST start at cycle .*FIFO counts' && start_odd=1
   flush_odd=0
-  if grep '^flush .*FIFO counts' "$log" | awk '{ for (i = NF - 7; i <= NF; i++) if ($i % 2 == 0) even++ } END { exit NR != 1 || even > 0 }'; then
+  if [ "$(grep -c '^flush .*FIFO counts' "$log")" -eq 1 ] && counts_odd '^flush .*FIFO counts'; then
     flush_odd=1
   fi
 }
 
 show() {
-  grep -E '^(BIST|flush|out_pack|beats|BENCH)' "$log" | head -12 | sed 's/^/  /'
+  grep -E '^(input held|second row|BIST|flush|out_pack|beats|BENCH)' "$log" | head -14 | sed 's/^/  /'
 }
 
 if [ $mode = search ]; then
@@ -84,6 +100,17 @@ if [ $mode = search ]; then
     echo "delay $n: $(grep -m1 '^flush' "$log"), bench $([ $passed -eq 1 ] && echo passed || echo failed)"
   done
   echo "start delay in $delay_file: $delay"
+
+  # two window periods past the second row's start cover every phase
+  for ((n = 0; n < 16; n++)); do
+    run "search_row_$n" +second_row "+start_delay=$n"
+    if [ $started -eq 0 ]; then
+      echo "row delay $n: no start"
+      continue
+    fi
+    echo "row delay $n: start$(grep -m1 '^BIST start' "$log" | sed 's/.*FIFO counts/ counts/'), flush$(grep -m1 '^flush' "$log" | sed 's/.*FIFO counts/ counts/'), bench $([ $passed -eq 1 ] && echo passed || echo failed)"
+  done
+  echo "start delay in $row_delay_file: $row_delay"
   exit 0
 fi
 
@@ -107,6 +134,16 @@ if [ $mode = good ]; then
   else
     grep -E '^(ERROR|FATAL|error)' "$log" | head -5 | sed 's/^/  /'
     echo "FAIL bist odd, odd counts at the flush, start delay $delay (exit $status, $seconds s, $log)"
+    failed=1
+  fi
+
+  run second_row +second_row "+start_delay=$row_delay"
+  show
+  if [ $passed -eq 1 ] && [ $started -eq 1 ] && [ $start_odd -eq 1 ] && [ $flush_odd -eq 1 ]; then
+    echo "PASS bist odd, odd counts at the start and at the flush, row delay $row_delay ($seconds s)"
+  else
+    grep -E '^(ERROR|FATAL|error)' "$log" | head -5 | sed 's/^/  /'
+    echo "FAIL bist odd, odd counts at the start and at the flush, row delay $row_delay (exit $status, $seconds s, $log)"
     failed=1
   fi
   exit $failed
@@ -135,4 +172,15 @@ bad "the odd-at-flush run without the out_pack flush"
 
 run bad_even +odd_at_flush +start_delay=0
 bad "the odd-at-flush run started where the flush meets even counts" "BENCH FAIL FIFO counts at the flush"
+
+run bad_row_flush +second_row "+start_delay=$row_delay" +skip_pack_flush
+bad "the second-row run without the out_pack flush"
+
+# one cycle late a window lands before the start; two windows late the row has
+# issued one more window by the time the hold stops it
+run bad_row_start +second_row "+start_delay=$((row_delay + 1))"
+bad "the second-row run started where the start meets even counts" "BENCH FAIL FIFO counts at the BIST start"
+
+run bad_row_late +second_row "+start_delay=$((row_delay + 8))"
+bad "the second-row run started where the flush meets even counts" "BENCH FAIL FIFO counts at the flush"
 exit $failed

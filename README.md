@@ -105,8 +105,9 @@ Closed:
   arc unchanged
 - BIST on the RTL with an odd count in every `out_pack` FIFO, in a bench
   of its own outside sign-off's (`make bist-odd`, `tests/bist`). One run
-  starts with odd counts and another flushes odd counts (7 or 9), but no
-  run has both
+  starts with odd counts, another flushes odd counts (7 or 9), and a third
+  does both, with the input held before the last pair of the line that the
+  case's BIST event cuts
 - hand-off (`make handoff`): each level's GDS, LEF, Liberty of func,
   shift and bist at SS, TT and FF, SPEF, netlist, SDC and a manifest. The
   LEF and the func and shift Liberty of both levels are committed in
@@ -135,7 +136,9 @@ Weaknesses that no check fails:
   r18), against its 0.8% share
 - the hand-off models' clock-to-output arcs carry no on-chip variation, so
   the integrator must derate them as the top does (`doc/integration.rst`)
-- no odd-count BIST run has odd counts both at the start and at the flush
+- the odd-count BIST run with odd counts both at the start and at the flush
+  holds for two start cycles only, and it holds the input by a force inside
+  the design
 
 ## Building and testing
 
