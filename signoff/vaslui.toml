@@ -1,12 +1,11 @@
 include = "signoff/vaslui.limits.toml"
 design = "designs/vaslui.json"
 
-# an early run can point this at views of a slice netlist with -D
+# an early run can point slice_views at views of a slice netlist with -D.
+# The signed-off layout is the ECO's, and -D stage=base times the layout
+# before it.
 [vars]
 slice_views = "build/vaslui_slice/views"
-
-# the signed-off layout is the ECO's; -D stage=base times the layout before it
-[vars]
 stage = "final"
 
 [files]
