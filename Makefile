@@ -104,13 +104,12 @@ stage_timing = for corner in $(2); do \
     $(slice_env) STAGE=$(1) CORNER=$$corner $(call layout,flow/timing.tcl,$(SLICE)/logs/$(1)_timing_$$corner.log); \
   done; grep -H . $(foreach corner,$(call lower,$(2)),$(SLICE)/reports/$(1)_$(corner)_summary.txt)
 
-# $(call endpoints,ENV,BUILD,STAGE): hold endpoints under 15 ps at FF and
-# setup slack at SS of a saved stage, in every mode, one a session, and its
-# spare cells
-ENDPOINT_MODES := func shift bist
-endpoints = $(foreach mode,$(ENDPOINT_MODES),$(foreach corner,FF SS,$(call $(1),$(corner)) SDC_MODE=$(mode) STAGE=$(3) \
-    HOLD_LIMIT_PS=15 $(call layout,flow/hold_ends.tcl,$(2)/logs/$(3)_ends_$(mode)_$(call lower,$(corner)).log);)) \
-  wc -l $(2)/reports/$(3)_min_ends_*_ff.tsv
+# $(call endpoints,ENV,BUILD,STAGE): the spare cells of a saved stage, and
+# its func endpoints under 15 ps of hold at FF. The hold change files come
+# from sign-off's timing of every mode instead.
+endpoints = $(call $(1),FF) SDC_MODE=func STAGE=$(3) HOLD_LIMIT_PS=15 \
+    $(call layout,flow/hold_ends.tcl,$(2)/logs/$(3)_ends.log); \
+  grep -c . $(2)/reports/$(3)_min_ends_func_ff.tsv $(2)/reports/$(3)_spares.tsv
 
 $(eval $(call stamp,$(SLICE)/stamps/cts,$(SLICE)/place.odb $(SLICE_SDC) flow/cts.tcl flow/channel_place.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
 $(SLICE)/cts.odb: $(SLICE)/stamps/cts
@@ -145,7 +144,6 @@ $(SLICE)/final.odb: $(SLICE)/stamps/final
 	$(slice_env) THREADS=$(ROUTE_THREADS) ECO_FILE=$(SLICE_ECO) $(call layout,flow/eco.tcl,$(SLICE)/logs/eco.log)
 	grep -E '^change file:|router violations' $(SLICE)/logs/eco.log
 	$(call stage_timing,final,SS TT FF)
-	$(call endpoints,slice_corner_env,$(SLICE),final)
 $(SLICE)/final.def: $(SLICE)/final.odb
 slice-eco: $(SLICE)/final.odb
 
@@ -269,7 +267,6 @@ $(TOP)/final.odb: $(TOP)/stamps/final
 	$(top_env) THREADS=$(TOP_ROUTE_THREADS) ECO_FILE=$(TOP_ECO) $(call layout,flow/eco.tcl,$(TOP)/logs/eco.log)
 	grep -E '^change file:|router violations' $(TOP)/logs/eco.log
 	$(call top_timing,final,SS FF)
-	$(call endpoints,top_corner_env,$(TOP),final)
 $(TOP)/final.def: $(TOP)/final.odb
 top-eco: $(TOP)/final.odb
 
