@@ -351,7 +351,9 @@ top-base: $(TOP)/base.odb
 
 # hold margin change files from sign-off's timing of each base. They are
 # written with these targets and committed, so that the layout rebuilds from
-# the committed change.
+# the committed change. At the top, 3 ps over the margin would take 203 of
+# the 225 spare buffers, nearly all for scan inputs timed in func mode, so
+# its file takes 1 ps.
 .PHONY: slice-eco-file top-eco-file
 slice-eco-file: $(SLICE)/base.odb
 	signoff run signoff/vaslui_slice.toml -D stage=base --only slack -j $(THREADS) --out build/signoff_base/vaslui_slice | tail -n 3
@@ -360,7 +362,7 @@ slice-eco-file: $(SLICE)/base.odb
 top-eco-file: $(TOP)/base.odb
 	signoff run signoff/vaslui.toml -D stage=base --only slack -j $(THREADS) --out build/signoff_base/vaslui | tail -n 3
 	python3 eco/hold_fix.py --level vaslui --timing build/signoff_base/vaslui/timing --def $(TOP)/base.def \
-	  --spares $(TOP)/reports/base_spares.tsv --out $(TOP_ECO)
+	  --spares $(TOP)/reports/base_spares.tsv --allowance 1 --out $(TOP_ECO)
 
 # top timing at sign-off, every mode at the slow and fast corners
 top-signoff-timing: $(TOP)/final.def $(TOP)/final.gds
