@@ -529,6 +529,18 @@ records-bad-inputs:
 	  RECORD_FLAT_DIR=$(RECORD_FLAT_DIR) RECORD_NETLIST_DIR=$(RECORD_NETLIST_DIR) RECORD_NETLIST_LOG=$(RECORD_NETLIST_LOG) \
 	  tests/records/bad_inputs.sh
 
+# before-and-after timing of each level's ECO, from sign-off's timing of the
+# bases and of the signed-off layouts
+ECO_BASE_DIR ?= build/signoff_base
+ECO_FINAL_DIR ?= build/signoff
+.PHONY: eco-record eco-record-bad-inputs
+eco-record:
+	@test "$(RUN)" != unnamed || { echo "eco-record: name the run, as in make eco-record RUN=r20"; exit 1; }
+	python3 scripts/eco_record.py --run $(RUN) --commit $(RECORD_COMMIT) --base $(ECO_BASE_DIR) --final $(ECO_FINAL_DIR) \
+	  --out $(RECORD_OUT)/eco_record.rst
+eco-record-bad-inputs:
+	ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_FINAL_DIR=$(ECO_FINAL_DIR) tests/records/eco_bad_inputs.sh
+
 # the top's surviving mutants: port traces of every bench run, RTL against the
 # mutant; exit 1 where a port differs
 MUTANT ?= 109

@@ -112,5 +112,7 @@ run_name=${SIGNOFF_RUN:-local}
 commit=$(git rev-parse --short HEAD)
 step records make records RUN="$run_name" RECORD_COMMIT="$commit"
 step records_bad_inputs make records-bad-inputs RUN="$run_name" RECORD_COMMIT="$commit"
+step eco_record make eco-record RUN="$run_name" RECORD_COMMIT="$commit"
+step eco_record_bad_inputs make eco-record-bad-inputs
 
 steps_verdict
