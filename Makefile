@@ -424,7 +424,17 @@ doc/images/vaslui_routed.png: $(TOP)/final.def $(SLICE)/views/vaslui_slice.lef f
 	IMAGE_LEFS="$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef" IMAGE_DEF=$(TOP)/final.def IMAGE_RESOLUTION=$(ROUTED_RESOLUTION) IMAGE_PNG=$(TOP)/final.ppm \
 	  $(call picture,$(TOP)/logs/image_routed.log)
 	python3 flow/image_scale.py $(TOP)/final.ppm $(ROUTED_SHRINK) $@
-images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png doc/images/vaslui_spine_placed.png doc/images/vaslui_routed.png
+# the spare groups of each level's base, coloured by the query that placed them
+doc/images/vaslui_slice_spares.png: $(SLICE)/base.odb flow/spare_image.py flow/spine_image.py $(SLICE_SETTINGS)
+	mkdir -p doc/images
+	cd flow && python3 spare_image.py --def ../$(SLICE)/base.def $(foreach lef,$(IMAGE_LEFS),--lef $(lef)) \
+	  --settings settings/vaslui_slice.tcl --scale 4 --out ../$@
+doc/images/vaslui_spares.png: $(TOP)/base.odb flow/spare_image.py flow/spine_image.py $(TOP_SETTINGS)
+	mkdir -p doc/images
+	cd flow && python3 spare_image.py --def ../$(TOP)/base.def $(foreach lef,$(IMAGE_LEFS) $(abspath $(SLICE)/views/vaslui_slice.lef),--lef $(lef)) \
+	  --settings settings/vaslui.tcl --scale 2 --dot 2 --out ../$@
+images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png doc/images/vaslui_spine_placed.png doc/images/vaslui_routed.png \
+  doc/images/vaslui_slice_spares.png doc/images/vaslui_spares.png
 
 # static IR drop maps of each level at peak, from its sign-off run, with the
 # die that sign-off measured
