@@ -491,3 +491,11 @@ mutant10-probe:
 mutant10-probe-bad-input:
 	NETSIM=$(NETSIM) FLOW_HOME=$(FLOW_HOME) tests/mutants/probe10.sh --slow-port; \
 	  code=$$?; echo "exit $$code on a router whose port 7 refuses beats, 1 expected"; test $$code -eq 1
+
+# the same state, proved unreachable from reset; exit 1 on a counterexample, 2 when undecided
+.PHONY: mutant10-proof mutant10-proof-bad-input
+mutant10-proof:
+	python3 tests/mutants/proof10.py
+mutant10-proof-bad-input:
+	python3 tests/mutants/proof10.py --slow-port --work build/mutants/proof10_slow; \
+	  code=$$?; echo "exit $$code on a router whose port 4 refuses beats, 1 expected"; test $$code -eq 1
