@@ -54,8 +54,9 @@ The survivors left, with the reason none of the benches can catch them:
   before a row command equals the command's own. The slice bench catches it.
 - 10 and 109 (top, a router column also passing stripe 3's beats on, and a
   chase result not cleared when a row is taken): neither changes a pixel. 10
-  changes no port in any run, and 109 moves ``in_ready`` by a cycle, which no
-  check can hold to. Both are examined below.
+  is equivalent, by a formal proof that the router state it needs is never
+  reached, and 109 moves ``in_ready`` by a cycle, which no check can hold to.
+  Both are examined below.
 
 Survivors 10 and 109
 --------------------
@@ -140,12 +141,107 @@ exits 1, so the mutant can act once a slice refuses beats for long. With that
 port in both the RTL and the mutant, ``config_change`` differs first in
 ``in_ready``, low at cycle 8238 in the mutant alone, and the bench passes on
 both. On the router as it is, column 2 was never held for more than two
-cycles in a row. Two such holds around one pop give the four in five that the
-mutant needs, so the runs show no margin, only that the case did not arise.
-This is no proof. A proof would take the window's read pattern (five priming
-reads back to back, then one read every four cycles or more) to a bound on
-how long ``lb_write`` holds a write, and that bound into the router. Mutant
-10 stays as a survivor, equal at the ports as far as was simulated.
+cycles in a row, so the runs showed no margin, only that the case did not
+arise.
+
+``make mutant10-proof`` proves that the state is never reached from reset.
+The property is the probe's condition, asserted in every cycle in which the
+router is out of reset and flush:
+
+.. code-block:: text
+
+   not (col_valid[1] and not col_head[1].marker and col_head[1].stripe == 3
+        and not col_head[1].east
+        and ((col_valid[2] and not col_pop[2]) or not col_in_ready[2]))
+
+Outside that state the mutant changes no cycle. A beat that column 1 passes
+on finds column 2's skid entry free and its head leaving or absent, so it
+enters the main register, leaves in the next cycle for no port, and takes no
+place that a later beat needs. Mutant 10 is therefore equivalent, and it
+stays among the survivors only because no test can catch it.
+
+The proof reads a copy of the RTL without the units' own assertions, which
+the formal front end does not read. The top runs in functional mode
+(``test_mode`` and ``scan_en`` low, as in the func and bist rows of the
+specification's Modes table), and ``rst_n`` is low for the first ten cycles
+and free after. Three SymbiYosys tasks run, with yices as the solver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Model
+     - Engine
+     - Result
+     - Time
+   * - ``cut_check``
+     - the top, with the datapath, line and filter RAMs, BIST, TAP and
+       ``out_pack`` cut
+     - k-induction, depth 12
+     - the cut model's three rules hold
+     - 11 s
+   * - ``cover``
+     - the cut model
+     - cover, depth 40
+     - each half of the state is reached
+     - 27 s
+   * - ``state``
+     - the cut model
+     - k-induction, depth 50
+     - the state is never reached
+     - 379 s
+
+The cut model also cuts ``in_stage``, ``pkt_decode``, ``row_seq`` and
+``cfg_bcast``, and the read chase of every window. A cut output may take any
+value in any cycle, so the cut model has every behaviour of the top and
+more. It keeps the router, the line-buffer writers and windows of all eight
+slices, and the reset pipeline whole. Three rules constrain its free inputs
+from cycle 10, and ``cut_check`` proves each as an assertion on the top with
+the four units in place:
+
+- every slice's ``flush`` equals ``spine_flush``, because the row sequencer
+  sets both from one expression,
+- a row command's count is even and from 8 to 480,
+- a frame start's stripe width is from 4 to 240 pairs, because the packet
+  decoder takes only widths of 64 to 3840 that are a multiple of 16.
+
+Induction needs more facts than the state, which the ``state`` task asserts
+and so proves along with it. The router's stripe width is from 4 to 240
+pairs. A slice's pending and active rows run 12 to 484 reads, and the active
+row's column lies within it. No skid buffer of the router and no line-buffer
+writer holds a second entry without a first, or is ready while it holds two.
+The first induction runs stopped on unreachable states, a window repeating
+rows of four reads and a writer whose second entry was full while its first
+was empty, until the reset assumption covered the first ten cycles and these
+facts were added.
+
+.. code-block:: text
+
+   $ make mutant10-proof
+   rtl copy: 10 unit assertions removed
+   cut_check: PASS in 11 s (build/mutants/proof10/cut_check/logfile.txt)
+   cover: PASS in 27 s (build/mutants/proof10/cover/logfile.txt)
+   state: PASS in 379 s (build/mutants/proof10/state/logfile.txt)
+
+``make mutant10-proof-bad-input`` runs the same tasks on a router whose port
+4 may refuse beats in any cycle, as if slice 4 were slow without bound. The
+base case of ``state`` finds the state at step 45, with stripe 3's last pair
+held in column 2 by port 4 while the next line's first stripe 3 pair heads
+column 1, and the target passes only on that exit:
+
+.. code-block:: text
+
+   state: FAIL in 315 s (build/mutants/proof10_slow/state/logfile.txt)
+   exit 1 on a router whose port 4 refuses beats, 1 expected
+
+The script exits 2 when a task errs, times out after an hour or ends
+undecided, so such a run fails the target. Scan shift mode is not covered,
+and neither is a power-up reset shorter than ten cycles: every control flop
+and valid has a synchronous reset, so a shorter pulse should leave the same
+state once it has passed the reset pipeline, but that was argued, not
+checked. Each k-induction task runs its base case and its induction step as
+two processes. Before this, ``abc pdr`` on a similar cut model ran for 30
+minutes without a result and was stopped.
 
 Mutant 109 changes line 95 of ``window`` in ``u_slice2`` only, where
 ``chase_ready <= chase_ok & ~take & ~read`` loses ``~take``. The two differ
