@@ -450,6 +450,48 @@ the routed netlists of both levels and failed on exactly the macro made
 faulty. A run stopped by ``rst_n``
 never sets done.
 
+ECOs and spare cells
+--------------------
+
+Both levels hold spare cells for metal-only changes after the hand-off: 40
+groups in the slice and 45 in the top, each of two inverters, a NAND2, a
+NOR2, an AOI22, an OAI22, an AO22 (a mux with one inverter), an XOR2, four
+BUFx2 and a BUFx4, with their inputs on two tie-low cells and their outputs
+open. The specification's Floorplan section gives the plan and where the
+groups sit. The spares are named ``spare_G_N``; a spare is free while its
+inputs are on its group's tie nets (``spare_G_low0``, ``spare_G_low1``)
+and its output is open. There are no spare flops, so a change that needs a
+register needs new cells.
+
+An ECO is a change file in ``eco/`` that the flow's ECO stage applies to
+the routed and filled base of a level (``make slice-eco``, ``make
+top-eco``). The stage only rewires: it connects spares, reroutes the nets
+that it touched and writes the level's final database, DEF, netlist, SPEF
+and, through the usual targets, GDS and views. Sign-off's frozen check then
+compares the final layout with the base and keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept
+     - Meaning
+   * - ports, pins, pin order, outline
+     - the abstract's outline and pin shapes, so the chip's floorplan and
+       routing to the block stand
+   * - clock tree
+     - the tree's cells, places and sinks
+   * - placement, base layers
+     - every cell, fill included, in its place: only wires and vias change
+
+A slice ECO changes the slice's views, so the top is laid out again on
+them, and the top's own ECO starts from that new base. The flow's notes
+describe a change with new cells and a functional change.
+
+Release 1.1 carries one ECO at each level, both for hold. The slice's puts
+27 spare buffers ahead of the endpoints that sign-off timed under 13 ps of
+hold at FF on the base, so that its hold at FF is at least 10 ps in every
+mode. The top's puts 24 ahead of those under 11 ps.
+
 Sign-off and what it did not check
 ----------------------------------
 

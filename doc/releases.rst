@@ -4,13 +4,13 @@ Vaslui-SCL releases
 Release 1.0
 -----------
 
-Release 1.0 is tag ``v1.0``. Its layouts, and every file that sign-off
-reads, are those of commit e922d69, which run r18 signed off: ``make
-signoff`` from a clean checkout with ``SIGNOFF_RELEASE=1``, so that each
-level ran against the release bars, with nothing open in
-``signoff/pending``. The commits after e922d69 add the project's own tests,
-the run's records and documents, and change no layout and no input of
-sign-off.
+Release 1.0 is commit e922d69. Its layouts, and every file that sign-off
+reads, are those that run r18 signed off: ``make signoff`` from a clean
+checkout of e922d69 with ``SIGNOFF_RELEASE=1``, so that each level ran
+against the release bars, with nothing open in ``signoff/pending``. The
+commits up to 1bf5ae6 add the project's own tests, the run's records and
+these notes, and change no layout and no input of sign-off. Releases are
+named by their commit; no tag is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ The release holds:
   ``runs/ir_record.rst``, ``runs/bist_record.rst``).
 
 GDS, netlists, SPEF and SDC are not committed. ``make handoff`` writes them
-from the tag, with a manifest of sizes and checksums, and the layouts repeat
+from the release commit, with a manifest of sizes and checksums, and the layouts repeat
 exactly, so the GDS of a rebuild equals that of run r18.
 
 Limits of the release

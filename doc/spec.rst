@@ -528,6 +528,75 @@ west pins gained 65 ps on the input paths at placement, but it also pushed
 the clock mux 20 um south of the ``clk`` pin, and the trunk reached the
 slice pins in 331 ps after the tree, over its 300 ps plan (run r17).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold spare cells for metal-only ECOs. A spare group is a row of
+13 cells from which the common fixes can be built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - two INVx2
+     - inversion, or a buffer from the pair
+   * - NAND2x1, NOR2x1
+     - any two-input function with the inverters
+   * - AOI22x1, OAI22x1
+     - and-or and or-and terms of up to four inputs
+   * - AO22x1
+     - a mux, with one inverter for the select, since the kit has no mux
+       cell
+   * - XOR2x1
+     - parity, compare and invert-by-select
+   * - four BUFx2, one BUFx4
+     - hold delay and load splitting; the flow's hold repair uses the same
+       buffers, since the thin delay cells are barred from the flow
+
+Each group has two TIELOx1 cells, and every input of the group is tied to
+one of them, alternately, so that a tie net has at most 13 loads. Outputs
+are left open. The cells are RVT, the flow's first threshold.
+
+Spare flops are left out. A flop whose clock pin is tied is an unclocked
+register to the timer, also under case analysis, and the constraint checks
+of the flow and of sign-off fail on an unclocked register (40 such pins at
+the slice's placement in run r19). A flop hung on the tree would load it
+and take part in its balancing. A fix that needs a register is therefore an
+ECO with new cells (see the flow's notes).
+
+The slice has 40 groups, 600 cells with their tie cells and 54.8 um2, 1.6%
+of its cell area; the top has 45 groups, 675 cells and 61.7 um2, 1.2%
+of its cell area (run r19). A late fix is most
+often a hold buffer on a port bit or a gate in a control path, so the count
+covers a hold fix of one whole 64-bit port register bank with the buffers
+alone. The groups are placed by query after global placement, each at the
+centre of a cluster of the cells that it serves (k-means over the cells'
+places):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+   * - slice
+     - 16 over all cells, 10 at the port registers (the registers that
+       ports drive or that drive ports), 6 at ``u_cfg_regs``, 4 at
+       ``u_eigen_hash`` and 4 at ``u_mac_tree``
+   * - top
+     - 16 over all cells, 8 at ``u_out_pack``, 4 each at
+       ``u_stripe_router`` and ``u_cfg_bcast``, 3 each at ``u_row_seq``,
+       ``u_pkt_decode`` and ``u_in_stage``, 2 each at ``u_clk_rst`` and
+       ``u_tap``
+
+Spare cells are named ``spare_G_N`` (group G, cell N of the group), the
+tie cells ``spare_G_tie0`` and ``spare_G_tie1``, and their nets
+``spare_G_low0`` and ``spare_G_low1``. A spare is free while each of its
+inputs is on a tie net of its group and its output is open. Spares are not
+on a scan chain and load no clock. They carry a dont-touch mark, so that
+repair neither sizes nor removes them. The slice's 52% utilization counts
+the spares.
+
 Power grid and power
 --------------------
 

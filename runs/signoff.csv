@@ -1,27 +1,27 @@
 name,figure,value
 vaslui,bench_mpixel_per_s,8462.2
-vaslui,cell_area_um2,5138.15
+vaslui,cell_area_um2,5051.62
 vaslui,core_area_um2,181799
 vaslui,die_area_um2,182777
 vaslui,excepted_endpoints,1441
 vaslui,exceptions,15
-vaslui,hold_slack_ns,0.008937
+vaslui,hold_slack_ns,0.010996
 vaslui,max_delays_ns,0.943
 vaslui,period_ns,0.943
-vaslui,power_mw,158.85
-vaslui,setup_slack_ns,0.076593
+vaslui,power_mw,157.854
+vaslui,setup_slack_ns,0.028505
 vaslui,synth_cells,19027
 vaslui,timed_endpoints,54407
-vaslui,wire_length_um,332060
-vaslui_slice,cell_area_um2,3420.69
+vaslui,wire_length_um,332142
+vaslui_slice,cell_area_um2,3469.47
 vaslui_slice,core_area_um2,17012.7
 vaslui_slice,die_area_um2,17296.3
 vaslui_slice,excepted_endpoints,0
 vaslui_slice,exceptions,3
-vaslui_slice,hold_slack_ns,0.00548
+vaslui_slice,hold_slack_ns,0.013109
 vaslui_slice,period_ns,0.943
-vaslui_slice,power_mw,18.9742
-vaslui_slice,setup_slack_ns,0.042396
+vaslui_slice,power_mw,18.8572
+vaslui_slice,setup_slack_ns,0.043215
 vaslui_slice,synth_cells,21488
 vaslui_slice,timed_endpoints,22708
-vaslui_slice,wire_length_um,150122
+vaslui_slice,wire_length_um,149939

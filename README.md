@@ -117,6 +117,17 @@ Closed:
 - the timing, IR and BIST records of run r18 (`runs/timing_record.rst`,
   `runs/ir_record.rst`, `runs/bist_record.rst`, `make records`)
 - release 1.0 (`doc/releases.rst`)
+- spare cells at both levels, placed by query after global placement as
+  the specification's Floorplan section plans them (40 groups in the slice,
+  45 in the top; `doc/images/vaslui_slice_spares.png`,
+  `doc/images/vaslui_spares.png`)
+- a scripted ECO stage at both levels (`make slice-eco`, `make top-eco`,
+  `eco/`), which `make signoff` and `make handoff` run, with sign-off's
+  frozen check against the routed base; the flow's notes (`flow/README.rst`)
+  say how a change with new cells and a functional change go through it
+- the slice's hold at FF restored to at least 10 ps in every mode by a
+  metal-only ECO of 27 spare buffers (+6.2 ps on the base, +13.1 ps after,
+  sign-off, run r19), and the top's by one of 24 (`runs/r19_eco.rst`)
 
 Open (`signoff/pending` is empty):
 
@@ -129,9 +140,6 @@ Weaknesses that no check fails:
 
 - power and IR drop rest on the SRAMs' typical-only Liberty, and DRC runs on
   a sample of windows (379 of 1,891 at the top)
-- hold at FF inside the slice fell from 11.1 to 5.5 ps at sign-off with the
-  lane channels (r17, r18), under the 10 ps that repair leaves. Flat timing
-  of r18 read no worse hold (+8.9 ps, the top's own)
 - static IR drop inside the slice rose from 0.19% to 0.30% at peak (r17,
   r18), against its 0.8% share
 - the hand-off models' clock-to-output arcs carry no on-chip variation, so
