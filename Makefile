@@ -1,6 +1,9 @@
 include tools/tools.mk
 
 SHELL := /bin/bash
+
+# a recipe that fails leaves no target behind, so the next make redoes it
+.DELETE_ON_ERROR:
 THREADS := 4
 VT_LIST := RVT LVT
 MACROS := fakeram_256x64 fakeregfile_128x64

@@ -4,7 +4,12 @@ source flow/common.tcl
 # session, with the setup slack of each when timed at the slow corner
 set stage $::env(STAGE)
 set ::clock_tree_built 1
-load_stage $stage
+if {$level eq "vaslui"} {
+  source flow/corners_top.tcl
+  load_top_corners $stage $corner
+} else {
+  load_stage $stage
+}
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set margin [expr {[info exists ::env(HOLD_LIMIT_PS)] ? $::env(HOLD_LIMIT_PS) : $hold_margin}]
