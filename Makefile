@@ -218,7 +218,9 @@ $(eval $(call stamp,$(TOP)/stamps/pdn,$(TOP)/floorplan.odb $(TOP_SDC) flow/pdn_t
 $(TOP)/pdn.odb: $(TOP)/stamps/pdn
 	$(top_env) $(call layout,flow/pdn_top.tcl,$(TOP)/logs/pdn.log)
 
-$(eval $(call stamp,$(TOP)/stamps/place,$(TOP)/pdn.odb $(TOP_SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+# placement times the slice from its Liberty view, so the view's content is
+# an input of the stage
+$(eval $(call stamp,$(TOP)/stamps/place,$(TOP)/pdn.odb $(SLICE_VIEWS) $(TOP_SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
 $(TOP)/place.odb: $(TOP)/stamps/place
 	$(top_env) $(call layout,flow/place.tcl,$(TOP)/logs/place.log)
 	$(call placement_overflow,$(TOP)/logs/place.log,$(TOP)/place_summary.txt)
@@ -354,7 +356,7 @@ top-base: $(TOP)/base.odb
 
 # hold margin change files from sign-off's timing of each base. They are
 # written with these targets and committed, so that the layout rebuilds from
-# the committed change. At the top, 3 ps over the margin would take 203 of
+# the committed change. At the top, 3 ps over the margin would take 176 of
 # the 225 spare buffers, nearly all for scan inputs timed in func mode, so
 # its file takes 1 ps.
 .PHONY: slice-eco-file top-eco-file

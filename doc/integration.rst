@@ -490,7 +490,7 @@ describe a change with new cells and a functional change.
 Release 1.1 carries one ECO at each level, both for hold. The slice's puts
 27 spare buffers ahead of the endpoints that sign-off timed under 13 ps of
 hold at FF on the base, so that its hold at FF is at least 10 ps in every
-mode. The top's puts 24 ahead of those under 11 ps.
+mode. The top's puts 14 ahead of those under 11 ps.
 
 Sign-off and what it did not check
 ----------------------------------

@@ -6,7 +6,7 @@ r19 is the development of release 1.1 in the working build, from commit
 change files. Both levels were laid out again with spare groups placed
 after global placement, routed and filled as the base, and the change file
 of each level was applied by the new ECO stage. Sign-off ran on the slice
-whole and on the top in part; the clean release run is r20.
+whole; the clean release run is r20.
 
 Spare flops
 -----------
@@ -78,23 +78,23 @@ from this layout.
 Top
 ---
 
-At the top, sign-off read 7.2 ps of hold at FF on the base, with 203
-endpoints under 13 ps, nearly all scan inputs of ``out_pack`` timed in
-func mode. Buffering them all would take 203 of the top's 225 spare
-buffers, so the top's change file takes 1 ps over the margin: 24 endpoints
-under 11 ps, 22 of them in ``out_pack`` and 2 input registers of
-``in_stage``.
+The top was first laid out in the working build on the slice's views of
+an earlier slice change file (48 buffers chosen by the flow's timing),
+because the content stamp of the top's placement did not hold the slice's
+Liberty view, which placement and its repair time the slice with. That top
+read +28.8 ps of setup at SS and +7.2 ps of hold at FF at sign-off, and its
+first change file (24 buffers) was written from it. The clean run r20 built
+the top on the slice's final views instead, and its base read::
 
-The top's setup at SS on the base is +28.8 ps at sign-off, against +76.6 ps
-in r18. The worst path is still ``in_valid`` into the skid buffer of
-``in_stage``, whose registers are clocked 75 ps before the mean arrival
-that the port budget counts from. With the spares the placement and the
-repair after it differ, and the path to ``out_data`` has five gates and a repair buffer after the
-input's buffers, where r18's worst path, to ``skid_data``, had two gates
-and one buffer. The
-flow repairs setup to its margin of 20 ps and no further, so the path was
-left at that. The two buffered ``in_stage`` registers are on the same
-input; their setup fell by the buffers' delay.
+  figures: period_ns=0.943 setup_slack_ns=0.084078 hold_slack_ns=0.007764
+
+The placement stamp now holds the slice's views, and the top's change file
+was written again from sign-off's timing of that base. 176 endpoints lie
+under 13 ps at FF there, nearly all scan inputs of ``out_pack`` timed in
+func mode, and buffering them would take 176 of the top's 225 spare
+buffers. The top's file therefore takes 1 ps over the margin: 14 endpoints
+under 11 ps, 11 in ``out_pack``, 2 in ``cfg_bcast`` and 1 in
+``stripe_router``. Run r20 gives the top's figures after it.
 
 ECO stage
 ---------
@@ -103,7 +103,7 @@ Each ECO rerouted only the nets that it touched and left no router
 violation::
 
   slice: change file: 27 actions, 27 spares used, 74 nets rerouted
-  top:   change file: 24 actions, 24 spares used, 69 nets rerouted
+  top:   change file: 14 actions, 14 spares used, 40 nets rerouted
 
 The stage took under a minute at each level, most of it to read the
 database. Sign-off's frozen check passed at both levels with ports, pins,
@@ -111,3 +111,4 @@ pin order, outline, clock tree, placement and base layers kept. ``make
 eco-bad-inputs`` ran the stage on four faulty change files and on the
 slice's final layout with its own change file, and each stopped with its
 message.
+

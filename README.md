@@ -34,17 +34,17 @@ power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 943 ps | slice setup +42.4 ps, hold +5.5 ps; top setup +76.6 ps, hold +8.9 ps (sign-off); flat setup +42.0 ps, hold +8.9 ps | r18 |
-| Filter RAM clock slew | within 60 ps | 14 to 21 ps at SS, TT and FF in every mode (was 51 to 56 ps) | r16, same slice in r18 |
-| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | 17,296.3 um2 and 182,777 um2, goals passed | r18 |
-| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r18 |
-| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r18 |
+| Clock `clk` | 943 ps | slice setup +43.2 ps, hold +13.1 ps; top setup +28.5 ps, hold +11.0 ps (sign-off); flat setup +24.3 ps, hold +11.0 ps, inside the slices +43.0 ps and +13.1 ps | r20 |
+| Filter RAM clock slew | within 60 ps | 13.1 to 22.0 ps at SS, TT and FF in every mode (`make slice-lanes`) | r19, same slice in r20 |
+| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | 17,296.3 um2 and 182,777 um2, goals passed | r20 |
+| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r20 |
+| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r20 |
 | Slice scan pins in shift mode | timed at the top | `scan_in` setup +9,335 ps at SS, hold +92.7 ps at FF | r18 |
-| Insertion delay | at most 600 ps | 445.0 ps, flat | r18 |
-| Skew | within 100 ps | 58.6 ps, flat | r18 |
-| Top trunk and H-tree | 300 ps (plan) | 260.0 ps, placed trunk | r18 |
+| Insertion delay | at most 600 ps | 434.8 ps, flat | r20 |
+| Skew | within 100 ps | 62.2 ps, flat | r20 |
+| Top trunk and H-tree | 300 ps (plan) | 261.9 ps, placed trunk | r20 |
 | SLVT share | at most 28% | 0% at both levels | r18 |
-| Slice utilization | 52% routed | 51.94% routed | r18 |
+| Slice utilization | 52% routed | UTIL routed, spares counted | r20 |
 | Channels between slices | at most 12 um | 9.99 um | r18 |
 | Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r18 |
 | Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.30%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.81% | r18 |
@@ -127,26 +127,34 @@ Closed:
   say how a change with new cells and a functional change go through it
 - the slice's hold at FF restored to at least 10 ps in every mode by a
   metal-only ECO of 27 spare buffers (+6.2 ps on the base, +13.1 ps after,
-  sign-off, run r19), and the top's by one of 24 (`runs/r19_eco.rst`)
+  sign-off, run r19), and the top's by one of 14 (`runs/r19_eco.rst`)
 
 Open (`signoff/pending` is empty):
 
-- top mutant survivors 10 and 109 stay. 10 changes no port in any bench run
-  and never meets the router state it needs, but that rests on simulation,
-  not on a proof. 109 moves `in_ready` by a cycle, a timing that the
-  specification does not fix (`runs/r06_mutants.rst`)
+- top mutant survivor 109 stays: it moves `in_ready` by a cycle, a timing
+  that the specification does not fix (`runs/r06_mutants.rst`). Survivor 10
+  is equivalent: a k-induction proof shows that the router state it needs
+  is never reached from reset (`make mutant10-proof`), under the written
+  assumptions of the mutants record
 
 Weaknesses that no check fails:
 
 - power and IR drop rest on the SRAMs' typical-only Liberty, and DRC runs on
   a sample of windows (379 of 1,891 at the top)
-- static IR drop inside the slice rose from 0.19% to 0.30% at peak (r17,
-  r18), against its 0.8% share
 - the hand-off models' clock-to-output arcs carry no on-chip variation, so
   the integrator must derate them as the top does (`doc/integration.rst`)
 - the odd-count BIST run with odd counts both at the start and at the flush
   holds for two start cycles only, and it holds the input by a force inside
   the design
+- the top's hold ECO buffered the endpoints under 11 ps, 1 ps over the
+  margin, where the slice's took 3 ps; 3 ps would have used 176 of the
+  top's 225 spare buffers
+- the ECO stage takes metal-only changes alone. A change with new cells and
+  a functional change are described in the flow's notes but have not been
+  run
+- the mutant 10 proof reads the RTL without the units' own assertions,
+  covers func mode only, and only its main task was seen to fail on a bad
+  input
 
 ## Building and testing
 
