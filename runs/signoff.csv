@@ -1,18 +1,18 @@
 name,figure,value
 vaslui,bench_mpixel_per_s,8462.2
-vaslui,cell_area_um2,5051.62
+vaslui,cell_area_um2,5203.82
 vaslui,core_area_um2,181799
 vaslui,die_area_um2,182777
 vaslui,excepted_endpoints,1441
 vaslui,exceptions,15
-vaslui,hold_slack_ns,0.010996
+vaslui,hold_slack_ns,0.01102
 vaslui,max_delays_ns,0.943
 vaslui,period_ns,0.943
-vaslui,power_mw,157.854
-vaslui,setup_slack_ns,0.028505
+vaslui,power_mw,157.943
+vaslui,setup_slack_ns,0.081973
 vaslui,synth_cells,19027
 vaslui,timed_endpoints,54407
-vaslui,wire_length_um,332142
+vaslui,wire_length_um,332611
 vaslui_slice,cell_area_um2,3469.47
 vaslui_slice,core_area_um2,17012.7
 vaslui_slice,die_area_um2,17296.3
