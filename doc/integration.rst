@@ -10,7 +10,10 @@ Figures name their run. Run r18 is ``make signoff`` from a clean checkout
 of commit e922d69 against the release bars, which gave SIGNOFF PASS at both
 levels. It is the layout of release 1.0, with the lane mux and filter RAM
 clock gates in the slice's lane channels, and it repeats the layout of run
-r17 exactly. Run r14 is the earlier signed-off layout.
+r17 exactly. Run r14 is the earlier signed-off layout. Run r20 is the
+clean run of the release 1.1 candidate, with spares and hold ECOs, whose
+slice is signed off and whose top's DRC had not ended when it was stopped;
+the ECO section below gives its figures.
 
 Views
 -----

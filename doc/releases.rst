@@ -1,6 +1,60 @@
 Vaslui-SCL releases
 ===================
 
+Release 1.1
+-----------
+
+Release 1.1 is to be commit 26b288d. It adds spare cells to both levels
+and a scripted ECO stage, and carries one metal-only hold ECO at each
+level. The RTL is that of release 1.0. Its clean run r20 (``make signoff``
+from a clean checkout of 26b288d with ``SIGNOFF_RELEASE=1``) gave SIGNOFF
+PASS at the slice, but was stopped before the top's DRC ended, so 1.1 is
+not released until a clean run ends with SIGNOFF PASS at both levels
+(``runs/r20_release.rst``). The figures below are those of r20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off (release bars)
+     - Setup, SS
+     - Hold, FF
+     - Power at peak
+     - Static IR drop at peak
+     - Die area
+   * - ``vaslui_slice``
+     - SIGNOFF PASS, 31 checks passed
+     - +43.2 ps (1.0: +42.4)
+     - +13.1 ps (1.0: +5.5)
+     - 18.86 mW (1.0: 18.97)
+     - 0.20% (1.0: 0.30%)
+     - 17,296.3 um2
+   * - ``vaslui``
+     - 28 checks passed, DRC not ended
+     - +82.0 ps (1.0: +76.6)
+     - +11.0 ps (1.0: +8.9)
+     - 157.9 mW (1.0: 158.9)
+     - 0.35% (1.0: 0.35%)
+     - 182,777 um2
+
+Changes from 1.0:
+
+- 40 spare groups in the slice and 45 in the top, 1.6% and 1.2% of the
+  cell area, placed as the specification's Floorplan section plans them;
+- the ECO stage (``make slice-eco``, ``make top-eco``), which ``make
+  signoff`` and ``make handoff`` run, with sign-off's frozen check against
+  each level's routed base;
+- the slice's hold ECO (27 spare buffers), which brings its hold at FF from
+  +6.2 ps on the base to +13.1 ps in every mode, and the top's (14), from
+  +7.8 ps to +11.0 ps;
+- the views in ``views/``, written from the ECOs' layouts; the LEF of both
+  levels is unchanged;
+- the ECO record of run r20 (``runs/eco_record.rst``).
+
+The limits of release 1.0 hold for 1.1 too, but for the slice's hold
+margin, which is now met, and top mutant 10, which is now proved
+equivalent. The ECO stage takes metal-only changes alone.
+
 Release 1.0
 -----------
 

@@ -13,19 +13,23 @@ hardened once and placed eight times beside a spine of top logic, `vaslui`,
 with 80 SRAMs in all. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-The design is signed off and released as 1.0 (`doc/releases.rst`). In run
-r18, `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit
-e922d69 gave SIGNOFF PASS at both levels against the release bars, with the
-die area goals in, and every script of the project's own passed on the
-same layouts. The commits after e922d69 add own tests, records and
-documents, and change no file that sign-off reads. Power and IR drop rest
-on the SRAMs' typical-only Liberty and are estimates. The integration notes
-for the chip team are in `doc/integration.rst`.
+The design is signed off and released as 1.0 (`doc/releases.rst`), commit
+e922d69, from run r18. Release 1.1 adds spare cells to both levels and a
+scripted ECO stage with one metal-only hold ECO at each level. Its
+candidate is commit 26b288d. In its clean release run r20, the slice gave
+SIGNOFF PASS against the release bars, and the top passed every sign-off
+check but DRC, which had not ended when the run was stopped, and the
+checks that follow it, so release 1.1 is not yet signed off. Power and IR drop rest on the SRAMs' typical-only
+Liberty and are estimates. The integration notes for the chip team are in
+`doc/integration.rst`.
 
 ## Targets and results
 
-Figures are from run r18 at commit e922d69 (table in `runs/index.rst`,
-record in `runs/r18_release.rst`, timing, IR and BIST records beside it).
+Figures marked r20 are from run r20 at commit 26b288d (record in
+`runs/r20_release.rst`, ECO record in `runs/eco_record.rst`), with the flat
+figures from the project's flat timing of r20's layouts; those marked r18
+are from run r18 at commit e922d69 (`runs/r18_release.rst`, with the
+timing, IR and BIST records beside it), whose layouts release 1.1 changed.
 Timing is at SS, 0.63 V, 100 C with 5% OCV and the SDC's uncertainty, with
 hold also at FF. Sign-off times the top with the slice's Liberty views; the
 flat figures come from the project's flat timing of both levels
@@ -34,27 +38,27 @@ power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 943 ps | slice setup +43.2 ps, hold +13.1 ps; top setup +28.5 ps, hold +11.0 ps (sign-off); flat setup +24.3 ps, hold +11.0 ps, inside the slices +43.0 ps and +13.1 ps | r20 |
+| Clock `clk` | 943 ps | slice setup +43.2 ps, hold +13.1 ps; top setup +82.0 ps, hold +11.0 ps (sign-off); flat setup +43.0 ps, hold +11.0 ps, inside the slices +43.0 ps and +13.1 ps | r20 |
 | Filter RAM clock slew | within 60 ps | 13.1 to 22.0 ps at SS, TT and FF in every mode (`make slice-lanes`) | r19, same slice in r20 |
 | Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | 17,296.3 um2 and 182,777 um2, goals passed | r20 |
 | Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r20 |
 | Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r20 |
-| Slice scan pins in shift mode | timed at the top | `scan_in` setup +9,335 ps at SS, hold +92.7 ps at FF | r18 |
-| Insertion delay | at most 600 ps | 434.8 ps, flat | r20 |
-| Skew | within 100 ps | 62.2 ps, flat | r20 |
-| Top trunk and H-tree | 300 ps (plan) | 261.9 ps, placed trunk | r20 |
-| SLVT share | at most 28% | 0% at both levels | r18 |
-| Slice utilization | 52% routed | UTIL routed, spares counted | r20 |
-| Channels between slices | at most 12 um | 9.99 um | r18 |
-| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r18 |
-| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.30%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.81% | r18 |
+| Slice scan pins in shift mode | timed at the top | `scan_in` setup +9,337 ps at SS, hold +88.5 ps at FF | r20 |
+| Insertion delay | at most 600 ps | 449.6 ps, flat | r20 |
+| Skew | within 100 ps | 71.6 ps, flat | r20 |
+| Top trunk and H-tree | 300 ps (plan) | 262.3 ps, placed trunk | r20 |
+| SLVT share | at most 28% | 0% at both levels | r20 |
+| Slice utilization | 52% routed | 52.22% routed, spares counted | r20 |
+| Channels between slices | at most 12 um | 9.99 um | r20 |
+| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r20 |
+| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.20%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.69% | r20 (top from its IR check's logs) |
 | SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule | r18 |
-| Latency | at most 36 cycles | 24 cycles on every window | r18 |
-| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | r18, top bench `test=workload` |
-| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21; 221,976 placed in all | r18 |
+| Latency | at most 36 cycles | 24 cycles on every window | r20 |
+| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | r20, top bench `test=workload` |
+| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21; 227,366 placed in all, spares included | r20 |
 | SRAMs | 80 | 80 (10 a slice) | |
-| BIST on the final netlist | passes | 2,632 `clk` cycles through the TAP on the routed netlists, passes, and fails on exactly the macro made faulty | r18 |
-| Hand-off models | agree with the netlist | every port within 0.41 ps (slice) and 1.09 ps (top) | r18 |
+| BIST on the final netlist | passes | 2,632 `clk` cycles through the TAP on the routed netlists, passes, and fails on exactly the macro made faulty | r20 |
+| Hand-off models | agree with the netlist | every port within 0.51 ps (slice) and 0.68 ps (top) | r20 |
 
 `TAPS` is 21, its largest accepted value; the slice still lands below its
 estimate because `grad_tensor` shares nine multipliers over the three rows of
@@ -127,9 +131,20 @@ Closed:
   say how a change with new cells and a functional change go through it
 - the slice's hold at FF restored to at least 10 ps in every mode by a
   metal-only ECO of 27 spare buffers (+6.2 ps on the base, +13.1 ps after,
-  sign-off, run r19), and the top's by one of 14 (`runs/r19_eco.rst`)
+  sign-off, runs r19 and r20), and the top's by one of 14, from +7.8 to
+  +11.0 ps (`runs/r19_eco.rst`, `runs/eco_record.rst`)
+- top mutant 10 proved equivalent (`make mutant10-proof`)
+- records name their folders inside the run's build folder
 
 Open (`signoff/pending` is empty):
+
+- release 1.1: the clean run r20 of commit 26b288d gave SIGNOFF PASS at the
+  slice, and every top check but DRC (and goals, levels and record, which
+  follow it) passed before the run was stopped; the top's DRC had not
+  ended, and the SRAM power rule, the IR maps, the timing, IR and BIST
+  records and some faulty-input scripts were not run (`runs/r20_release.rst`).
+  A clean `SIGNOFF_RELEASE=1 make signoff` of that commit needs about three
+  hours on this machine and has to be run again to the end
 
 - top mutant survivor 109 stays: it moves `in_ready` by a cycle, a timing
   that the specification does not fix (`runs/r06_mutants.rst`). Survivor 10
