@@ -12,12 +12,12 @@ goal and the frozen check in and ``signoff/pending`` empty::
 
   SIGNOFF PASS vaslui_slice: 31 passed; not applicable: antenna, levels, faults
 
-At the top, 28 checks had passed when the run was stopped, 2 hours and 32
-minutes in, at the six-hour mark of the working session: every check but
-DRC and the three that read the others' results (goals, levels, record).
-The top's DRC had run for 1 hour and 10 minutes and had not ended; in r18
-it took 80 minutes at 8 threads. The steps of ``make signoff`` after the
-top's sign-off never started. The top is therefore not signed off in r20,
+At the top, 28 checks had passed when the run was stopped, 1 hour and 21
+minutes in: every check but DRC and the three that read the others'
+results (goals, levels, record). The top's DRC had checked 150 of its 379
+windows in 30 minutes, with about an hour left, which the time available
+did not allow; r18's top sign-off took 101 minutes. The steps of ``make
+signoff`` after the top's sign-off never started. The top is therefore not signed off in r20,
 and release 1.1 stays a candidate until a clean run ends with SIGNOFF PASS
 at both levels.
 
