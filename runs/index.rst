@@ -275,12 +275,60 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers
      - 29,134
      - 5,204
+   * - r20
+     - 26b288d
+     - ``vaslui_slice``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS
+     - +43.2 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,779
+     - 3,469
+   * - r20
+     - 26b288d
+     - ``vaslui``
+     - ``make signoff`` from a clean checkout, stopped in the top's DRC
+       with 28 checks passed
+     - +82.0 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, LVS passes, DRC not ended
+     - 29,134
+     - 5,204
+   * - r21
+     - 26b288d
+     - ``vaslui_slice``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       all 26 steps pass
+     - +43.2 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,779
+     - 3,469
+   * - r21
+     - 26b288d
+     - ``vaslui``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       all 26 steps pass
+     - +82.0 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 29,134
+     - 5,204
+
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
 ``r07_slice_route.rst``, r08 in ``r08_top_route.rst``, r09 and r10 in
 ``r09_signoff.rst``, r11 in ``r11_make_signoff.rst``, r12 in
 ``r12_clock_trunk.rst``, r13 and r14 in ``r13_r14_outline.rst``, r15 in ``r15_spine.rst``, r16 in
 ``r16_lanes.rst``, r17 in ``r17_lanes_signoff.rst``, r18 in ``r18_release.rst``, r19 in ``r19_eco.rst``, r20 in
-``r20_release.rst`` with ``eco_record.rst``, and the latest release run's
+``r20_release.rst``, r21 in ``r21_release.rst`` with ``eco_record.rst``, and the latest release run's
 timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
 ``bist_record.rst``.

@@ -137,3 +137,6 @@ record (``eco_record.rst``) gives every
 mode and corner before and after the ECO at each level, and each buffered
 endpoint.
 
+
+Run r21 (``r21_release.rst``) repeated this run on the same commit to the
+end, with SIGNOFF PASS at both levels and the same layouts.
