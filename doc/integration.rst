@@ -6,14 +6,13 @@ hardened on ASAP7 for ``clk`` at 943 ps (1.06 GHz). The block ``vaslui`` is
 a spine of top logic with eight placed copies of one hardened slice,
 ``vaslui_slice``, and 80 SRAMs in all.
 
-Figures name their run. Run r18 is ``make signoff`` from a clean checkout
-of commit e922d69 against the release bars, which gave SIGNOFF PASS at both
-levels. It is the layout of release 1.0, with the lane mux and filter RAM
-clock gates in the slice's lane channels, and it repeats the layout of run
-r17 exactly. Run r14 is the earlier signed-off layout. Run r20 is the
-clean run of the release 1.1 candidate, with spares and hold ECOs, whose
-slice is signed off and whose top's DRC had not ended when it was stopped;
-the ECO section below gives its figures.
+Figures name their run. Run r21 is ``make signoff`` from a clean checkout
+of commit 26b288d against the release bars, which gave SIGNOFF PASS at both
+levels. It is the layout of release 1.1, with spare cells and one hold ECO
+at each level, and it repeats the layout of run r20 exactly. Run r18 is
+the layout of release 1.0 (commit e922d69), with the lane mux and filter
+RAM clock gates in the slice's lane channels, and run r14 the earlier
+signed-off layout.
 
 Views
 -----
@@ -76,20 +75,20 @@ clock port by the measured arrival at its reference pin. Setup and hold
 slack must agree within 5 ps at every data port. Clock ports are compared
 through the arcs of the data ports, and the top's ``rst_n`` and ``trst_n``
 are left out, since their bound (one period without clock latency) cannot be
-written against arcs that count from the clock port. On the views of runs
-r17 and r18 every port agreed: 446 checks at the slice within 0.41 ps, and 238 at
-the top within 1.09 ps.
+written against arcs that count from the clock port. On the views of run
+r21 every port agreed: 446 checks at the slice within 0.51 ps, and 238 at
+the top within 0.68 ps (r18: 0.41 and 1.09 ps).
 
 Outline and pins
 ----------------
 
 The die of ``vaslui`` is 604.422 x 302.4 um (182,777 um2, the same outline
-in runs r14 to r18), and the slice die is 141.102 x 122.58 um. The slices stand
+in runs r14 to r21), and the slice die is 141.102 x 122.58 um. The slices stand
 in two rows of four beside a horizontal spine 40 um high, and the top routes
 M1 to M7, with M8 and M9 for power only.
 
 Every signal pin is on M4, at the west or east die edge, within the spine's
-height. The table gives the pins of the routed top of run r18 (the same as in r14), with y
+height. The table gives the pins of the routed top of run r21 (the same as in r14 and r18, since the abstract is unchanged), with y
 measured from the south die edge.
 
 .. list-table::
@@ -184,25 +183,25 @@ pin, from the ``clk`` pin, with the derates taken off.
      - FF
      - Source
    * - insertion, earliest to latest
-     - 386.5 to 445.0 ps
-     - 254.2 to 291.2 ps
-     - flat timing of both levels, run r18
+     - 378.0 to 449.6 ps
+     - 251.9 to 296.2 ps
+     - flat timing of both levels, run r21
    * - skew
-     - 58.6 ps
-     - 37.0 ps
-     - flat timing of both levels, run r18
+     - 71.6 ps
+     - 44.3 ps
+     - flat timing of both levels, run r21
    * - insertion, latest
-     - 439.6 ps
+     - 436.2 ps
      -
-     - the flow's final timing of the top, run r18
+     - the flow's final timing of the top, run r21
    * - skew
-     - 62.3 ps
+     - 76.6 ps
      -
-     - the flow's final timing of the top, run r18
+     - the flow's final timing of the top, run r21
    * - trunk and H-tree to the slice pins
-     - 260.0 ps
+     - 262.3 ps
      -
-     - the flow's final timing of the top, run r18
+     - the flow's final timing of the top, run r21
 
 The specification allows at most 600 ps of insertion at SS and 100 ps of
 skew over the whole block. The flow's figures are its estimate from the top
@@ -266,10 +265,10 @@ The budgets hold under these conditions:
 - 5% early and late derates on cells and nets
 - transitions of at most 200 ps on every net
 
-In run r18 every port budget passed sign-off at both levels in every mode
+In run r21 every port budget passed sign-off at both levels in every mode
 at SS, TT and FF. In shift mode the top's sign-off also times the spine's
 paths into the slices' ``scan_in`` pins through the slice views: the worst
-has +9,335 ps of setup at SS and +92.7 ps of hold at FF.
+has +9,337 ps of setup at SS and +88.5 ps of hold at FF.
 
 Supplies and power
 ------------------
@@ -293,30 +292,30 @@ which is 2.4% at peak because the drop is linear in current. The block takes
 
    * - Figure
      - Budget at peak
-     - Run r14
      - Run r18
+     - Run r21
    * - static IR drop, top
      - 1.6%
      - 0.35%
      - 0.35%
    * - static IR drop, inside a slice
      - 0.8%
-     - 0.19%
      - 0.30%
+     - 0.20%
    * - power, whole block
      -
-     - 158.4 mW
      - 158.9 mW
+     - 157.9 mW
    * - power, one slice
      -
-     - 18.94 mW
      - 18.97 mW
+     - 18.86 mW
 
 Peak power is taken on the top bench's workload (``test=workload``),
-full-rate noise texture in steady state. Of the 158.9 mW of run r18,
-151.8 mW is in the SRAMs. The maps of each rail are in ``doc/images``
+full-rate noise texture in steady state. Of the 157.9 mW of run r21,
+150.9 mW is in the SRAMs. The maps of each rail are in ``doc/images``
 (``ir_vaslui_vdd.png`` and the three beside it), and the IR record of run
-r18 gives the worst points.
+r21 gives the worst points.
 
 Resets
 ------
@@ -383,14 +382,15 @@ each chain inverts the data. The TAP and the synchronizers are on no chain.
    :header-rows: 1
 
    * - Chain
-     - Scan flops (run r18)
+     - Scan flops (run r21)
    * - 0 to 6
      - 4,357 each
    * - 7
      - 4,353
 
 The chain lengths were measured by shifting 256 bits through every chain of
-the routed netlists in run r18.
+the routed netlists in run r21; spare cells hold no flops, so they are
+those of release 1.0.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -445,7 +445,7 @@ BIST runs at speed on ``clk``, with ``test_mode`` and ``scan_en`` at 0
 
 On the start the block drops ``in_ready``, lets the windows in flight leave,
 abandons the frame and runs March C- on every slice's ten macros at once. In
-run r18 a slice's routed netlist set done after 2,564 ``clk`` cycles. The
+run r21 a slice's routed netlist set done after 2,564 ``clk`` cycles. The
 whole block, started through the TAP, held ``in_ready`` low for 2,632
 ``clk`` cycles (the drain of the spine and the March), and done could be
 read 271 ``tck`` cycles after the update of BIST_CTRL. The run passed on
@@ -498,7 +498,7 @@ mode. The top's puts 14 ahead of those under 11 ps.
 Sign-off and what it did not check
 ----------------------------------
 
-The block rests on run r18: SIGNOFF PASS at both levels against the release
+The block rests on run r21: SIGNOFF PASS at both levels against the release
 bars, then flat timing of both levels in every mode at SS and FF, the model
 check of both levels' hand-off, the netlist checks of reset, scan and BIST,
 latency and the SRAM power rule, all passing on the same layouts.
@@ -507,42 +507,45 @@ latency and the SRAM power rule, all passing on the same layouts.
    :header-rows: 1
 
    * - Figure
-     - Run r14
-     - Run r18
+     - Run r18 (release 1.0)
+     - Run r21 (release 1.1)
    * - slice setup, SS (sign-off)
-     - +46.3 ps
      - +42.4 ps
+     - +43.2 ps
    * - slice hold, FF (sign-off)
-     - +11.1 ps
      - +5.5 ps
+     - +13.1 ps
    * - top setup, SS (sign-off)
-     - +51.3 ps
      - +76.6 ps
+     - +82.0 ps
    * - top hold, FF (sign-off)
-     - +9.5 ps
      - +8.9 ps
+     - +11.0 ps
    * - flat setup, SS
-     - +41.1 ps
      - +42.0 ps
+     - +43.0 ps
    * - flat hold, FF
-     - +9.5 ps
      - +8.9 ps
+     - +11.0 ps
+   * - flat hold inside the slices, FF
+     - +9.7 ps
+     - +13.1 ps
    * - flat hold from the input ports, FF
-     - +37.6 ps
      - +28.7 ps
+     - +24.9 ps
    * - flat hold to the output ports, FF
-     - +62.2 ps
      - +67.5 ps
+     - +61.6 ps
 
-The timing record of run r18 gives every mode at SS and FF for both levels
+The timing record of run r21 gives every mode at SS and FF for both levels
 and the three worst paths of each.
 
 These points were not checked, and the chip team must allow for them:
 
 - The SRAMs' Liberty is typical only. Power and IR drop are therefore
   estimates, and flat timing puts a 10% derate on the SRAMs.
-- DRC at the top ran on 379 of 1,891 windows in r18 and left out 383,715
-  markers in 17 rules that stock blocks break too.
-- Hold inside the slice is +5.5 ps at FF at the slice's own sign-off, under
-  the 10 ps that repair leaves. Flat timing of r18 found no worse hold
-  inside the slices than the top's own +8.9 ps, but the margin is small.
+- DRC at the top ran on 379 of 1,891 windows in r21 and left out 384,641
+  markers in 16 rules that stock blocks break too.
+- The top's hold ECO buffered the endpoints under 11 ps of hold at FF, so
+  the top keeps 1 ps over the 10 ps margin where the slice keeps 3; the
+  top's hold at FF is +11.0 ps at sign-off and in flat timing.

@@ -4,13 +4,17 @@ Vaslui-SCL releases
 Release 1.1
 -----------
 
-Release 1.1 is to be commit 26b288d. It adds spare cells to both levels
-and a scripted ECO stage, and carries one metal-only hold ECO at each
-level. The RTL is that of release 1.0. Its clean run r20 (``make signoff``
-from a clean checkout of 26b288d with ``SIGNOFF_RELEASE=1``) gave SIGNOFF
-PASS at the slice, but was stopped before the top's DRC ended, so 1.1 is
-not released until a clean run ends with SIGNOFF PASS at both levels
-(``runs/r20_release.rst``). The figures below are those of r20.
+Release 1.1 is commit 26b288d. It adds spare cells to both levels and a
+scripted ECO stage, and carries one metal-only hold ECO at each level. The
+RTL is that of release 1.0. Its layouts, and every file that sign-off reads,
+are those that run r21 signed off: ``make signoff`` from a clean checkout of
+26b288d with ``SIGNOFF_RELEASE=1``, so that each level ran against the
+release bars, with nothing open in ``signoff/pending``; all 26 steps passed
+in 117 minutes (``runs/r21_release.rst``). The earlier clean run r20 of the
+same commit built the same layouts, byte for byte, but was stopped before
+the top's DRC ended (``runs/r20_release.rst``). The commits after 26b288d
+add the runs' records and these notes, and change no layout and no input of
+sign-off. The figures below are those of r21.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +34,7 @@ not released until a clean run ends with SIGNOFF PASS at both levels
      - 0.20% (1.0: 0.30%)
      - 17,296.3 um2
    * - ``vaslui``
-     - 28 checks passed, DRC not ended
+     - SIGNOFF PASS, 32 checks passed
      - +82.0 ps (1.0: +76.6)
      - +11.0 ps (1.0: +8.9)
      - 157.9 mW (1.0: 158.9)
@@ -49,11 +53,17 @@ Changes from 1.0:
   +7.8 ps to +11.0 ps;
 - the views in ``views/``, written from the ECOs' layouts; the LEF of both
   levels is unchanged;
-- the ECO record of run r20 (``runs/eco_record.rst``).
+- the timing, IR, BIST and ECO records of run r21
+  (``runs/timing_record.rst``, ``runs/ir_record.rst``,
+  ``runs/bist_record.rst``, ``runs/eco_record.rst``), and the sign-off
+  excerpts of r21 in ``signoff/reports``.
 
 The limits of release 1.0 hold for 1.1 too, but for the slice's hold
 margin, which is now met, and top mutant 10, which is now proved
-equivalent. The ECO stage takes metal-only changes alone.
+equivalent. The ECO stage takes metal-only changes alone. GDS, netlists,
+SPEF and SDC are not committed; ``make handoff`` writes them from the
+release commit, and the layouts repeat exactly, so the GDS of a rebuild
+equals that of run r21.
 
 Release 1.0
 -----------
@@ -101,7 +111,8 @@ The release holds:
   run r18;
 - the integration notes (``doc/integration.rst``);
 - the timing, IR and BIST records of run r18 (``runs/timing_record.rst``,
-  ``runs/ir_record.rst``, ``runs/bist_record.rst``).
+  ``runs/ir_record.rst``, ``runs/bist_record.rst`` at commit 1bf5ae6; later
+  commits hold those of the release 1.1 run).
 
 GDS, netlists, SPEF and SDC are not committed. ``make handoff`` writes them
 from the release commit, with a manifest of sizes and checksums, and the layouts repeat

@@ -13,24 +13,23 @@ hardened once and placed eight times beside a spine of top logic, `vaslui`,
 with 80 SRAMs in all. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-The design is signed off and released as 1.0 (`doc/releases.rst`), commit
-e922d69, from run r18. Release 1.1 adds spare cells to both levels and a
-scripted ECO stage with one metal-only hold ECO at each level. Its
-candidate is commit 26b288d. In its clean release run r20, the slice gave
-SIGNOFF PASS against the release bars, and the top passed every sign-off
-check but DRC, which had not ended when the run was stopped, and the
-checks that follow it, so release 1.1 is not yet signed off. Power and IR drop rest on the SRAMs' typical-only
+The design is signed off and released as 1.1 (`doc/releases.rst`), commit
+26b288d, from run r21: a clean `SIGNOFF_RELEASE=1 make signoff` that gave
+SIGNOFF PASS at both levels against the release bars, with all 26 steps
+passed. Release 1.1 adds spare cells to both levels and a scripted ECO
+stage with one metal-only hold ECO at each level to release 1.0 (commit
+e922d69, run r18). Power and IR drop rest on the SRAMs' typical-only
 Liberty and are estimates. The integration notes for the chip team are in
 `doc/integration.rst`.
 
 ## Targets and results
 
-Figures marked r20 are from run r20 at commit 26b288d (record in
-`runs/r20_release.rst`, ECO record in `runs/eco_record.rst`), with the flat
-figures from the project's flat timing of r20's layouts; those marked r18
-are from run r18 at commit e922d69 (`runs/r18_release.rst`, with the
-timing, IR and BIST records beside it), whose layouts release 1.1 changed.
-Timing is at SS, 0.63 V, 100 C with 5% OCV and the SDC's uncertainty, with
+Figures marked r21 are from run r21 at commit 26b288d (record in
+`runs/r21_release.rst`, with the timing, IR, BIST and ECO records beside
+it and the sign-off excerpts in `signoff/reports`), with the flat figures
+from the project's flat timing of r21's layouts. Runs r19 and r20 built the
+same layouts; figures marked r18 are from run r18 at commit e922d69
+(`runs/r18_release.rst`). Timing is at SS, 0.63 V, 100 C with 5% OCV and the SDC's uncertainty, with
 hold also at FF. Sign-off times the top with the slice's Liberty views; the
 flat figures come from the project's flat timing of both levels
 (`tests/flat`). SRAM power rests on the macros' typical-only Liberty, so
@@ -38,27 +37,27 @@ power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 943 ps | slice setup +43.2 ps, hold +13.1 ps; top setup +82.0 ps, hold +11.0 ps (sign-off); flat setup +43.0 ps, hold +11.0 ps, inside the slices +43.0 ps and +13.1 ps | r20 |
-| Filter RAM clock slew | within 60 ps | 13.1 to 22.0 ps at SS, TT and FF in every mode (`make slice-lanes`) | r19, same slice in r20 |
-| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | 17,296.3 um2 and 182,777 um2, goals passed | r20 |
-| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r20 |
-| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r20 |
-| Slice scan pins in shift mode | timed at the top | `scan_in` setup +9,337 ps at SS, hold +88.5 ps at FF | r20 |
-| Insertion delay | at most 600 ps | 449.6 ps, flat | r20 |
-| Skew | within 100 ps | 71.6 ps, flat | r20 |
-| Top trunk and H-tree | 300 ps (plan) | 262.3 ps, placed trunk | r20 |
-| SLVT share | at most 28% | 0% at both levels | r20 |
-| Slice utilization | 52% routed | 52.22% routed, spares counted | r20 |
-| Channels between slices | at most 12 um | 9.99 um | r20 |
-| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r20 |
-| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.20%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.69% | r20 (top from its IR check's logs) |
-| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule | r18 |
-| Latency | at most 36 cycles | 24 cycles on every window | r20 |
-| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | r20, top bench `test=workload` |
-| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21; 227,366 placed in all, spares included | r20 |
+| Clock `clk` | 943 ps | slice setup +43.2 ps, hold +13.1 ps; top setup +82.0 ps, hold +11.0 ps (sign-off); flat setup +43.0 ps, hold +11.0 ps, inside the slices +43.0 ps and +13.1 ps | r21 |
+| Filter RAM clock slew | within 60 ps | 13.1 to 22.0 ps at SS, TT and FF in every mode (`make slice-lanes`) | r19, same slice in r21 |
+| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | 17,296.3 um2 and 182,777 um2, goals passed | r21 |
+| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r21 |
+| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r21 |
+| Slice scan pins in shift mode | timed at the top | `scan_in` setup +9,337 ps at SS, hold +88.5 ps at FF | r21 |
+| Insertion delay | at most 600 ps | 449.6 ps, flat | r21 |
+| Skew | within 100 ps | 71.6 ps, flat | r21 |
+| Top trunk and H-tree | 300 ps (plan) | 262.3 ps, placed trunk | r21 |
+| SLVT share | at most 28% | 0% at both levels | r21 |
+| Slice utilization | 52% routed | 52.22% routed, spares counted | r21 |
+| Channels between slices | at most 12 um | 9.99 um | r21 |
+| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r21 |
+| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.20%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.69% | r21 |
+| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule | r21 |
+| Latency | at most 36 cycles | 24 cycles on every window | r21 |
+| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | r21, top bench `test=workload` |
+| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21; 227,366 placed in all, spares included | r21 |
 | SRAMs | 80 | 80 (10 a slice) | |
-| BIST on the final netlist | passes | 2,632 `clk` cycles through the TAP on the routed netlists, passes, and fails on exactly the macro made faulty | r20 |
-| Hand-off models | agree with the netlist | every port within 0.51 ps (slice) and 0.68 ps (top) | r20 |
+| BIST on the final netlist | passes | 2,632 `clk` cycles through the TAP on the routed netlists, passes, and fails on exactly the macro made faulty | r21 |
+| Hand-off models | agree with the netlist | every port within 0.51 ps (slice) and 0.68 ps (top) | r21 |
 
 `TAPS` is 21, its largest accepted value; the slice still lands below its
 estimate because `grad_tensor` shares nine multipliers over the three rows of
@@ -88,8 +87,9 @@ Closed:
 - constraints of both levels for func, shift and bist (`constraints/`)
 - both levels from RTL to routed GDS, views and hand-off files, with SIGNOFF
   PASS at each from `make signoff` in a clean checkout (runs r11 and r14),
-  and for the present layouts against the release bars (run r18), with
-  the die area goals of both levels in
+  against the release bars for release 1.0's layouts (run r18) and for the
+  present layouts with spares and ECOs (run r21), with the die area goals
+  of both levels in
 - the top's placed clock trunk and H-tree within the plan's 300 ps (r12)
 - the slice outline for 52% utilization (r14)
 - the project's own checks, which `make signoff` runs: flat timing
@@ -118,9 +118,13 @@ Closed:
   `views/`, and sign-off's rebuilt check finds them equal to the ones each
   build writes. The model check (`tests/handoff`) times each level's
   netlist against its own model, port by port
-- the timing, IR and BIST records of run r18 (`runs/timing_record.rst`,
-  `runs/ir_record.rst`, `runs/bist_record.rst`, `make records`)
-- release 1.0 (`doc/releases.rst`)
+- the timing, IR, BIST and ECO records of run r21 (`runs/timing_record.rst`,
+  `runs/ir_record.rst`, `runs/bist_record.rst`, `runs/eco_record.rst`,
+  `make records`, `make eco-record`)
+- release 1.0 (commit e922d69, run r18) and release 1.1 (commit 26b288d,
+  run r21: SIGNOFF PASS at both levels against the release bars from a
+  clean checkout, all 26 steps of `make signoff` passed in 117 minutes,
+  `runs/r21_release.rst`; `doc/releases.rst`)
 - spare cells at both levels, placed by query after global placement as
   the specification's Floorplan section plans them (40 groups in the slice,
   45 in the top; `doc/images/vaslui_slice_spares.png`,
@@ -131,20 +135,12 @@ Closed:
   say how a change with new cells and a functional change go through it
 - the slice's hold at FF restored to at least 10 ps in every mode by a
   metal-only ECO of 27 spare buffers (+6.2 ps on the base, +13.1 ps after,
-  sign-off, runs r19 and r20), and the top's by one of 14, from +7.8 to
+  sign-off, runs r19 to r21), and the top's by one of 14, from +7.8 to
   +11.0 ps (`runs/r19_eco.rst`, `runs/eco_record.rst`)
 - top mutant 10 proved equivalent (`make mutant10-proof`)
 - records name their folders inside the run's build folder
 
 Open (`signoff/pending` is empty):
-
-- release 1.1: the clean run r20 of commit 26b288d gave SIGNOFF PASS at the
-  slice, and every top check but DRC (and goals, levels and record, which
-  follow it) passed before the run was stopped; the top's DRC had not
-  ended, and the SRAM power rule, the IR maps, the timing, IR and BIST
-  records and some faulty-input scripts were not run (`runs/r20_release.rst`).
-  A clean `SIGNOFF_RELEASE=1 make signoff` of that commit needs about three
-  hours on this machine and has to be run again to the end
 
 - top mutant survivor 109 stays: it moves `in_ready` by a cycle, a timing
   that the specification does not fix (`runs/r06_mutants.rst`). Survivor 10
@@ -155,7 +151,8 @@ Open (`signoff/pending` is empty):
 Weaknesses that no check fails:
 
 - power and IR drop rest on the SRAMs' typical-only Liberty, and DRC runs on
-  a sample of windows (379 of 1,891 at the top)
+  a sample of windows (379 of 1,891 at the top); 384,641 markers at the top
+  in 16 rules that stock blocks break too are not judged (r21)
 - the hand-off models' clock-to-output arcs carry no on-chip variation, so
   the integrator must derate them as the top does (`doc/integration.rst`)
 - the odd-count BIST run with odd counts both at the start and at the flush
@@ -183,12 +180,12 @@ is downloaded.
     make slice-gds top-gds slice-views   # both levels to GDS, and the slice's views
     make handoff         # each level's GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC and manifest
     make signoff         # every level to GDS, sign-off at each, and the own checks
-    SIGNOFF_RELEASE=1 make signoff   # the same against the release bars, as in run r18
+    SIGNOFF_RELEASE=1 make signoff   # the same against the release bars, as in run r21
     make records RUN=name   # timing, IR and BIST records of a run in runs/
     make ci              # the test command that CI runs
 
-`make signoff` runs outside CI. It took 132 minutes in run r18 on this
-machine, most of it in the top's DRC, and repeats a level's sign-off only when its
+`make signoff` runs outside CI. It took 117 minutes in run r21 on this
+machine (14 threads), most of it in the top's DRC, and repeats a level's sign-off only when its
 sources or layout change. `make ci` runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the slice's flow through placement with its equivalence and floorplan
