@@ -12,8 +12,34 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 export DONT_USE
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-SLICE := build/vaslui_slice
-TOP := build/vaslui
+# speed grade
+# GRADE=fast builds the 1.2 GHz grade of the same RTL in build/fast, with its
+# own flow settings (flow/settings/fast), change files (eco/fast), views
+# (views/fast) and sign-off configurations (signoff/*_fast.toml). The period
+# of each grade comes from constraints/grades.tcl alone.
+GRADE ?= standard
+export GRADE
+GRADE_PERIOD_PS := $(shell echo 'source constraints/grades.tcl; puts $$grade_period' | GRADE=$(GRADE) tclsh 2>&1)
+ifneq ($(shell echo '$(GRADE_PERIOD_PS)' | grep -xE '[0-9]+'),$(GRADE_PERIOD_PS))
+$(error constraints/grades.tcl gives no period for GRADE $(GRADE): $(GRADE_PERIOD_PS))
+endif
+ifeq ($(GRADE),standard)
+GRADE_DIR :=
+GRADE_SUFFIX :=
+else
+GRADE_DIR := $(GRADE)/
+GRADE_SUFFIX := _$(GRADE)
+endif
+SLICE := build/$(GRADE_DIR)vaslui_slice
+TOP := build/$(GRADE_DIR)vaslui
+# sign-off configurations and their output folders
+SLICE_NAME := vaslui_slice$(GRADE_SUFFIX)
+TOP_NAME := vaslui$(GRADE_SUFFIX)
+SLICE_CONFIG := signoff/$(SLICE_NAME).toml
+TOP_CONFIG := signoff/$(TOP_NAME).toml
+# the grade's threshold plan (the specification's "Threshold plan") may set
+# VT_LIST and DONT_USE here
+-include flow/settings/$(GRADE_DIR)grade.mk
 
 # rtl files and the flow's constraints, as signoff reads them
 json_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))" 2>/dev/null)
@@ -26,8 +52,8 @@ SDC_MODE ?= func
 export SDC_MODE
 
 FLOW_COMMON := flow/common.tcl flow/checks.tcl
-SLICE_SETTINGS := flow/settings/vaslui_slice.tcl
-TOP_SETTINGS := flow/settings/vaslui.tcl
+SLICE_SETTINGS := flow/settings/vaslui_slice.tcl $(wildcard flow/settings/$(GRADE_DIR)vaslui_slice.tcl flow/settings/$(GRADE_DIR)grade.mk)
+TOP_SETTINGS := flow/settings/vaslui.tcl $(wildcard flow/settings/$(GRADE_DIR)vaslui.tcl flow/settings/$(GRADE_DIR)grade.mk)
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route \
         slice-final slice-eco top-eco slice-gds slice-views slice-equivalence slice-signoff-timing \
@@ -71,7 +97,7 @@ top_env = LEVEL=vaslui BUILD_DIR=$(TOP) VT_LIST="$(VT_LIST)" THREADS=$(THREADS) 
   MACROS="" BLOCK_VIEWS="$(SLICE_VIEWS)" SDC=$(TOP_SDC)
 
 # slice synthesis
-$(eval $(call stamp,$(SLICE)/stamps/synth,$(SLICE_FILES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(MACROS) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(SLICE)/stamps/synth,$(SLICE_FILES) $(SLICE_SDC) constraints/grades.tcl tools/synth.tcl tools/tools.mk,$(VT_LIST) $(MACROS) $(SDC_MODE) $(DONT_USE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/synth.v: $(SLICE)/stamps/synth
 	@test -n "$(SLICE_FILES)" -a -n "$(SLICE_SDC)" || { echo "designs/vaslui_slice.json names no RTL files or constraints"; exit 1; }
 	mkdir -p $(SLICE)/synth
@@ -81,16 +107,16 @@ $(SLICE)/synth.v: $(SLICE)/stamps/synth
 	$(call cell_report,$(SLICE)/synth,26000,$(SLICE)/cells.txt)
 
 # slice layout
-$(eval $(call stamp,$(SLICE)/stamps/floorplan,$(SLICE)/synth.v $(SLICE_SDC) flow/floorplan_slice.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE)))
+$(eval $(call stamp,$(SLICE)/stamps/floorplan,$(SLICE)/synth.v $(SLICE_SDC) constraints/grades.tcl flow/floorplan_slice.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/floorplan.odb: $(SLICE)/stamps/floorplan
 	mkdir -p $(SLICE)/logs
 	$(slice_env) NETLIST=$(SLICE)/synth.v $(call layout,flow/floorplan_slice.tcl,$(SLICE)/logs/floorplan.log)
 
-$(eval $(call stamp,$(SLICE)/stamps/pdn,$(SLICE)/floorplan.odb $(SLICE_SDC) flow/pdn_slice.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE)))
+$(eval $(call stamp,$(SLICE)/stamps/pdn,$(SLICE)/floorplan.odb $(SLICE_SDC) constraints/grades.tcl flow/pdn_slice.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/pdn.odb: $(SLICE)/stamps/pdn
 	$(slice_env) $(call layout,flow/pdn_slice.tcl,$(SLICE)/logs/pdn.log)
 
-$(eval $(call stamp,$(SLICE)/stamps/place,$(SLICE)/pdn.odb $(SLICE_SDC) flow/place.tcl flow/lane_channels.tcl flow/channel_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(SLICE)/stamps/place,$(SLICE)/pdn.odb $(SLICE_SDC) constraints/grades.tcl flow/place.tcl flow/lane_channels.tcl flow/channel_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/place.odb: $(SLICE)/stamps/place
 	$(slice_env) $(call layout,flow/place.tcl,$(SLICE)/logs/place.log)
 	$(call placement_overflow,$(SLICE)/logs/place.log,$(SLICE)/place_summary.txt)
@@ -114,25 +140,25 @@ endpoints = $(call $(1),FF) SDC_MODE=func STAGE=$(3) HOLD_LIMIT_PS=15 \
     $(call layout,flow/hold_ends.tcl,$(2)/logs/$(3)_ends.log); \
   grep -c . $(2)/reports/$(3)_min_ends_func_ff.tsv $(2)/reports/$(3)_spares.tsv
 
-$(eval $(call stamp,$(SLICE)/stamps/cts,$(SLICE)/place.odb $(SLICE_SDC) flow/cts.tcl flow/channel_place.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(SLICE)/stamps/cts,$(SLICE)/place.odb $(SLICE_SDC) constraints/grades.tcl flow/cts.tcl flow/channel_place.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/cts.odb: $(SLICE)/stamps/cts
 	$(slice_env) $(call layout,flow/cts.tcl,$(SLICE)/logs/cts.log)
 	grep -E 'CTS-0901|CTS-0912' $(SLICE)/logs/cts.log
 	$(call stage_timing,cts,SS FF)
 
-$(eval $(call stamp,$(SLICE)/stamps/grt,$(SLICE)/cts.odb $(SLICE_SDC) flow/grt.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(SLICE)/stamps/grt,$(SLICE)/cts.odb $(SLICE_SDC) constraints/grades.tcl flow/grt.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/grt.odb: $(SLICE)/stamps/grt
 	$(slice_env) $(call layout,flow/grt.tcl,$(SLICE)/logs/grt.log)
 	$(call route_congestion,$(SLICE)/logs/grt.log,$(SLICE)/reports/grt_congestion.txt)
 	$(call stage_timing,grt,SS FF)
 
-$(eval $(call stamp,$(SLICE)/stamps/route,$(SLICE)/grt.odb $(SLICE_SDC) flow/drt.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS)))
+$(eval $(call stamp,$(SLICE)/stamps/route,$(SLICE)/grt.odb $(SLICE_SDC) constraints/grades.tcl flow/drt.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/route.odb: $(SLICE)/stamps/route
 	$(slice_env) THREADS=$(ROUTE_THREADS) $(call layout,flow/drt.tcl,$(SLICE)/logs/route.log)
 	grep 'router violations' $(SLICE)/logs/route.log
 
 # the routed and filled base, which the ECO stage starts from
-$(eval $(call stamp,$(SLICE)/stamps/base,$(SLICE)/route.odb $(SLICE_SDC) flow/final.tcl flow/hold_ends.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS)))
+$(eval $(call stamp,$(SLICE)/stamps/base,$(SLICE)/route.odb $(SLICE_SDC) constraints/grades.tcl flow/final.tcl flow/hold_ends.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/base.odb: $(SLICE)/stamps/base
 	$(slice_env) THREADS=$(ROUTE_THREADS) $(call layout,flow/final.tcl,$(SLICE)/logs/base.log)
 	grep 'router violations' $(SLICE)/logs/base.log
@@ -141,8 +167,8 @@ $(SLICE)/base.odb: $(SLICE)/stamps/base
 
 # ECO: the change file in eco/ on the base, rerouted, extracted and written
 # as the level's final database, DEF, netlist and SPEF
-SLICE_ECO := eco/vaslui_slice.eco
-$(eval $(call stamp,$(SLICE)/stamps/final,$(SLICE)/base.odb $(SLICE_ECO) flow/eco.tcl flow/hold_ends.tcl $(SLICE_SDC) $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS)))
+SLICE_ECO := eco/$(GRADE_DIR)vaslui_slice.eco
+$(eval $(call stamp,$(SLICE)/stamps/final,$(SLICE)/base.odb $(SLICE_ECO) flow/eco.tcl flow/hold_ends.tcl $(SLICE_SDC) constraints/grades.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/final.odb: $(SLICE)/stamps/final
 	$(slice_env) THREADS=$(ROUTE_THREADS) ECO_FILE=$(SLICE_ECO) $(call layout,flow/eco.tcl,$(SLICE)/logs/eco.log)
 	grep -E '^change file:|router violations' $(SLICE)/logs/eco.log
@@ -166,7 +192,7 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/gds.py tools/tools.mk
 # the top's sign-off reads them in every mode, so they come from the func
 # constraints with scan_en left free
 SLICE_VIEWS := $(SLICE)/views/vaslui_slice.lef $(SLICE)/views/vaslui_slice_ss.lib
-$(eval $(call stamp,$(SLICE)/stamps/views,$(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_SDC) flow/views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) SS FF TT func))
+$(eval $(call stamp,$(SLICE)/stamps/views,$(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_SDC) constraints/grades.tcl flow/views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) SS FF TT func $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/views/vaslui_slice.lef: $(SLICE)/stamps/views
 	mkdir -p $(SLICE)/views
 	$(slice_env) SDC_MODE=func CORNER=SS $(call layout,flow/views.tcl,$(SLICE)/logs/views_ss.log)
@@ -177,7 +203,7 @@ $(SLICE)/views/vaslui_slice_ss.lib: $(SLICE)/views/vaslui_slice.lef
 
 # slice timing at sign-off, every mode at the slow and fast corners
 slice-signoff-timing: $(SLICE)/final.def $(SLICE)/final.gds
-	signoff run signoff/vaslui_slice.toml --only slack,electrical,clocks -j $(THREADS) --out $(SLICE)/so_slack
+	signoff run $(SLICE_CONFIG) --only slack,electrical,clocks -j $(THREADS) --out $(SLICE)/so_slack
 
 # filter RAM lanes of the routed slice: clock at every SRAM pin, the lane
 # mux, the tree and the coefficient paths, every mode at every corner
@@ -190,7 +216,7 @@ slice-lanes: $(SLICE)/final.odb
 # slice equivalence, placed netlist against the rtl
 SLICE_LIBERTY = $(foreach vt,$(VT_LIST),$(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(firstword $(VT_LIST))_SS_nldm_220123.lib $(foreach macro,$(MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
-$(eval $(call stamp,$(SLICE)/stamps/equivalence,$(SLICE)/place.odb $(SLICE_FILES) flow/eq_netlist.tcl tools/equivalence.sh,$(VT_LIST)))
+$(eval $(call stamp,$(SLICE)/stamps/equivalence,$(SLICE)/place.odb $(SLICE_FILES) flow/eq_netlist.tcl tools/equivalence.sh,$(VT_LIST) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/equivalence.pass: $(SLICE)/stamps/equivalence
 	rm -f $@
 	$(slice_env) $(call layout,flow/eq_netlist.tcl,$(SLICE)/logs/eq_netlist.log)
@@ -199,7 +225,7 @@ $(SLICE)/equivalence.pass: $(SLICE)/stamps/equivalence
 slice-equivalence: $(SLICE)/equivalence.pass
 
 # top synthesis, the slice a black box
-$(eval $(call stamp,$(TOP)/stamps/synth,$(TOP_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/stamps/synth,$(TOP_FILES) $(TOP_SDC) constraints/grades.tcl tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SDC_MODE) $(DONT_USE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(TOP)/synth.v: $(TOP)/stamps/synth
 	@test -n "$(TOP_FILES)" -a -n "$(TOP_SDC)" || { echo "designs/vaslui.json names no RTL files or constraints"; exit 1; }
 	mkdir -p $(TOP)/synth
@@ -209,18 +235,18 @@ $(TOP)/synth.v: $(TOP)/stamps/synth
 	$(call cell_report,$(TOP)/synth,12000,$(TOP)/cells.txt)
 
 # top layout
-$(eval $(call stamp,$(TOP)/stamps/floorplan,$(TOP)/synth.v $(SLICE_VIEWS) $(TOP_SDC) flow/floorplan_top.tcl $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE)))
+$(eval $(call stamp,$(TOP)/stamps/floorplan,$(TOP)/synth.v $(SLICE_VIEWS) $(TOP_SDC) constraints/grades.tcl flow/floorplan_top.tcl $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan
 	mkdir -p $(TOP)/logs
 	$(top_env) NETLIST=$(TOP)/synth.v $(call layout,flow/floorplan_top.tcl,$(TOP)/logs/floorplan.log)
 
-$(eval $(call stamp,$(TOP)/stamps/pdn,$(TOP)/floorplan.odb $(TOP_SDC) flow/pdn_top.tcl floorplan/bumps.csv $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE)))
+$(eval $(call stamp,$(TOP)/stamps/pdn,$(TOP)/floorplan.odb $(TOP_SDC) constraints/grades.tcl flow/pdn_top.tcl floorplan/bumps.csv $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(TOP)/pdn.odb: $(TOP)/stamps/pdn
 	$(top_env) $(call layout,flow/pdn_top.tcl,$(TOP)/logs/pdn.log)
 
 # placement times the slice from its Liberty view, so the view's content is
 # an input of the stage
-$(eval $(call stamp,$(TOP)/stamps/place,$(TOP)/pdn.odb $(SLICE_VIEWS) $(TOP_SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/stamps/place,$(TOP)/pdn.odb $(SLICE_VIEWS) $(TOP_SDC) constraints/grades.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(SDC_MODE) $(DONT_USE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(TOP)/place.odb: $(TOP)/stamps/place
 	$(top_env) $(call layout,flow/place.tcl,$(TOP)/logs/place.log)
 	$(call placement_overflow,$(TOP)/logs/place.log,$(TOP)/place_summary.txt)
@@ -242,32 +268,32 @@ top_timing = $(foreach corner,$(2),$(call top_corner_env,$(corner)) STAGE=$(1) \
     $(call layout,flow/timing_top.tcl,$(TOP)/logs/$(1)_timing_$(corner).log);) \
   grep -H . $(foreach corner,$(call lower,$(2)),$(TOP)/reports/$(1)_$(corner)_summary.txt) $(TOP)/reports/$(1)_ss_budgets.txt
 
-$(eval $(call stamp,$(TOP)/stamps/cts,$(TOP)/place.odb $(TOP_SDC) flow/cts_top.tcl flow/clock_trunk.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/stamps/cts,$(TOP)/place.odb $(TOP_SDC) constraints/grades.tcl flow/cts_top.tcl flow/clock_trunk.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(TOP)/cts.odb: $(TOP)/stamps/cts
 	$(top_env) $(call layout,flow/cts_top.tcl,$(TOP)/logs/cts.log)
 	grep -E 'CTS-0901|CTS-0912' $(TOP)/logs/cts.log
 	$(call top_timing,cts,SS FF)
 
-$(eval $(call stamp,$(TOP)/stamps/grt,$(TOP)/cts.odb $(TOP_SDC) flow/grt_top.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/stamps/grt,$(TOP)/cts.odb $(TOP_SDC) constraints/grades.tcl flow/grt_top.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(DONT_USE) $(GRADE) $(GRADE_PERIOD_PS)))
 $(TOP)/grt.odb: $(TOP)/stamps/grt
 	$(top_env) $(call layout,flow/grt_top.tcl,$(TOP)/logs/grt.log)
 	$(call route_congestion,$(TOP)/logs/grt.log,$(TOP)/reports/grt_congestion.txt)
 	$(call top_timing,grt,SS FF)
 
-$(eval $(call stamp,$(TOP)/stamps/route,$(TOP)/grt.odb $(TOP_SDC) flow/drt_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/route,$(TOP)/grt.odb $(TOP_SDC) constraints/grades.tcl flow/drt_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS) $(GRADE) $(GRADE_PERIOD_PS)))
 $(TOP)/route.odb: $(TOP)/stamps/route
 	$(top_env) THREADS=$(TOP_ROUTE_THREADS) $(call layout,flow/drt_top.tcl,$(TOP)/logs/route.log)
 	grep 'router violations' $(TOP)/logs/route.log
 
-$(eval $(call stamp,$(TOP)/stamps/base,$(TOP)/route.odb $(TOP_SDC) flow/final_top.tcl flow/hold_ends.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/base,$(TOP)/route.odb $(TOP_SDC) constraints/grades.tcl flow/final_top.tcl flow/hold_ends.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS) $(GRADE) $(GRADE_PERIOD_PS)))
 $(TOP)/base.odb: $(TOP)/stamps/base
 	$(top_env) THREADS=$(TOP_ROUTE_THREADS) $(call layout,flow/final_top.tcl,$(TOP)/logs/base.log)
 	grep 'router violations' $(TOP)/logs/base.log
 	$(call top_timing,base,SS FF)
 	$(call endpoints,top_corner_env,$(TOP),base)
 
-TOP_ECO := eco/vaslui.eco
-$(eval $(call stamp,$(TOP)/stamps/final,$(TOP)/base.odb $(TOP_ECO) flow/eco.tcl flow/hold_ends.tcl $(TOP_SDC) flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS)))
+TOP_ECO := eco/$(GRADE_DIR)vaslui.eco
+$(eval $(call stamp,$(TOP)/stamps/final,$(TOP)/base.odb $(TOP_ECO) flow/eco.tcl flow/hold_ends.tcl $(TOP_SDC) constraints/grades.tcl flow/timing_top.tcl $(TOP_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(TOP_ROUTE_THREADS) $(GRADE) $(GRADE_PERIOD_PS)))
 $(TOP)/final.odb: $(TOP)/stamps/final
 	$(top_env) THREADS=$(TOP_ROUTE_THREADS) ECO_FILE=$(TOP_ECO) $(call layout,flow/eco.tcl,$(TOP)/logs/eco.log)
 	grep -E '^change file:|router violations' $(TOP)/logs/eco.log
@@ -306,7 +332,7 @@ handoff_sessions = $(foreach mode,$(HANDOFF_MODES),$(call $(1),SS) HANDOFF_PART=
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call $(1),$(corner)) HANDOFF_PART=model SDC_MODE=$(mode) \
     $(call layout,flow/handoff.tcl,$(2)/logs/handoff_$(mode)_$(call lower,$(corner)).log);))
 
-$(eval $(call stamp,$(SLICE)/stamps/handoff,$(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_SDC) flow/handoff.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(HANDOFF_MODES) $(HANDOFF_CORNERS)))
+$(eval $(call stamp,$(SLICE)/stamps/handoff,$(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_SDC) constraints/grades.tcl flow/handoff.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(HANDOFF_MODES) $(HANDOFF_CORNERS) $(GRADE) $(GRADE_PERIOD_PS)))
 $(SLICE)/handoff/vaslui_slice.v: $(SLICE)/stamps/handoff
 	rm -rf $(SLICE)/handoff $(SLICE)/handoff_work
 	mkdir -p $(SLICE)/handoff $(SLICE)/logs
@@ -316,7 +342,7 @@ $(SLICE)/handoff/vaslui_slice.v: $(SLICE)/stamps/handoff
 slice-handoff: $(SLICE)/handoff/vaslui_slice.v
 	python3 flow/manifest.py $(SLICE)/handoff --run $(RUN)
 
-$(eval $(call stamp,$(TOP)/stamps/handoff,$(TOP)/final.odb $(TOP)/final.gds $(TOP_SDC) flow/handoff.tcl flow/corners.tcl flow/corners_top.tcl $(TOP_VIEWS) $(SLICE)/views/vaslui_slice_tt.lib $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(HANDOFF_MODES) $(HANDOFF_CORNERS)))
+$(eval $(call stamp,$(TOP)/stamps/handoff,$(TOP)/final.odb $(TOP)/final.gds $(TOP_SDC) constraints/grades.tcl flow/handoff.tcl flow/corners.tcl flow/corners_top.tcl $(TOP_VIEWS) $(SLICE)/views/vaslui_slice_tt.lib $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(HANDOFF_MODES) $(HANDOFF_CORNERS) $(GRADE) $(GRADE_PERIOD_PS)))
 $(TOP)/handoff/vaslui.v: $(TOP)/stamps/handoff
 	rm -rf $(TOP)/handoff $(TOP)/handoff_work
 	mkdir -p $(TOP)/handoff $(TOP)/logs
@@ -361,17 +387,17 @@ top-base: $(TOP)/base.odb
 # its file takes 1 ps.
 .PHONY: slice-eco-file top-eco-file
 slice-eco-file: $(SLICE)/base.odb
-	signoff run signoff/vaslui_slice.toml -D stage=base --only slack -j $(THREADS) --out build/signoff_base/vaslui_slice | tail -n 3
-	python3 eco/hold_fix.py --level vaslui_slice --timing build/signoff_base/vaslui_slice/timing --def $(SLICE)/base.def \
+	signoff run $(SLICE_CONFIG) -D stage=base --only slack -j $(THREADS) --out build/signoff_base/$(SLICE_NAME) | tail -n 3
+	python3 eco/hold_fix.py --level vaslui_slice --timing build/signoff_base/$(SLICE_NAME)/timing --def $(SLICE)/base.def \
 	  --spares $(SLICE)/reports/base_spares.tsv --out $(SLICE_ECO)
 top-eco-file: $(TOP)/base.odb
-	signoff run signoff/vaslui.toml -D stage=base --only slack -j $(THREADS) --out build/signoff_base/vaslui | tail -n 3
-	python3 eco/hold_fix.py --level vaslui --timing build/signoff_base/vaslui/timing --def $(TOP)/base.def \
+	signoff run $(TOP_CONFIG) -D stage=base --only slack -j $(THREADS) --out build/signoff_base/$(TOP_NAME) | tail -n 3
+	python3 eco/hold_fix.py --level vaslui --timing build/signoff_base/$(TOP_NAME)/timing --def $(TOP)/base.def \
 	  --spares $(TOP)/reports/base_spares.tsv --allowance 1 --out $(TOP_ECO)
 
 # top timing at sign-off, every mode at the slow and fast corners
 top-signoff-timing: $(TOP)/final.def $(TOP)/final.gds
-	signoff run signoff/vaslui.toml --only slack,electrical,clocks -j $(THREADS) --out $(TOP)/so_slack
+	signoff run $(TOP_CONFIG) --only slack,electrical,clocks -j $(THREADS) --out $(TOP)/so_slack
 
 # bump map
 floorplan/bumps.csv: floorplan/bumps.tcl $(TOP_SETTINGS)

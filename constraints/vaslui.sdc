@@ -7,10 +7,18 @@ if {$sdc_mode ni {func shift bist}} {
   error "SDC_MODE is $sdc_mode, not func, shift or bist"
 }
 
+# speed grade
+# the period of clk comes from the grade's entry in grades.tcl beside this
+# file, and every delay below that follows from it is derived here
+source [file join [file dirname [file normalize [info script]]] grades.tcl]
+set period $grade_period
+# the slice port budget, 40% of the period, on the scan ports' whole picoseconds
+set slice_budget [expr {round(0.4 * $period)}]
+
 # clocks
 # in shift mode clk_mux passes tck to the whole core and clk is not created
 if {$sdc_mode ne "shift"} {
-  create_clock -name clk -period 943 [get_ports clk]
+  create_clock -name clk -period $period [get_ports clk]
   set_clock_uncertainty -setup 30 [get_clocks clk]
   set_clock_uncertainty -hold 8 [get_clocks clk]
 }
@@ -84,10 +92,10 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -min 0 $back_out
 
   # scan ports
-  # they join the slices' chains directly, so they take the slice port budget, 40% of the period
-  set_input_delay {*}$core -max 377 $scan_in
+  # they join the slices' chains directly, so they take the slice port budget
+  set_input_delay {*}$core -max $slice_budget $scan_in
   set_input_delay {*}$core -min 0 $scan_in
-  set_output_delay {*}$core -max 377 $scan_out
+  set_output_delay {*}$core -max $slice_budget $scan_out
   set_output_delay {*}$core -min 0 $scan_out
 
   # scan_out is read only while the chains shift on tck; in func and bist it shows the last chain flop of each
@@ -104,7 +112,7 @@ set_output_delay {*}$test -min 0 [get_ports tdo]
 
 # asynchronous inputs
 # rst_n reaches only the first stage of u_clk_rst.u_sync_reset, so it is bounded to one clk period without hold
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # a zero input delay gives the synchronizer's first stage a launching clock, so the bound above is timed there
 if {$sdc_mode eq "shift"} {
@@ -114,7 +122,7 @@ if {$sdc_mode eq "shift"} {
 }
 
 # trst_n clears the tap flops, and tms is high while it is released, so test-logic-reset holds on either side of any edge
-set_max_delay 943 -ignore_clock_latency -from [get_ports trst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # in shift mode the bist request synchronizer runs on tck, as the tap does. its stages are on no chain, and its
@@ -131,10 +139,10 @@ if {$sdc_mode eq "shift"} {
 # edge of the synchronized done. each such path is bounded to one clk period and has no hold check.
 if {$sdc_mode ne "shift"} {
   # tck to clk, the bist request alone
-  set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
   # clk to tck, done, the fail bits and the error flags
-  set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 }

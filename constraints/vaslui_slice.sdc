@@ -7,6 +7,10 @@ if {$sdc_mode ni {func shift bist}} {
   error "SDC_MODE is $sdc_mode, not func, shift or bist"
 }
 
+# speed grade
+# the period of clk comes from the grade's entry in grades.tcl beside this file
+source [file join [file dirname [file normalize [info script]]] grades.tcl]
+
 # core clock
 # in shift mode the top's clock mux passes tck to this port
 if {$sdc_mode eq "shift"} {
@@ -14,7 +18,7 @@ if {$sdc_mode eq "shift"} {
   set period 10000
 } else {
   set core_clock clk
-  set period 943
+  set period $grade_period
 }
 create_clock -name $core_clock -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks $core_clock]

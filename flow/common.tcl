@@ -3,7 +3,13 @@ set build_dir $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set vts $::env(VT_LIST)
+# the speed grade and its period, from the one source of the period
+source constraints/grades.tcl
 source flow/settings/$level.tcl
+# a grade other than the standard one may change the level's settings
+if {$grade ne "standard" && [file exists flow/settings/$grade/$level.tcl]} {
+  source flow/settings/$grade/$level.tcl
+}
 source flow/checks.tcl
 
 set_thread_count $::env(THREADS)
