@@ -623,6 +623,89 @@ follows the rule of 2.5 mW at one access a cycle, scaled by access rate:
 for a line-buffer bank, read and written about once in 16 cycles each. The
 power report is checked macro by macro against the rule (``tests/power``).
 
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, ``TAPS`` and
+testbench, in the same outlines and with the same pins, so a chip can take
+either one without a change to its floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Levels
+     - Build
+   * - standard (release 1.1)
+     - 943 ps, 1.06 GHz
+     - ``vaslui_slice``, ``vaslui``
+     - ``make signoff``
+   * - fast
+     - 833 ps, 1.2 GHz
+     - ``vaslui_slice_fast``, ``vaslui_fast``
+     - ``make GRADE=fast signoff``
+
+The modules keep their names in both grades, so the fast top instantiates
+``vaslui_slice`` and reads the fast slice's views, which are kept apart in
+``views/fast``. The period of each grade is set once, in the constraints'
+grade table, and every delay that follows from it is derived there. Modes,
+``tck``, uncertainty, derates, corners, the clock tree budgets and every
+other target hold for both grades.
+
+At 833 ps the peak output is 8 pixels a cycle, 9604 Mpixel/s. The same share
+of row gaps as in the standard grade gives a sustained rate of at least
+9565 Mpixel/s, and the four priming cycles of each row cap any build at
+9584 Mpixel/s.
+
+The port budgets outside the block stay absolute, since they are wire and
+logic in the neighbours. Inside the top of the fast grade every ``in_`` port
+path, ``in_ready`` included, keeps 833 - 470 - 30 = 333 ps and every
+``out_`` port path 423 ps. The slice keeps 40% of its period outside every
+port (333 ps), and the top's scan ports take the same budget in the
+functional modes.
+
+SRAM power follows the same rule at the fast grade's access rate. A macro
+read every 833 ps cycle takes 2.5 mW x 943 / 833 = 2.83 mW.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Standard grade
+     - Fast grade
+   * - logic, as synthesized
+     - RVT and LVT
+     - RVT, LVT and SLVT
+   * - flops, clock gates, tie cells
+     - RVT
+     - RVT
+   * - clock tree, trunk and H-tree buffers
+     - LVT
+     - LVT
+   * - repair (sizing, buffering, threshold swaps)
+     - RVT and LVT
+     - RVT, LVT and SLVT
+   * - spare cells
+     - RVT
+     - RVT
+
+Synthesis maps the logic for delay at the grade's period. The first
+threshold named, RVT, gives the flops and clock gates (the clock gate is
+instantiated as an RVT cell in the RTL) and the spare cells. SLVT is taken
+only where synthesis or timing repair picks it for slack, and the level
+metrics must show at most 28% SLVT cells at each level and over the whole
+block. Keeping the flops at RVT keeps the launch delay of every hold path as
+in the standard grade, so an SLVT cell can shorten a hold path only inside
+its logic. Hold is repaired to the 10 ps margin after each timing repair of
+the clock tree and global route stages, and the spares serve only what
+repair leaves. Threshold swaps keep the cell area, so upsizing and hold
+buffers share the slice's room of about 133 um2 between 52.22% and 53%
+utilization.
+
 RTL freeze
 ----------
 

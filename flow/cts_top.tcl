@@ -44,9 +44,14 @@ estimate_parasitics -placement
 
 # repair at both corners
 repair_design
+if {$scan_enable_repair eq "before_timing"} {
+  repair_scan_enable
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_scan_enable
+if {$scan_enable_repair eq "after_timing"} {
+  repair_scan_enable
+}
 detailed_placement
 
 # checks

@@ -32,9 +32,14 @@ route_globally
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+if {$scan_enable_repair eq "before_timing"} {
+  repair_scan_enable
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_scan_enable
+if {$scan_enable_repair eq "after_timing"} {
+  repair_scan_enable
+}
 detailed_placement
 route_globally -end_incremental
 

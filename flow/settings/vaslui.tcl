@@ -133,6 +133,8 @@ set cts_spine_buffer BUFx12f_ASAP7_75t_L
 
 # repair after the tree
 set repair_corners {SS FF}
+# scan enable tree, repaired before or after timing repair
+set scan_enable_repair after_timing
 set setup_margin 20
 set hold_margin 10
 

@@ -128,6 +128,8 @@ set cts_max_skew 40
 # flat at the top can come out a few ps worse than in the block, which the
 # hold margin leaves room for.
 set repair_corners {SS FF}
+# scan enable tree, repaired before or after timing repair
+set scan_enable_repair after_timing
 set setup_margin 20
 set hold_margin 10
 
