@@ -24,7 +24,9 @@ proc restamp {file open close} {
 if {$::env(HANDOFF_PART) eq "model"} {
   set source [open $::env(SDC)]
   set copy [open $work/${mode}_$corner_name.sdc w]
+  set sdc_dir [file dirname [file normalize $::env(SDC)]]
   foreach line [split [read $source] \n] {
+    set line [string map [list {[file dirname [file normalize [info script]]]} $sdc_dir] $line]
     if {![regexp {^\s*set_driving_cell} $line]} {
       puts $copy $line
     }

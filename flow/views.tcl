@@ -5,7 +5,10 @@ source flow/common.tcl
 set views $build_dir/views
 set source [open $::env(SDC)]
 set copy [open $views/views.sdc w]
+# the copy still finds the grade table beside the original
+set sdc_dir [file dirname [file normalize $::env(SDC)]]
 foreach line [split [read $source] \n] {
+  set line [string map [list {[file dirname [file normalize [info script]]]} $sdc_dir] $line]
   if {[regexp {^\s*set_driving_cell} $line]} {
     continue
   }
