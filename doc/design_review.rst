@@ -131,3 +131,71 @@ or run that covers it. Rows S1 to S3 come from a second reading of the plan.
      - ``rst_n`` is synchronized on both edges; ``in_ready`` and
        ``out_valid`` are plain flops cleared by the synchronized reset.
      - top bench run ``test=reset_mid``; the crossing check on ``rst_n``
+
+Speed grade at 1.2 GHz
+----------------------
+
+The plan's budget review of the fast grade found the faults in rows G1 to
+G6, each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - ``in_ready`` is an output of the front end, so it keeps the ``in_``
+       ports' 333 ps inside the top at 833 ps, not the ``out_`` ports'
+       423 ps; clock skew between its register and the ``in_valid``
+       registers could trade one against the other.
+     - serious
+     - The constraints give ``in_ready`` the ``in_`` budget, and the port
+       registers must stay within 5% of the period (41.7 ps) of their mean
+       clock arrival.
+     - sign-off's slack and clocks checks of ``vaslui_fast`` and the
+       grade's flat timing
+   * - G2
+     - The product needs 9.6 Gpixel/s peak and at least 9565 Mpixel/s
+       sustained, and the four priming cycles of each row cap any build at
+       9584 Mpixel/s, so only 19 Mpixel/s lie between the goal and the cap.
+     - serious
+     - No change to the row schedule; the goal is the standard grade's
+       share of row gaps at 833 ps.
+     - the top bench's ``test=workload`` FIGURE line against the locked
+       goal of 9565
+   * - G3
+     - An SLVT launch flop takes about 10 ps off every hold path that it
+       starts at FF, where ``u_grad_tensor``'s shortest paths sit at +13 ps
+       in release 1.1.
+     - serious
+     - Flops stay RVT in the threshold plan, and hold is repaired to the
+       margin after every timing repair of the flow.
+     - sign-off's hold at FF of ``vaslui_slice_fast`` in every mode, and
+       the grade's ECO record
+   * - G4
+     - Threshold swaps keep the area, but upsizing and hold buffers share
+       only about 133 um2 between release 1.1's 52.22% and 53% slice
+       utilization.
+     - minor
+     - Synthesis at the fast period maps to all three thresholds, which
+       keeps its sizing near the standard grade's.
+     - the project's utilization figure of the fast slice
+   * - G5
+     - The constraints wrote the period as numbers (943 ps in the clock, the
+       reset bounds and the crossing bounds, 377 ps in the top's scan port
+       budget), so a second grade could keep a stale delay.
+     - serious
+     - Each grade's period is set once in the constraints' grade table, and
+       every delay that follows from it is derived there.
+     - sign-off's sdc check of both grades
+   * - G6
+     - An RTL change re-places the standard grade's base, so its change
+       files would no longer match their layout.
+     - minor
+     - An RTL change is taken by both grades, and the standard grade's
+       change files are written again and both grades signed off again.
+     - the clean release runs of both grades
