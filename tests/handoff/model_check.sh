@@ -25,8 +25,10 @@ fi
 rm -rf "$work"
 mkdir -p "$work"
 
-# the constraints the model was written from
+# the constraints the model was written from. They source grades.tcl from
+# their own folder, so the copy takes one beside it.
 grep -v '^\s*set_driving_cell' "$source_sdc" > "$work/model.sdc" || exit 1
+cp constraints/grades.tcl "$work/grades.tcl" || exit 1
 export MODEL_OUT=$work MODEL_SDC=$work/model.sdc
 export MODEL_NETLIST=$handoff/$level.v MODEL_SPEF=$handoff/${level}_ss.spef MODEL_LIBERTY=${MODEL_LIBERTY:-$handoff/${level}_func_ss.lib}
 export MODEL_INPUTS="$MODEL_NETLIST $MODEL_SPEF $MODEL_LIBERTY"
