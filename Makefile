@@ -354,10 +354,10 @@ top-handoff: $(TOP)/handoff/vaslui.v
 
 # each level's netlist against its own func model at SS
 handoff-check:
-	PNR_TOOL=$(PNR_TOOL) MODEL_LEVEL=vaslui_slice tests/handoff/model_check.sh
-	PNR_TOOL=$(PNR_TOOL) MODEL_LEVEL=vaslui tests/handoff/model_check.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" MODEL_LEVEL=vaslui_slice tests/handoff/model_check.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" MODEL_LEVEL=vaslui tests/handoff/model_check.sh
 handoff-bad-inputs:
-	PNR_TOOL=$(PNR_TOOL) tests/handoff/bad_inputs.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" tests/handoff/bad_inputs.sh
 handoff: slice-handoff top-handoff
 	$(MAKE) handoff-check
 
@@ -376,7 +376,7 @@ handoff-commit:
 # the ECO stage on faulty change files must stop
 .PHONY: eco-bad-inputs slice-base top-base
 eco-bad-inputs: $(SLICE)/final.odb
-	PNR_TOOL=$(PNR_TOOL) tests/eco/bad_inputs.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" tests/eco/bad_inputs.sh
 slice-base: $(SLICE)/base.odb
 top-base: $(TOP)/base.odb
 
@@ -480,9 +480,9 @@ ir-maps:
 # flat timing of both levels from their sign-off runs, every mode at SS and FF
 .PHONY: flat-timing flat-bad-inputs
 flat-timing:
-	PNR_TOOL=$(PNR_TOOL) tests/flat/run.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" tests/flat/run.sh
 flat-bad-inputs:
-	PNR_TOOL=$(PNR_TOOL) tests/flat/bad_inputs.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" tests/flat/bad_inputs.sh
 
 # level metrics of the routed layouts: SLVT share, slice utilization, channels
 # and routing layers
@@ -497,7 +497,7 @@ FORCE:
 # netlist simulations
 # NETLIST_SLICE and NETLIST_TOP may name any netlists of the two levels, such
 # as the routed ones. By default they are written from the placed layouts.
-NETLIST_DIR := build/netlist
+NETLIST_DIR := build/$(GRADE_DIR)netlist
 NETLIST_SLICE ?= $(NETLIST_DIR)/vaslui_slice.v
 NETLIST_TOP ?= $(NETLIST_DIR)/vaslui.v
 RESET_X_ALLOWED ?=

@@ -8,6 +8,7 @@
 set -uo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 cd "$root"
+source scripts/grade.sh || exit 1
 
 mode=good
 case "${1:-}" in
@@ -21,7 +22,7 @@ case "${1:-}" in
 esac
 
 netsim=${NETSIM:-tools/netsim.sh}
-work=${WORK:-build/bist_odd}
+work=${WORK:-build/${grade_dir}bist_odd}
 if [ -z "${FLOW_HOME:-}" ]; then
   echo "FAIL bist odd: FLOW_HOME is not set"
   exit 1
@@ -35,7 +36,7 @@ list=$work/files.f
   ls "$cells"/asap7sc7p5t_*.v
   echo "$cells/empty.v"
   ls tb/models/*.v
-  python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print('\n'.join(d['files'] + d['bench']['files']))" designs/vaslui.json
+  python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print('\n'.join(d['files'] + d['bench']['files']))" "designs/vaslui$grade_suffix.json"
   echo tb/vaslui_bist_odd_tb.sv
 } > "$list" || { echo "FAIL bist odd: cannot write $list"; exit 1; }
 
@@ -69,8 +70,13 @@ run() {
   local begin=$SECONDS
   status=0
   THREADS=${THREADS:-4} timeout 600 "$netsim" "$log" vaslui_bist_odd_tb "$list" \
-    +test=bist_mid "+seed=${SEED:-1}" "$@" || status=$?
+    +test=bist_mid "+seed=${SEED:-1}" "+period_ns=$grade_period_ns" "$@" || status=$?
   seconds=$((SECONDS - begin))
+  # a run at another period is no run of this grade, so it counts as not finished
+  if ! grep -q "^test .*, clock period $grade_period_ps ps$" "$log"; then
+    echo "FAIL bist odd: $name did not run clk at the grade's $grade_period_ps ps"
+    status=2
+  fi
 
   started=0
   grep -q '^BIST start at cycle' "$log" && started=1

@@ -4,10 +4,11 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 here=$root/tests/flat
 cd "$root"
 export PYTHONDONTWRITEBYTECODE=1
+source scripts/grade.sh || exit 1
 
-work=${FLAT_BAD_BUILD:-build/flat_bad}
-slice_dir=${SLICE_SIGNOFF_DIR:-build/signoff/vaslui_slice}
-top_dir=${TOP_SIGNOFF_DIR:-build/signoff/vaslui}
+work=${FLAT_BAD_BUILD:-build/${grade_dir}flat_bad}
+slice_dir=${SLICE_SIGNOFF_DIR:-build/signoff/vaslui_slice$grade_suffix}
+top_dir=${TOP_SIGNOFF_DIR:-build/signoff/vaslui$grade_suffix}
 delayed_slice=${DELAYED_SLICE:-u_slice7}
 delay_cells=${DELAY_CELLS:-8}
 rm -rf "$work"

@@ -15,14 +15,17 @@ set ::env(VT_LIST) [setting VT_LIST {RVT LVT}]
 set ::env(MACROS) [setting MACROS {fakeram_256x64 fakeregfile_128x64}]
 set ::env(THREADS) [setting THREADS 4]
 set ::env(BLOCK_VIEWS) ""
-set out [setting FLAT_OUT build/flat/${mode}_[string tolower $corner]]
+set grade [setting GRADE standard]
+set grade_dir [expr {$grade eq "standard" ? "" : "$grade/"}]
+set grade_suffix [expr {$grade eq "standard" ? "" : "_$grade"}]
+set out [setting FLAT_OUT build/${grade_dir}flat/${mode}_[string tolower $corner]]
 set ::env(BUILD_DIR) $out
 source flow/common.tcl
 file mkdir $out
 
 # inputs
-set slice_dir [setting SLICE_SIGNOFF_DIR build/signoff/vaslui_slice]
-set top_dir [setting TOP_SIGNOFF_DIR build/signoff/vaslui]
+set slice_dir [setting SLICE_SIGNOFF_DIR build/signoff/vaslui_slice$grade_suffix]
+set top_dir [setting TOP_SIGNOFF_DIR build/signoff/vaslui$grade_suffix]
 set sdc [setting FLAT_SDC constraints/vaslui.sdc]
 set slice_netlist $slice_dir/layout/final.v
 set slice_spef $slice_dir/parasitics/$corner.spef

@@ -2,13 +2,14 @@
 set -uo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 cd "$root"
+source scripts/grade.sh || exit 1
 
 layout_tool=${PNR_TOOL:-$(sed -n 's/^PNR_TOOL *:= *//p' tools/tools.mk)}
 if [ -z "$layout_tool" ]; then
   echo "FAIL flat timing: no layout tool in PNR_TOOL or tools/tools.mk"
   exit 1
 fi
-work=${FLAT_BUILD:-build/flat}
+work=${FLAT_BUILD:-build/${grade_dir}flat}
 runs=${FLAT_RUNS:-func:SS shift:SS bist:SS func:FF shift:FF bist:FF}
 export THREADS=${THREADS:-4}
 mkdir -p "$work"

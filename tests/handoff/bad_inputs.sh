@@ -4,9 +4,10 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 here=$root/tests/handoff
 cd "$root"
 export PYTHONDONTWRITEBYTECODE=1
+source scripts/grade.sh || exit 1
 
-work=${MODEL_BAD_BUILD:-build/model_check_bad}
-handoff=build/vaslui/handoff
+work=${MODEL_BAD_BUILD:-build/${grade_dir}model_check_bad}
+handoff=build/${grade_dir}vaslui/handoff
 rm -rf "$work"
 mkdir -p "$work"
 status=0

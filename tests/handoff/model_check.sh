@@ -2,17 +2,19 @@
 set -uo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 cd "$root"
+source scripts/grade.sh || exit 1
 
 layout_tool=${PNR_TOOL:-$(sed -n 's/^PNR_TOOL *:= *//p' tools/tools.mk)}
 level=${MODEL_LEVEL:-vaslui}
-handoff=${MODEL_HANDOFF:-build/$level/handoff}
-work=${MODEL_BUILD:-build/model_check/$level}
+handoff=${MODEL_HANDOFF:-build/$grade_dir$level/handoff}
+work=${MODEL_BUILD:-build/${grade_dir}model_check/$level}
 margin=${MODEL_MARGIN_PS:-5}
 export THREADS=${THREADS:-4}
 export CORNER=SS SDC_MODE=func LEVEL=$level
-export VT_LIST="RVT LVT" DONT_USE="${DONT_USE:-*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}"
+export VT_LIST="${VT_LIST:-RVT LVT}" DONT_USE="${DONT_USE:-*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}"
 if [ "$level" = vaslui ]; then
-  export MACROS="" BLOCK_VIEWS="build/vaslui_slice/views/vaslui_slice.lef build/vaslui_slice/views/vaslui_slice_ss.lib"
+  slice_views=build/${grade_dir}vaslui_slice/views
+  export MACROS="" BLOCK_VIEWS="$slice_views/vaslui_slice.lef $slice_views/vaslui_slice_ss.lib"
   source_sdc=constraints/vaslui.sdc
 else
   export MACROS="fakeram_256x64 fakeregfile_128x64" BLOCK_VIEWS=""

@@ -2,12 +2,13 @@
 # slice latency from issue read to quad, over the slice bench's full-rate and stall runs
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+source scripts/grade.sh || exit 1
 
 bound="${LATENCY_BOUND:-36}"
-out=build/bench/latency
+out=build/${grade_dir}bench/latency
 mkdir -p "$out"
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('designs/vaslui_slice.json'))['files']))")
+files=$(python3 -c "import json; print(' '.join(json.load(open('designs/vaslui_slice$grade_suffix.json'))['files']))")
 cells=$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
 verilator --binary --timing -Wno-fatal -j 4 --top latency_harness \
@@ -17,10 +18,14 @@ verilator --binary --timing -Wno-fatal -j 4 --top latency_harness \
 worst=-1
 for run in "+test=workload" "+test=stalls +seed=1" "+test=stalls +seed=2"; do
   log="$out/$(echo $run | tr -d '+' | tr ' =' ',_').log"
-  "$out/obj/harness" $run +period_ns=0.943 > "$log" 2>&1 || true
+  "$out/obj/harness" $run "+period_ns=$grade_period_ns" > "$log" 2>&1 || true
   if ! grep -q "^BENCH PASS" "$log"; then
     grep "BENCH FAIL" "$log" | head -5
     echo "latency: bench run $run failed"
+    exit 1
+  fi
+  if ! grep -q "^test .*, clock period $grade_period_ps ps$" "$log"; then
+    echo "latency: bench run $run did not run clk at the grade's $grade_period_ps ps"
     exit 1
   fi
   max=$(sed -n 's/^latency max \([0-9]*\) cycles$/\1/p' "$log")

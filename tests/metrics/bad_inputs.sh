@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source scripts/grade.sh || exit 1
 
-slice_odb=${METRICS_SLICE:-build/vaslui_slice/final.odb}
-top_odb=${METRICS_TOP:-build/vaslui/final.odb}
-work=${WORK:-build/metrics/bad}
+slice_odb=${METRICS_SLICE:-build/${grade_dir}vaslui_slice/final.odb}
+top_odb=${METRICS_TOP:-build/${grade_dir}vaslui/final.odb}
+work=${WORK:-build/${grade_dir}metrics/bad}
 router=${PNR_TOOL:-$(sed -n 's/^PNR_TOOL *:= *//p' tools/tools.mk)}
 mkdir -p "$work"
 status=0

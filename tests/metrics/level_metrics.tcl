@@ -62,9 +62,15 @@ set unit [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
 say "level $level from $odb_file"
 
-# planned values, only to report beside the measured ones
+# planned values, only to report beside the measured ones, read as the flow
+# reads them: the grade, the level's settings and the grade's own
 set plan [interp create]
+$plan eval {source constraints/grades.tcl}
 $plan eval [list source flow/settings/$level.tcl]
+set grade [$plan eval {set grade}]
+if {$grade ne "standard" && [file exists flow/settings/$grade/$level.tcl]} {
+  $plan eval [list source flow/settings/$grade/$level.tcl]
+}
 
 # instances by kind
 set cells 0

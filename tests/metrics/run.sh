@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source scripts/grade.sh || exit 1
 
-slice_odb=${METRICS_SLICE:-build/vaslui_slice/final.odb}
-top_odb=${METRICS_TOP:-build/vaslui/final.odb}
-out=${METRICS_OUT:-build/metrics}
+slice_odb=${METRICS_SLICE:-build/${grade_dir}vaslui_slice/final.odb}
+top_odb=${METRICS_TOP:-build/${grade_dir}vaslui/final.odb}
+out=${METRICS_OUT:-build/${grade_dir}metrics}
 summary=$out/summary.txt
 
 # the router is named in tools/ only

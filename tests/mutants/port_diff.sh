@@ -5,13 +5,14 @@
 # or could not run.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source scripts/grade.sh || exit 2
 
 mutant=${1:?usage: port_diff.sh MUTANT}
 if [ -z "${NETSIM:-}" ]; then
   echo "FAIL NETSIM is not set (it names the simulator wrapper in tools/)"
   exit 2
 fi
-work=${PORT_DIFF_DIR:-build/mutants/ports}/m$mutant
+work=${PORT_DIFF_DIR:-build/${grade_dir}mutants/ports}/m$mutant
 rm -rf "$work"
 mkdir -p "$work/rtl" "$work/m$mutant"
 
@@ -22,8 +23,9 @@ if [ -z "$cells" ]; then
   exit 2
 fi
 python3 tests/mutants/mutate.py "$mutant" "$work/m$mutant" || exit 2
-python3 -c "import json; print('\n'.join(json.load(open('designs/vaslui.json'))['files']))" > "$work/rtl/files.txt"
-bench=$(python3 -c "import json; print('\n'.join(json.load(open('designs/vaslui.json'))['bench']['files']))")
+design=designs/vaslui$grade_suffix.json
+python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design" > "$work/rtl/files.txt"
+bench=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design")
 for variant in rtl m$mutant; do
   {
     cat "$work/$variant/files.txt"
@@ -34,7 +36,7 @@ for variant in rtl m$mutant; do
 done
 
 # runs, four at a time on one thread each
-python3 -c "import json; print('\n'.join(json.load(open('designs/vaslui.json'))['bench']['plusargs']))" > "$work/runs.txt"
+python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design" > "$work/runs.txt"
 run_one() {
   local variant=$1
   local args=$2
@@ -42,11 +44,11 @@ run_one() {
   name=$(echo "$args" | tr -d '+' | tr ' =' '_-')
   # shellcheck disable=SC2086
   THREADS=1 "$NETSIM" "$work/$variant/$name.log" vaslui_tb "$work/$variant/sim.f" \
-    $args +period_ns=0.943 "+port_trace=$work/$variant/$name.trace"
+    $args "+period_ns=$grade_period_ns" "+port_trace=$work/$variant/$name.trace"
   grep -qs '^BENCH PASS' "$work/$variant/$name.log" && echo ok > "$work/$variant/$name.status"
 }
 export -f run_one
-export work NETSIM
+export work NETSIM grade_period_ns
 while read -r args; do
   for variant in rtl m$mutant; do printf '%s\t%s\n' "$variant" "$args"; done
 done < "$work/runs.txt" | xargs -P 4 -d '\n' -I{} bash -c 'IFS=$'"'"'\t'"'"' read -r v a <<< "{}"; run_one "$v" "$a"'

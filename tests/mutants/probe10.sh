@@ -6,6 +6,7 @@
 # router of the check's own test.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source scripts/grade.sh || exit 2
 
 if [ -z "${NETSIM:-}" ]; then
   echo "FAIL NETSIM is not set (it names the simulator wrapper in tools/)"
@@ -16,27 +17,27 @@ if [ -z "$cells" ]; then
   echo "FAIL no cell models under FLOW_HOME"
   exit 2
 fi
-work=${PROBE_DIR:-build/mutants/probe10}${1:+_slow}
+work=${PROBE_DIR:-build/${grade_dir}mutants/probe10}${1:+_slow}
 rm -rf "$work"
 mkdir -p "$work"
 python3 tests/mutants/mutate.py 10 "$work/m10" --probe ${1:-} || exit 2
 {
   cat "$work/m10/files.txt"
-  python3 -c "import json; print('\n'.join(json.load(open('designs/vaslui.json'))['bench']['files']))"
+  python3 -c "import json; print('\n'.join(json.load(open('designs/vaslui$grade_suffix.json'))['bench']['files']))"
   for model in tb/models/*.v $cells; do echo "-v $model"; done
 } > "$work/sim.f"
 
 # runs
-python3 -c "import json; print('\n'.join(json.load(open('designs/vaslui.json'))['bench']['plusargs']))" > "$work/runs.txt"
+python3 -c "import json; print('\n'.join(json.load(open('designs/vaslui$grade_suffix.json'))['bench']['plusargs']))" > "$work/runs.txt"
 for seed in $(seq 1 24); do echo "+test=stalls +case=narrow +seed=$seed"; done >> "$work/runs.txt"
 run_one() {
   local name
   name=$(echo "$1" | tr -d '+' | tr ' =' '_-')
   # shellcheck disable=SC2086
-  THREADS=1 "$NETSIM" "$work/$name.log" vaslui_tb "$work/sim.f" $1 +period_ns=0.943
+  THREADS=1 "$NETSIM" "$work/$name.log" vaslui_tb "$work/sim.f" $1 "+period_ns=$grade_period_ns"
 }
 export -f run_one
-export work NETSIM
+export work NETSIM grade_period_ns
 xargs -P 4 -d '\n' -I{} bash -c 'run_one "{}"' < "$work/runs.txt"
 
 # results

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 source "$(dirname "$0")/common.sh"
-work=${WORK:-build/netlist/bad}
+work=${WORK:-build/${grade_dir}netlist/bad}
 mkdir -p "$work"
 status=0
 
@@ -81,5 +81,11 @@ NETSIM_START=random expect fail bist_top_unexpected "stuck bit 37 at 1 in bist_t
   simulate bist_top_unexpected bist_tap_tb $(kit_models) "$work/fakeram_256x64_stuck.v" tb/models/fakeregfile_128x64.v \
   "$work/vaslui_slice.v" "$work/vaslui.v" tb/vaslui_tap_host.sv "$here/bist_tap_tb.sv" -- \
   +stuck_ram=bist_tap_tb.dut.u_slice5.u_coef_g1_l1.u_ram +stuck_bit=37
+
+# a bench given no clk period must stop, not run at a period of its own
+{ kit_models; printf '%s\n' tb/models/*.v $rtl_files tb/vaslui_tap_host.sv "$here/reset_x_probe.sv" "$here/reset_x_tb.sv"; } \
+  > "$work/no_period.f"
+expect fail no_period "no clk period: run with \+period_ns=NS" \
+  bash -c '"$1" "$2" reset_x_tb "$3"; code=$?; cat "$2"; exit $code' - "$NETSIM" "$work/no_period.log" "$work/no_period.f"
 
 verdict "faulty inputs"

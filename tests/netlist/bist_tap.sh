@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 source "$(dirname "$0")/common.sh"
-work=${WORK:-build/netlist/bist}
+work=${WORK:-build/${grade_dir}netlist/bist}
 runs=${BIST_RUNS:-slice slice_stuck top top_stuck}
 mkdir -p "$work"
 status=0

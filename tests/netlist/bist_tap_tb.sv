@@ -2,7 +2,16 @@
 
 module bist_tap_tb;
 
-  localparam real PERIOD_NS = 0.943;
+  // clk runs at the period of the grade under test, which the check passes
+  function automatic real period_plusarg();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value) || value <= 0.0) begin
+      $fatal(1, "no clk period: run with +period_ns=NS");
+    end
+    return value;
+  endfunction
+  real period_ns = period_plusarg();
+
   localparam logic [31:0] IDCODE_VALUE = 32'h15C1A001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CTRL = 4'b0010;
@@ -55,10 +64,13 @@ module bist_tap_tb;
     .tdo    (tdo)
   );
 
+  // the halves are whole picoseconds that add up to the period
   initial begin
+    int period_ps;
+    period_ps = int'(period_ns * 1000.0);
     forever begin
-      #(PERIOD_NS / 2.0) clk = 1'b1;
-      #(PERIOD_NS / 2.0) clk = 1'b0;
+      #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1'b1;
+      #(real'(period_ps / 2) / 1000.0) clk = 1'b0;
     end
   end
 

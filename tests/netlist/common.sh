@@ -4,6 +4,7 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 here=$root/tests/netlist
 cd "$root"
 export PYTHONDONTWRITEBYTECODE=1
+source scripts/grade.sh || exit 1
 
 for name in NETSIM FLOW_HOME NETLIST_SLICE NETLIST_TOP; do
   if [ -z "${!name:-}" ]; then
@@ -13,7 +14,7 @@ for name in NETSIM FLOW_HOME NETLIST_SLICE NETLIST_TOP; do
 done
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 seed=${SEED:-1}
-rtl_files=${RTL_FILES:-$(python3 -c "import json; print(' '.join(json.load(open('designs/vaslui.json'))['files']))")}
+rtl_files=${RTL_FILES:-$(python3 -c "import json; print(' '.join(json.load(open('designs/vaslui$grade_suffix.json'))['files']))")}
 
 kit_models() {
   ls "$cells"/asap7sc7p5t_*.v
@@ -31,7 +32,8 @@ sim_copy() {
 }
 
 # simulate NAME TOP FILE... -- PLUSARG...
-# passes when the simulator exits 0 and the bench printed PASS
+# passes when the simulator exits 0 and the bench printed PASS. A bench that
+# drives clk takes the grade's period from +period_ns.
 simulate() {
   local name=$1
   local top=$2
@@ -45,7 +47,7 @@ simulate() {
   [ $# -gt 0 ] && shift
   local start=$SECONDS
   local status=0
-  "$NETSIM" "$work/$name.log" "$top" "$list" "+seed=$seed" "$@" || status=$?
+  "$NETSIM" "$work/$name.log" "$top" "$list" "+seed=$seed" "+period_ns=$grade_period_ns" "$@" || status=$?
   grep -E '^(PASS|FAIL|chain|IDCODE|BIST_STATUS|BIST took|bist_done|X |stuck)' "$work/$name.log" | sed 's/^/  /'
   if [ $status -eq 0 ] && grep -q '^PASS' "$work/$name.log"; then
     echo "PASS $name ($((SECONDS - start)) s)"

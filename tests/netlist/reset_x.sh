@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 source "$(dirname "$0")/common.sh"
-work=${WORK:-build/netlist/reset}
+work=${WORK:-build/${grade_dir}netlist/reset}
 runs=${RESET_RUNS:-rtl netlist}
 mkdir -p "$work"
 status=0

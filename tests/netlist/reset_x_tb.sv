@@ -2,7 +2,16 @@
 
 module reset_x_tb;
 
-  localparam real PERIOD_NS = 0.943;
+  // clk runs at the period of the grade under test, which the check passes
+  function automatic real period_plusarg();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value) || value <= 0.0) begin
+      $fatal(1, "no clk period: run with +period_ns=NS");
+    end
+    return value;
+  endfunction
+  real period_ns = period_plusarg();
+
   localparam int RESET_CYCLES = 2;
   localparam int SETTLE_CYCLES = 10;
   localparam int QUIET_CYCLES = 200;
@@ -91,10 +100,13 @@ module reset_x_tb;
     .value ({wen_in, ren_in, wclk, rclk})
   );
 
+  // the halves are whole picoseconds that add up to the period
   initial begin
+    int period_ps;
+    period_ps = int'(period_ns * 1000.0);
     forever begin
-      #(PERIOD_NS / 2.0) clk = 1'b1;
-      #(PERIOD_NS / 2.0) clk = 1'b0;
+      #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1'b1;
+      #(real'(period_ps / 2) / 1000.0) clk = 1'b0;
     end
   end
 
@@ -109,7 +121,7 @@ module reset_x_tb;
   int   x_shown = 0;
 
   always @(clk) begin
-    #(PERIOD_NS / 5.0);
+    #(period_ns / 5.0);
     if (armed) begin
       strobes++;
     end
@@ -165,7 +177,7 @@ module reset_x_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    phase = real'(1 + $urandom(seed) % 998) / 1000.0 * PERIOD_NS;
+    phase = real'(1 + $urandom(seed) % 998) / 1000.0 * period_ns;
 
     // the design's assertions hold only once reset has passed, so they wait
     // for it like the probes
@@ -184,7 +196,7 @@ module reset_x_tb;
     @(posedge clk);
     #(phase);
     rst_n = 1'b0;
-    #(RESET_CYCLES * PERIOD_NS);
+    #(RESET_CYCLES * period_ns);
     rst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(negedge clk);
     armed = 1'b1;

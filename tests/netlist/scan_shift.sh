@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 source "$(dirname "$0")/common.sh"
-work=${WORK:-build/netlist/scan}
+work=${WORK:-build/${grade_dir}netlist/scan}
 levels=${SCAN_LEVELS:-slice top}
 mkdir -p "$work"
 status=0

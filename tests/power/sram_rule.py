@@ -2,10 +2,18 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 import tomllib
+from pathlib import Path
 
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+from grades import grade_periods  # noqa: E402
+
+# 2.5 mW at one access a cycle of the standard grade. That is an energy per
+# access, so at a shorter period the rule rises in proportion.
 RULE_MW = 2.5
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 PROBE = re.compile(
@@ -132,6 +140,24 @@ def workload_cycles(figures_path, design_path):
     return workload_ns / period_ns, period_ns
 
 
+def rule_per_access(grade, period_ns, design_path):
+    try:
+        periods = grade_periods(ROOT / "constraints" / "grades.tcl")
+    except (OSError, SystemExit) as error:
+        raise Broken(f"cannot read the periods of constraints/grades.tcl: {error}")
+    if grade not in periods:
+        raise Broken(f"constraints/grades.tcl has no grade {grade}")
+    if abs(period_ns * 1000.0 - periods[grade]) > 1e-6:
+        raise Broken(f"{design_path} runs clk at {period_ns} ns, and constraints/grades.tcl gives {periods[grade]} ps "
+                     f"for grade {grade}")
+    rule_mw = RULE_MW * periods["standard"] / periods[grade]
+    line = f"rule: {RULE_MW} mW at one access a cycle of {periods['standard']} ps"
+    if grade != "standard":
+        line += f", so {rule_mw:.3f} mW at {periods[grade]} ps"
+    print(f"{line} (grade {grade})")
+    return rule_mw
+
+
 def compare(args):
     power_section(args.config)
     probes = read_probes(args.log)
@@ -153,6 +179,7 @@ def compare(args):
     power_cycles, period_ns = workload_cycles(args.figures, args.design)
     if abs(power_cycles - cycles) > 0.01 * cycles:
         raise Broken(f"the power run spans {power_cycles:.0f} cycles of {period_ns} ns, the probed run {cycles}")
+    access_mw = rule_per_access(args.grade, period_ns, args.design)
 
     print(f"workload: {cycles} cycles probed, {power_cycles:.0f} in the power run")
     print()
@@ -164,7 +191,7 @@ def compare(args):
         probe = probes[instance]
         read_rate = probe["reads"] / probe["cycles"]
         write_rate = probe["writes"] / probe["cycles"]
-        rule_mw = RULE_MW * (read_rate + write_rate)
+        rule_mw = access_mw * (read_rate + write_rate)
         signoff_mw = report[instance][1]
         short = max(0.0, rule_mw - signoff_mw)
         shortfall[probe["macro"]] = max(shortfall[probe["macro"]], short)
@@ -202,6 +229,7 @@ def main():
     check = commands.add_parser("compare")
     for name in ("log", "report", "figures", "config", "design"):
         check.add_argument("--" + name, required=True)
+    check.add_argument("--grade", default=os.environ.get("GRADE") or "standard")
     args = parser.parse_args()
     try:
         if args.command == "plusargs":

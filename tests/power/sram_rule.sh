@@ -4,13 +4,14 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 here=$root/tests/power
 cd "$root"
 export PYTHONDONTWRITEBYTECODE=1
+source scripts/grade.sh || exit 1
 
-work=${WORK:-build/power}
-signoff_dir=${SIGNOFF_DIR:-build/signoff/vaslui_slice}
+work=${WORK:-build/${grade_dir}power}
+signoff_dir=${SIGNOFF_DIR:-build/signoff/vaslui_slice$grade_suffix}
 report=${POWER_REPORT:-$signoff_dir/power/instances.tsv}
 figures=${POWER_FIGURES:-$signoff_dir/report.json}
-config=${SIGNOFF_CONFIG:-signoff/vaslui_slice.toml}
-design=designs/vaslui_slice.json
+config=${SIGNOFF_CONFIG:-signoff/vaslui_slice$grade_suffix.toml}
+design=designs/vaslui_slice$grade_suffix.json
 netsim=${NETSIM:-tools/netsim.sh}
 mkdir -p "$work"
 
@@ -39,5 +40,10 @@ if [ $status -ne 0 ]; then
   echo "FAIL sram rule: simulation exit $status ($log)"
   exit 1
 fi
+if ! grep -q "^test .*, clock period $grade_period_ps ps$" "$log"; then
+  echo "FAIL sram rule: the workload run did not run clk at the grade's $grade_period_ps ps ($log)"
+  exit 1
+fi
 
-python3 "$here/sram_rule.py" compare --log "$log" --report "$report" --figures "$figures" --config "$config" --design "$design"
+python3 "$here/sram_rule.py" compare --log "$log" --report "$report" --figures "$figures" --config "$config" --design "$design" \
+  --grade "$grade"
