@@ -546,15 +546,17 @@ bist-odd-search:
 # timing, IR and BIST records of a run in runs/, from the sign-off folders of
 # both levels, the flat timing and the netlist checks of that run. The IR maps
 # are drawn again from the same folders, so the records and the maps agree.
-RECORD_SLICE_DIR ?= build/signoff/vaslui_slice
-RECORD_TOP_DIR ?= build/signoff/vaslui
-RECORD_FLAT_DIR ?= build/flat
-RECORD_NETLIST_DIR ?= build/netlist
-RECORD_NETLIST_LOG ?= build/signoff_logs/netlist_checks.log
+# Another grade's records go to runs/GRADE.
+RECORD_SLICE_DIR ?= build/signoff/$(SLICE_NAME)
+RECORD_TOP_DIR ?= build/signoff/$(TOP_NAME)
+RECORD_FLAT_DIR ?= build/$(GRADE_DIR)flat
+RECORD_NETLIST_DIR ?= $(NETLIST_DIR)
+RECORD_NETLIST_LOG ?= build/$(GRADE_DIR)signoff_logs/netlist_checks.log
 RECORD_COMMIT ?= HEAD
-RECORD_OUT ?= runs
+RECORD_OUT ?= $(patsubst %/,%,runs/$(GRADE_DIR))
 RECORD_BUILD ?= build
-record_args = --run $(RUN) --commit $(RECORD_COMMIT) --build $(RECORD_BUILD) --slice $(RECORD_SLICE_DIR) --top $(RECORD_TOP_DIR) \
+RECORD_WORK := build/$(GRADE_DIR)records
+record_args = --run $(RUN) --commit $(RECORD_COMMIT) --grade $(GRADE) --build $(RECORD_BUILD) --slice $(RECORD_SLICE_DIR) --top $(RECORD_TOP_DIR) \
   --flat $(RECORD_FLAT_DIR) --netlist $(RECORD_NETLIST_DIR) --netlist-log $(RECORD_NETLIST_LOG)
 .PHONY: records records-bad-inputs
 records:
@@ -562,9 +564,9 @@ records:
 	@for file in $(RECORD_SLICE_DIR)/report.json $(RECORD_TOP_DIR)/report.json; do \
 	  test -s $$file || { echo "records: no sign-off report $$file"; exit 1; }; \
 	done
-	mkdir -p build/records
-	$(MAKE) --no-print-directory ir-maps IR_SLICE_DIR=$(RECORD_SLICE_DIR) IR_TOP_DIR=$(RECORD_TOP_DIR) > build/records/ir_maps.log
-	python3 scripts/record_tables.py $(record_args) --ir-log build/records/ir_maps.log --out $(RECORD_OUT)
+	mkdir -p $(RECORD_WORK)
+	$(MAKE) --no-print-directory ir-maps IR_SLICE_DIR=$(RECORD_SLICE_DIR) IR_TOP_DIR=$(RECORD_TOP_DIR) > $(RECORD_WORK)/ir_maps.log
+	python3 scripts/record_tables.py $(record_args) --ir-log $(RECORD_WORK)/ir_maps.log --out $(RECORD_OUT)
 records-bad-inputs:
 	RUN=$(RUN) RECORD_COMMIT=$(RECORD_COMMIT) RECORD_BUILD=$(RECORD_BUILD) RECORD_SLICE_DIR=$(RECORD_SLICE_DIR) RECORD_TOP_DIR=$(RECORD_TOP_DIR) \
 	  RECORD_FLAT_DIR=$(RECORD_FLAT_DIR) RECORD_NETLIST_DIR=$(RECORD_NETLIST_DIR) RECORD_NETLIST_LOG=$(RECORD_NETLIST_LOG) \
@@ -577,7 +579,7 @@ ECO_FINAL_DIR ?= build/signoff
 .PHONY: eco-record eco-record-bad-inputs
 eco-record:
 	@test "$(RUN)" != unnamed || { echo "eco-record: name the run, as in make eco-record RUN=r20"; exit 1; }
-	python3 scripts/eco_record.py --run $(RUN) --commit $(RECORD_COMMIT) --base $(ECO_BASE_DIR) --final $(ECO_FINAL_DIR) \
+	python3 scripts/eco_record.py --run $(RUN) --commit $(RECORD_COMMIT) --grade $(GRADE) --base $(ECO_BASE_DIR) --final $(ECO_FINAL_DIR) \
 	  --out $(RECORD_OUT)/eco_record.rst
 eco-record-bad-inputs:
 	ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_FINAL_DIR=$(ECO_FINAL_DIR) tests/records/eco_bad_inputs.sh

@@ -2,10 +2,13 @@
 """Before-and-after timing of each level's ECO, from sign-off's timing of the
 base and of the final layout, as an .rst record."""
 import argparse
+import json
 import os
 import re
 import sys
 from pathlib import Path
+
+from grades import grade_periods
 
 LEVELS = ("vaslui_slice", "vaslui")
 MODES = ("func", "shift", "bist")
@@ -37,6 +40,16 @@ def read_table(folder, mode, corner):
     return worst, slacks
 
 
+def check_period(folder, period_ps):
+    path = Path(folder) / "report.json"
+    try:
+        period = float(json.loads(path.read_text())["figures"]["period_clk_ns"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise RecordError(f"no clk period in {path}: {error!r}") from None
+    if abs(period * 1000.0 - period_ps) > 1e-6:
+        raise RecordError(f"{path}: clk at {period:g} ns, not the grade's {period_ps} ps")
+
+
 def read_changes(path):
     if not path.is_file():
         raise RecordError(f"no change file {path}")
@@ -52,12 +65,13 @@ def read_changes(path):
     return changes
 
 
-def level_record(level, base, final, changes):
+def level_record(level, base, final, changes, period_ps):
     timing = {}
     for stage, folder in (("base", base), ("final", final)):
         for mode in MODES:
             for corner in CORNERS:
                 timing[stage, mode, corner] = read_table(folder, mode, corner)
+        check_period(folder, period_ps)
     out = [f".. list-table:: ``{level}``, worst slack by mode and corner (ps), base and after the ECO",
            "   :header-rows: 1", "",
            "   * - Mode", "     - Corner", "     - Setup, base", "     - Setup, ECO",
@@ -89,10 +103,23 @@ def level_record(level, base, final, changes):
     return out
 
 
+def grade_period(grade):
+    source = Path(__file__).resolve().parent.parent / "constraints" / "grades.tcl"
+    try:
+        periods = grade_periods(source)
+    except (OSError, SystemExit) as error:
+        raise RecordError(f"no periods from {source}: {error}") from None
+    if grade not in periods:
+        raise RecordError(f"{source} has no grade {grade}")
+    return periods[grade]
+
+
 def main():
     parser = argparse.ArgumentParser(prog="eco_record.py")
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--grade", default=os.environ.get("GRADE") or "standard",
+                        help="speed grade of the levels (default: GRADE, or standard)")
     parser.add_argument("--base", required=True, help="folder of the sign-off timing of the bases, one per level")
     parser.add_argument("--final", required=True, help="folder of the sign-off runs, one per level")
     parser.add_argument("--out", required=True)
@@ -103,12 +130,22 @@ def main():
             "Both columns are sign-off's timing, of the base (``-D stage=base --only slack``) and of the "
             "signed-off layout.", ""]
     try:
+        period_ps = grade_period(args.grade)
+        suffix = ""
+        changes = Path("eco")
+        if args.grade != "standard":
+            suffix = f"_{args.grade}"
+            changes = changes / args.grade
+            text += [f"The levels are those of the {args.grade} grade, clk at {period_ps} ps, with the change "
+                     f"files of ``{changes}/``.", ""]
         for level in LEVELS:
-            text += level_record(level, os.path.join(args.base, level), os.path.join(args.final, level),
-                                 read_changes(Path("eco") / f"{level}.eco"))
+            name = level + suffix
+            text += level_record(name, os.path.join(args.base, name), os.path.join(args.final, name),
+                                 read_changes(changes / f"{level}.eco"), period_ps)
     except RecordError as error:
         print(f"eco_record.py: {error}", file=sys.stderr)
         sys.exit(1)
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(text))
     print(f"wrote {args.out}")
 

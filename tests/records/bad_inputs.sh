@@ -3,18 +3,19 @@ set -uo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 cd "$root"
 export PYTHONDONTWRITEBYTECODE=1
+source scripts/grade.sh || exit 1
 
 run=${RUN:-unnamed}
 commit=${RECORD_COMMIT:-HEAD}
-slice_dir=${RECORD_SLICE_DIR:-build/signoff/vaslui_slice}
-top_dir=${RECORD_TOP_DIR:-build/signoff/vaslui}
-flat_dir=${RECORD_FLAT_DIR:-build/flat}
-netlist_dir=${RECORD_NETLIST_DIR:-build/netlist}
-netlist_log=${RECORD_NETLIST_LOG:-build/signoff_logs/netlist_checks.log}
+slice_dir=${RECORD_SLICE_DIR:-build/signoff/vaslui_slice$grade_suffix}
+top_dir=${RECORD_TOP_DIR:-build/signoff/vaslui$grade_suffix}
+flat_dir=${RECORD_FLAT_DIR:-build/${grade_dir}flat}
+netlist_dir=${RECORD_NETLIST_DIR:-build/${grade_dir}netlist}
+netlist_log=${RECORD_NETLIST_LOG:-build/${grade_dir}signoff_logs/netlist_checks.log}
 build_dir=${RECORD_BUILD:-build}
 # the faulty copies stand inside the run's build folder, as the record's
 # folders must
-work=${RECORD_BAD_BUILD:-$build_dir/records_bad}
+work=${RECORD_BAD_BUILD:-$build_dir/${grade_dir}records_bad}
 rm -rf "$work"
 mkdir -p "$work"
 status=0
@@ -60,7 +61,7 @@ done > "$work/ir_maps.log"
 record() {
   local name=$1
   shift
-  declare -A given=([--run]=$run [--commit]=$commit [--build]=$build_dir [--slice]=$slice_dir [--top]=$top_dir [--flat]=$flat_dir
+  declare -A given=([--run]=$run [--commit]=$commit [--grade]=$grade [--build]=$build_dir [--slice]=$slice_dir [--top]=$top_dir [--flat]=$flat_dir
     [--netlist]=$netlist_dir [--netlist-log]=$netlist_log [--ir-log]=$work/ir_maps.log [--out]=$work/$name/out)
   while [ $# -gt 0 ]; do
     given[$1]=$2
@@ -132,6 +133,18 @@ rm "$work/other_netlist/netlist/bist/vaslui.v"
 sed '1s/^/\/\/ edited\n/' "$netlist_dir/bist/vaslui.v" > "$work/other_netlist/netlist/bist/vaslui.v"
 expect fail other_netlist "is not the simulation copy of the sign-off netlist" \
   record other_netlist --netlist "$work/other_netlist/netlist"
+
+# the top's run as if clk had another period than the grade's
+shadow "$top_dir" "$work/other_period/top"
+edit_report "$top_dir" "$work/other_period/top" "
+report['figures']['period_clk_ns'] += 0.1"
+expect fail other_period "report.json: clk at [0-9.]+ ns, and grade $grade runs it at $grade_period_ps ps" \
+  record other_period --top "$work/other_period/top"
+
+# the same runs named as those of another grade
+other_grade=fast
+[ "$grade" = standard ] || other_grade=standard
+expect fail other_grade "a run of vaslui_slice\w*, not of vaslui_slice" record other_grade --grade "$other_grade"
 
 # a sign-off input of the slice that the commit does not hold
 shadow "$slice_dir" "$work/other_commit/slice"
