@@ -373,6 +373,14 @@ handoff-commit:
 	done
 	git status --short views
 
+# outline and pins of the fast grade's abstracts against the standard ones
+LEF_MATCH ?= views/fast/vaslui_slice.lef views/fast/vaslui.lef
+.PHONY: lef-match lef-match-bad-inputs
+lef-match:
+	python3 tests/views/lef_match.py $(LEF_MATCH)
+lef-match-bad-inputs:
+	tests/views/bad_inputs.sh
+
 # the ECO stage on faulty change files must stop
 .PHONY: eco-bad-inputs slice-base top-base
 eco-bad-inputs: $(SLICE)/final.odb
