@@ -362,16 +362,17 @@ handoff: slice-handoff top-handoff
 	$(MAKE) handoff-check
 
 # the committed abstracts, which sign-off's rebuilt check compares with the
-# hand-off just built
+# hand-off just built; another grade's go to views/GRADE
 HANDOFF_COMMITTED = $(foreach level,vaslui_slice vaslui,$(level).lef \
   $(foreach mode,func shift,$(foreach corner,ss tt ff,$(level)_$(mode)_$(corner).lib)))
+VIEWS_DIR := $(patsubst %/,%,views/$(GRADE_DIR))
 handoff-commit:
-	mkdir -p views
+	mkdir -p $(VIEWS_DIR)
 	for file in $(HANDOFF_COMMITTED); do \
 	  level=$${file%%_func_*}; level=$${level%%_shift_*}; level=$${level%.lef}; \
-	  cp build/$$level/handoff/$$file views/$$file || exit 1; \
+	  cp build/$(GRADE_DIR)$$level/handoff/$$file $(VIEWS_DIR)/$$file || exit 1; \
 	done
-	git status --short views
+	git status --short $(VIEWS_DIR)
 
 # outline and pins of the fast grade's abstracts against the standard ones
 LEF_MATCH ?= views/fast/vaslui_slice.lef views/fast/vaslui.lef
@@ -436,54 +437,58 @@ signoff:
 	bash scripts/signoff.sh
 
 # pictures
+# another grade's pictures go to doc/images/GRADE, under the same names
+IMAGE_DIR := $(patsubst %/,%,doc/images/$(GRADE_DIR))
 IMAGE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 # cells vanish below a pixel, so each picture is drawn at a fine scale and
 # then shrunk
-doc/images/vaslui_slice_placed.png: $(SLICE)/place.odb flow/image.tcl flow/image_scale.py
-	mkdir -p doc/images
+$(IMAGE_DIR)/vaslui_slice_placed.png: $(SLICE)/place.odb flow/image.tcl flow/image_scale.py
+	mkdir -p $(IMAGE_DIR)
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(SLICE)/place.def IMAGE_RESOLUTION=0.125 IMAGE_PNG=$(SLICE)/place.ppm \
 	  $(call picture,$(SLICE)/logs/image.log)
 	python3 flow/image_scale.py $(SLICE)/place.ppm 2 $@
-doc/images/vaslui_placed.png: $(TOP)/place.odb flow/image.tcl flow/image_scale.py
-	mkdir -p doc/images
+$(IMAGE_DIR)/vaslui_placed.png: $(TOP)/place.odb flow/image.tcl flow/image_scale.py
+	mkdir -p $(IMAGE_DIR)
 	IMAGE_LEFS="$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef" IMAGE_DEF=$(TOP)/place.def IMAGE_RESOLUTION=0.125 IMAGE_PNG=$(TOP)/place.ppm \
 	  $(call picture,$(TOP)/logs/image.log)
 	python3 flow/image_scale.py $(TOP)/place.ppm 4 $@
 # the spine band of the placed top, cells coloured by unit, guide boxes dashed
-doc/images/vaslui_spine_placed.png: $(TOP)/place.odb flow/spine_image.py flow/image_scale.py
-	mkdir -p doc/images
+$(IMAGE_DIR)/vaslui_spine_placed.png: $(TOP)/place.odb flow/spine_image.py flow/image_scale.py
+	mkdir -p $(IMAGE_DIR)
 	python3 flow/spine_image.py --def $(TOP)/place.def $(foreach lef,$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef,--lef $(lef)) --out $@
 # the routed top, for the README; routing fills every pixel, so it is drawn
 # coarser than the placed pictures to stay small
 ROUTED_RESOLUTION := 0.25
 ROUTED_SHRINK := 3
-doc/images/vaslui_routed.png: $(TOP)/final.def $(SLICE)/views/vaslui_slice.lef flow/image.tcl flow/image_scale.py
-	mkdir -p doc/images $(TOP)/logs
+$(IMAGE_DIR)/vaslui_routed.png: $(TOP)/final.def $(SLICE)/views/vaslui_slice.lef flow/image.tcl flow/image_scale.py
+	mkdir -p $(IMAGE_DIR) $(TOP)/logs
 	IMAGE_LEFS="$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef" IMAGE_DEF=$(TOP)/final.def IMAGE_RESOLUTION=$(ROUTED_RESOLUTION) IMAGE_PNG=$(TOP)/final.ppm \
 	  $(call picture,$(TOP)/logs/image_routed.log)
 	python3 flow/image_scale.py $(TOP)/final.ppm $(ROUTED_SHRINK) $@
-# the spare groups of each level's base, coloured by the query that placed them
-doc/images/vaslui_slice_spares.png: $(SLICE)/base.odb flow/spare_image.py flow/spine_image.py $(SLICE_SETTINGS)
-	mkdir -p doc/images
+# the spare groups of each level's base, coloured by the query that placed them,
+# from the last settings file of the level that sets spare_focus
+spare_settings = $(patsubst flow/%,%,$(lastword $(shell grep -l '^set spare_focus {' $(filter %/$(1).tcl,$(2)))))
+$(IMAGE_DIR)/vaslui_slice_spares.png: $(SLICE)/base.odb flow/spare_image.py flow/spine_image.py $(SLICE_SETTINGS)
+	mkdir -p $(IMAGE_DIR)
 	cd flow && python3 spare_image.py --def ../$(SLICE)/base.def $(foreach lef,$(IMAGE_LEFS),--lef $(lef)) \
-	  --settings settings/vaslui_slice.tcl --scale 4 --out ../$@
-doc/images/vaslui_spares.png: $(TOP)/base.odb flow/spare_image.py flow/spine_image.py $(TOP_SETTINGS)
-	mkdir -p doc/images
+	  --settings $(call spare_settings,vaslui_slice,$(SLICE_SETTINGS)) --scale 4 --out ../$@
+$(IMAGE_DIR)/vaslui_spares.png: $(TOP)/base.odb flow/spare_image.py flow/spine_image.py $(TOP_SETTINGS)
+	mkdir -p $(IMAGE_DIR)
 	cd flow && python3 spare_image.py --def ../$(TOP)/base.def $(foreach lef,$(IMAGE_LEFS) $(abspath $(SLICE)/views/vaslui_slice.lef),--lef $(lef)) \
-	  --settings settings/vaslui.tcl --scale 2 --dot 2 --out ../$@
-images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png doc/images/vaslui_spine_placed.png doc/images/vaslui_routed.png \
-  doc/images/vaslui_slice_spares.png doc/images/vaslui_spares.png
+	  --settings $(call spare_settings,vaslui,$(TOP_SETTINGS)) --scale 2 --dot 2 --out ../$@
+images: $(IMAGE_DIR)/vaslui_slice_placed.png $(IMAGE_DIR)/vaslui_placed.png $(IMAGE_DIR)/vaslui_spine_placed.png $(IMAGE_DIR)/vaslui_routed.png \
+  $(IMAGE_DIR)/vaslui_slice_spares.png $(IMAGE_DIR)/vaslui_spares.png
 
 # static IR drop maps of each level at peak, from its sign-off run, with the
 # die that sign-off measured
-IR_SLICE_DIR ?= build/signoff/vaslui_slice
-IR_TOP_DIR ?= build/signoff/vaslui
+IR_SLICE_DIR ?= build/signoff/$(SLICE_NAME)
+IR_TOP_DIR ?= build/signoff/$(TOP_NAME)
 die_of = $(shell python3 -c "import json; figures = json.load(open('$(1)/report.json'))['figures']; print(figures['die_width_um'], figures['die_height_um'])")
 .PHONY: ir-maps
 ir-maps:
-	python3 flow/ir_map.py $(IR_SLICE_DIR)/ir vaslui_slice --die $(call die_of,$(IR_SLICE_DIR)) --out doc/images
-	python3 flow/ir_map.py $(IR_TOP_DIR)/ir vaslui --die $(call die_of,$(IR_TOP_DIR)) --out doc/images
+	python3 flow/ir_map.py $(IR_SLICE_DIR)/ir vaslui_slice --die $(call die_of,$(IR_SLICE_DIR)) --out $(IMAGE_DIR)
+	python3 flow/ir_map.py $(IR_TOP_DIR)/ir vaslui --die $(call die_of,$(IR_TOP_DIR)) --out $(IMAGE_DIR)
 
 # flat timing of both levels from their sign-off runs, every mode at SS and FF
 .PHONY: flat-timing flat-bad-inputs

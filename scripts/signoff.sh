@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # make signoff: both levels to GDS and views, sign-off at each level, then the
 # project's own checks on the signed-off layouts. Every step runs even when
-# one before it fails, and the script fails unless all pass.
+# one before it fails, and the script fails unless all pass. GRADE=fast runs
+# the same steps on the fast grade's levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/grade.sh || exit 1
 
 threads=${SIGNOFF_THREADS:-8}
 # SIGNOFF_RELEASE=1 runs each level against the release bars, which compare
@@ -12,7 +14,7 @@ run_options=(--record)
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
   run_options=(--release)
 fi
-log_dir=build/signoff_logs
+log_dir=build/${grade_dir}signoff_logs
 mkdir -p "$log_dir"
 source scripts/steps.sh || exit 1
 
@@ -29,76 +31,88 @@ level_inputs() {
   } | sha256sum | cut -d' ' -f1
 }
 
+# signoff_level NAME FILE...: the sign-off run of signoff/NAME.toml, whose
+# layout files are given
 signoff_level() {
-  local level=$1
+  local name=$1
   shift
-  local out=build/signoff/$level
-  local stamp=build/signoff_stamps/$level
+  local out=build/signoff/$name
+  local stamp=build/signoff_stamps/$name
   local hash
-  hash=$(level_inputs "$level" "$@") || return 1
+  hash=$(level_inputs "$name" "$@") || return 1
   if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ] && [ -f "$out/report.json" ]; then
-    echo "inputs unchanged since the last whole run of $level"
+    echo "inputs unchanged since the last whole run of $name"
     tail -n 1 "$out/run.log"
   else
     rm -f "$stamp"
     mkdir -p build/signoff_stamps "$out"
-    signoff run "signoff/$level.toml" -j "$threads" "${run_options[@]}" > "build/signoff_stamps/$level.log" 2>&1
-    cp "build/signoff_stamps/$level.log" "$out/run.log"
+    signoff run "signoff/$name.toml" -j "$threads" "${run_options[@]}" > "build/signoff_stamps/$name.log" 2>&1
+    cp "build/signoff_stamps/$name.log" "$out/run.log"
     cat "$out/run.log"
     echo "$hash" > "$stamp"
   fi
   tail -n 1 "$out/run.log" | grep -q '^SIGNOFF PASS'
 }
 
-slice=build/vaslui_slice
-top=build/vaslui
+# the grade's layout folders and sign-off names
+slice=build/${grade_dir}vaslui_slice
+top=build/${grade_dir}vaslui
+slice_name=vaslui_slice$grade_suffix
+top_name=vaslui$grade_suffix
+
 # the hand-off views that the rebuilt check compares with the committed ones
 handoff_views() {
   local level=$1
-  echo "build/$level/handoff/$level.lef"
+  echo "build/$grade_dir$level/handoff/$level.lef"
   local mode corner
   for mode in func shift; do
     for corner in ss tt ff; do
-      echo "build/$level/handoff/${level}_${mode}_$corner.lib"
+      echo "build/$grade_dir$level/handoff/${level}_${mode}_$corner.lib"
     done
   done
 }
-slice_layout=(build/vaslui_slice/synth.v build/vaslui_slice/base.def build/vaslui_slice/final.def build/vaslui_slice/final.gds $(handoff_views vaslui_slice))
-top_layout=(build/vaslui/synth.v build/vaslui/base.def build/vaslui/final.def build/vaslui/final.gds
-  build/vaslui_slice/views/vaslui_slice.lef build/vaslui_slice/views/vaslui_slice_ss.lib
-  build/vaslui_slice/views/vaslui_slice_tt.lib build/vaslui_slice/views/vaslui_slice_ff.lib $(handoff_views vaslui))
+slice_layout=($slice/synth.v $slice/base.def $slice/final.def $slice/final.gds $(handoff_views vaslui_slice))
+top_layout=($top/synth.v $top/base.def $top/final.def $top/final.gds
+  $slice/views/vaslui_slice.lef $slice/views/vaslui_slice_ss.lib
+  $slice/views/vaslui_slice_tt.lib $slice/views/vaslui_slice_ff.lib $(handoff_views vaslui))
 
 # layout and sign-off, slice first, since the top's levels check reads the
 # slice's run
 step slice_layout make slice-gds slice-views
 step slice_handoff make slice-handoff
-step slice_signoff signoff_level vaslui_slice "${slice_layout[@]}"
+step slice_signoff signoff_level "$slice_name" "${slice_layout[@]}"
 step top_layout make top-gds
 step top_handoff make top-handoff
-step top_signoff signoff_level vaslui "${top_layout[@]}"
+step top_signoff signoff_level "$top_name" "${top_layout[@]}"
 step handoff_check make handoff-check
 step handoff_bad_inputs make handoff-bad-inputs
+
+# the fast grade keeps the standard grade's outline and pins
+if [ "$grade" != standard ]; then
+  step lef_match make lef-match LEF_MATCH="$slice/handoff/vaslui_slice.lef $top/handoff/vaslui.lef"
+  step lef_match_bad_inputs make lef-match-bad-inputs
+fi
 
 # each level's timing before its ECO, for the run record, and the ECO stage
 # on faulty change files
 base_slack() {
-  local level=$1
-  signoff run "signoff/$level.toml" -D stage=base --only slack -j "$threads" --out "build/signoff_base/$level" \
-    > "$log_dir/base_slack_$level.log" 2>&1
-  tail -n 3 "$log_dir/base_slack_$level.log"
-  grep -q '^PASS  slack' "$log_dir/base_slack_$level.log"
+  local name=$1
+  signoff run "signoff/$name.toml" -D stage=base --only slack -j "$threads" --out "build/signoff_base/$name" \
+    > "$log_dir/base_slack_$name.log" 2>&1
+  tail -n 3 "$log_dir/base_slack_$name.log"
+  grep -q '^PASS  slack' "$log_dir/base_slack_$name.log"
 }
-step slice_base_slack base_slack vaslui_slice
-step top_base_slack base_slack vaslui
+step slice_base_slack base_slack "$slice_name"
+step top_base_slack base_slack "$top_name"
 step eco_bad_inputs make eco-bad-inputs
 
 # the project's own checks, on the layouts and netlists that sign-off read
-final_slice=build/signoff/vaslui_slice/layout/final.v
-final_top=build/signoff/vaslui/layout/final.v
-step flat_timing make flat-timing SLICE_SIGNOFF_DIR=build/signoff/vaslui_slice TOP_SIGNOFF_DIR=build/signoff/vaslui
+final_slice=build/signoff/$slice_name/layout/final.v
+final_top=build/signoff/$top_name/layout/final.v
+step flat_timing make flat-timing SLICE_SIGNOFF_DIR=build/signoff/$slice_name TOP_SIGNOFF_DIR=build/signoff/$top_name
 step netlist_checks make netlist-checks NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top
 step netlist_bad_inputs make netlist-bad-inputs NETLIST_SLICE=$final_slice NETLIST_TOP=$final_top
-step flat_bad_inputs make flat-bad-inputs SLICE_SIGNOFF_DIR=build/signoff/vaslui_slice TOP_SIGNOFF_DIR=build/signoff/vaslui
+step flat_bad_inputs make flat-bad-inputs SLICE_SIGNOFF_DIR=build/signoff/$slice_name TOP_SIGNOFF_DIR=build/signoff/$top_name
 step latency tests/latency/run.sh
 step level_metrics make metrics
 step metrics_bad_inputs make metrics-bad-inputs
