@@ -1,11 +1,16 @@
 #!/usr/bin/env bash
-# runs every CI step, counts the results and fails if any step fails
+# runs every CI step, counts the results and fails if any step fails. GRADE
+# names the grade whose levels the function, flow and early steps take.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/grade.sh || exit 1
 
-mkdir -p build/ci
-log_dir=build/ci
+ci=build/${grade_dir}ci
+mkdir -p "$ci"
+log_dir=$ci
 source scripts/steps.sh || exit 1
+slice_config=signoff/vaslui_slice$grade_suffix.toml
+top_config=signoff/vaslui$grade_suffix.toml
 
 verdict() {
   # a signoff run passes here when its last line is PASS, OPEN or PARTIAL
@@ -16,7 +21,7 @@ verdict() {
 signoff_step() {
   local name="$1"
   shift
-  local log="build/ci/${name}.signoff.log"
+  local log="$ci/${name}.signoff.log"
   signoff run "$@" >"$log" 2>&1
   local code=$?
   cat "$log"
@@ -24,12 +29,21 @@ signoff_step() {
 }
 
 step lock signoff lock
-step slice_function signoff_step slice_function signoff/vaslui_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/so_slice_function
-step top_function signoff_step top_function signoff/vaslui.toml --only lock,design,bench,mutants,coverage --out build/ci/so_top_function
+step slice_function signoff_step slice_function "$slice_config" --only lock,design,bench,mutants,coverage --out "$ci/so_slice_function"
+step top_function signoff_step top_function "$top_config" --only lock,design,bench,mutants,coverage --out "$ci/so_top_function"
+
+# fast grade: its locked limits, its design descriptions as written from the
+# period's source, and the abstracts' match on faulty copies
+step slice_fast_design signoff_step slice_fast_design signoff/vaslui_slice_fast.toml --only lock,design --out "$ci/so_slice_fast_design"
+step top_fast_design signoff_step top_fast_design signoff/vaslui_fast.toml --only lock,design --out "$ci/so_top_fast_design"
+step grade_descriptions python3 scripts/grades.py --check
+step grade_descriptions_bad_inputs tests/grades/bad_inputs.sh
+step lef_match_bad_inputs tests/views/bad_inputs.sh
+
 step slice_flow make ci-flow
-step slice_early signoff_step slice_early signoff/vaslui_slice.toml --early build/vaslui_slice/place.def --out build/ci/so_slice_early
+step slice_early signoff_step slice_early "$slice_config" --early "build/${grade_dir}vaslui_slice/place.def" --out "$ci/so_slice_early"
 step top_flow make top-place
 step floorplan_check make check-floorplan
-step top_early signoff_step top_early signoff/vaslui.toml --early build/vaslui/place.def --out build/ci/so_top_early
+step top_early signoff_step top_early "$top_config" --early "build/${grade_dir}vaslui/place.def" --out "$ci/so_top_early"
 
 steps_verdict

@@ -181,6 +181,9 @@ is downloaded.
     make handoff         # each level's GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC and manifest
     make signoff         # every level to GDS, sign-off at each, and the own checks
     SIGNOFF_RELEASE=1 make signoff   # the same against the release bars, as in run r21
+    make GRADE=fast signoff   # the same for the 1.2 GHz grade, built in build/fast
+    make GRADE=fast handoff-commit   # the fast levels' LEF and Liberty into views/fast
+    make lef-match       # outline and pins of views/fast against the standard abstracts
     make records RUN=name   # timing, IR and BIST records of a run in runs/
     make ci              # the test command that CI runs
 
@@ -188,10 +191,19 @@ is downloaded.
 machine (14 threads), most of it in the top's DRC, and repeats a level's sign-off only when its
 sources or layout change. `make ci` runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels,
-the slice's flow through placement with its equivalence and floorplan
-checks, and `signoff run --early` on the placed slice and the synthesized
-top, and ends with a line of passed and failed steps. Build results go to
-`build/`.
+`signoff run --only lock,design` at both fast levels with
+`scripts/grades.py --check` and its faulty inputs, the faulty inputs of
+`make lef-match`, the slice's flow through placement with its equivalence
+and floorplan checks, and `signoff run --early` on the placed slice and the
+synthesized top, and ends with a line of passed and failed steps. Build
+results go to `build/`.
+
+With `GRADE=fast`, `make signoff` signs off `vaslui_slice_fast` and
+`vaslui_fast` (`signoff/*_fast.toml`) and runs every own check on the fast
+layouts and at the fast period, with its logs in `build/fast/signoff_logs`,
+its records in `runs/fast/` and its IR maps in `doc/images/fast/`, where
+`make GRADE=fast images` also draws its pictures. It also
+runs `make lef-match` on the fast hand-off and its faulty inputs.
 
 ## Layout of the repository
 
