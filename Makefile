@@ -439,7 +439,7 @@ signoff:
 # pictures
 # another grade's pictures go to doc/images/GRADE, under the same names
 IMAGE_DIR := $(patsubst %/,%,doc/images/$(GRADE_DIR))
-IMAGE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+IMAGE_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 # cells vanish below a pixel, so each picture is drawn at a fine scale and
 # then shrunk
