@@ -354,29 +354,38 @@ top-handoff: $(TOP)/handoff/vaslui.v
 
 # each level's netlist against its own func model at SS
 handoff-check:
-	PNR_TOOL=$(PNR_TOOL) MODEL_LEVEL=vaslui_slice tests/handoff/model_check.sh
-	PNR_TOOL=$(PNR_TOOL) MODEL_LEVEL=vaslui tests/handoff/model_check.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" MODEL_LEVEL=vaslui_slice tests/handoff/model_check.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" MODEL_LEVEL=vaslui tests/handoff/model_check.sh
 handoff-bad-inputs:
-	PNR_TOOL=$(PNR_TOOL) tests/handoff/bad_inputs.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" tests/handoff/bad_inputs.sh
 handoff: slice-handoff top-handoff
 	$(MAKE) handoff-check
 
 # the committed abstracts, which sign-off's rebuilt check compares with the
-# hand-off just built
+# hand-off just built; another grade's go to views/GRADE
 HANDOFF_COMMITTED = $(foreach level,vaslui_slice vaslui,$(level).lef \
   $(foreach mode,func shift,$(foreach corner,ss tt ff,$(level)_$(mode)_$(corner).lib)))
+VIEWS_DIR := $(patsubst %/,%,views/$(GRADE_DIR))
 handoff-commit:
-	mkdir -p views
+	mkdir -p $(VIEWS_DIR)
 	for file in $(HANDOFF_COMMITTED); do \
 	  level=$${file%%_func_*}; level=$${level%%_shift_*}; level=$${level%.lef}; \
-	  cp build/$$level/handoff/$$file views/$$file || exit 1; \
+	  cp build/$(GRADE_DIR)$$level/handoff/$$file $(VIEWS_DIR)/$$file || exit 1; \
 	done
-	git status --short views
+	git status --short $(VIEWS_DIR)
+
+# outline and pins of the fast grade's abstracts against the standard ones
+LEF_MATCH ?= views/fast/vaslui_slice.lef views/fast/vaslui.lef
+.PHONY: lef-match lef-match-bad-inputs
+lef-match:
+	python3 tests/views/lef_match.py $(LEF_MATCH)
+lef-match-bad-inputs:
+	tests/views/bad_inputs.sh
 
 # the ECO stage on faulty change files must stop
 .PHONY: eco-bad-inputs slice-base top-base
 eco-bad-inputs: $(SLICE)/final.odb
-	PNR_TOOL=$(PNR_TOOL) tests/eco/bad_inputs.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" tests/eco/bad_inputs.sh
 slice-base: $(SLICE)/base.odb
 top-base: $(TOP)/base.odb
 
@@ -428,61 +437,65 @@ signoff:
 	bash scripts/signoff.sh
 
 # pictures
-IMAGE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+# another grade's pictures go to doc/images/GRADE, under the same names
+IMAGE_DIR := $(patsubst %/,%,doc/images/$(GRADE_DIR))
+IMAGE_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 # cells vanish below a pixel, so each picture is drawn at a fine scale and
 # then shrunk
-doc/images/vaslui_slice_placed.png: $(SLICE)/place.odb flow/image.tcl flow/image_scale.py
-	mkdir -p doc/images
+$(IMAGE_DIR)/vaslui_slice_placed.png: $(SLICE)/place.odb flow/image.tcl flow/image_scale.py
+	mkdir -p $(IMAGE_DIR)
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(SLICE)/place.def IMAGE_RESOLUTION=0.125 IMAGE_PNG=$(SLICE)/place.ppm \
 	  $(call picture,$(SLICE)/logs/image.log)
 	python3 flow/image_scale.py $(SLICE)/place.ppm 2 $@
-doc/images/vaslui_placed.png: $(TOP)/place.odb flow/image.tcl flow/image_scale.py
-	mkdir -p doc/images
+$(IMAGE_DIR)/vaslui_placed.png: $(TOP)/place.odb flow/image.tcl flow/image_scale.py
+	mkdir -p $(IMAGE_DIR)
 	IMAGE_LEFS="$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef" IMAGE_DEF=$(TOP)/place.def IMAGE_RESOLUTION=0.125 IMAGE_PNG=$(TOP)/place.ppm \
 	  $(call picture,$(TOP)/logs/image.log)
 	python3 flow/image_scale.py $(TOP)/place.ppm 4 $@
 # the spine band of the placed top, cells coloured by unit, guide boxes dashed
-doc/images/vaslui_spine_placed.png: $(TOP)/place.odb flow/spine_image.py flow/image_scale.py
-	mkdir -p doc/images
+$(IMAGE_DIR)/vaslui_spine_placed.png: $(TOP)/place.odb flow/spine_image.py flow/image_scale.py
+	mkdir -p $(IMAGE_DIR)
 	python3 flow/spine_image.py --def $(TOP)/place.def $(foreach lef,$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef,--lef $(lef)) --out $@
 # the routed top, for the README; routing fills every pixel, so it is drawn
 # coarser than the placed pictures to stay small
 ROUTED_RESOLUTION := 0.25
 ROUTED_SHRINK := 3
-doc/images/vaslui_routed.png: $(TOP)/final.def $(SLICE)/views/vaslui_slice.lef flow/image.tcl flow/image_scale.py
-	mkdir -p doc/images $(TOP)/logs
+$(IMAGE_DIR)/vaslui_routed.png: $(TOP)/final.def $(SLICE)/views/vaslui_slice.lef flow/image.tcl flow/image_scale.py
+	mkdir -p $(IMAGE_DIR) $(TOP)/logs
 	IMAGE_LEFS="$(IMAGE_LEFS) $(SLICE)/views/vaslui_slice.lef" IMAGE_DEF=$(TOP)/final.def IMAGE_RESOLUTION=$(ROUTED_RESOLUTION) IMAGE_PNG=$(TOP)/final.ppm \
 	  $(call picture,$(TOP)/logs/image_routed.log)
 	python3 flow/image_scale.py $(TOP)/final.ppm $(ROUTED_SHRINK) $@
-# the spare groups of each level's base, coloured by the query that placed them
-doc/images/vaslui_slice_spares.png: $(SLICE)/base.odb flow/spare_image.py flow/spine_image.py $(SLICE_SETTINGS)
-	mkdir -p doc/images
+# the spare groups of each level's base, coloured by the query that placed them,
+# from the last settings file of the level that sets spare_focus
+spare_settings = $(patsubst flow/%,%,$(lastword $(shell grep -l '^set spare_focus {' $(filter %/$(1).tcl,$(2)))))
+$(IMAGE_DIR)/vaslui_slice_spares.png: $(SLICE)/base.odb flow/spare_image.py flow/spine_image.py $(SLICE_SETTINGS)
+	mkdir -p $(IMAGE_DIR)
 	cd flow && python3 spare_image.py --def ../$(SLICE)/base.def $(foreach lef,$(IMAGE_LEFS),--lef $(lef)) \
-	  --settings settings/vaslui_slice.tcl --scale 4 --out ../$@
-doc/images/vaslui_spares.png: $(TOP)/base.odb flow/spare_image.py flow/spine_image.py $(TOP_SETTINGS)
-	mkdir -p doc/images
+	  --settings $(call spare_settings,vaslui_slice,$(SLICE_SETTINGS)) --scale 4 --out ../$@
+$(IMAGE_DIR)/vaslui_spares.png: $(TOP)/base.odb flow/spare_image.py flow/spine_image.py $(TOP_SETTINGS)
+	mkdir -p $(IMAGE_DIR)
 	cd flow && python3 spare_image.py --def ../$(TOP)/base.def $(foreach lef,$(IMAGE_LEFS) $(abspath $(SLICE)/views/vaslui_slice.lef),--lef $(lef)) \
-	  --settings settings/vaslui.tcl --scale 2 --dot 2 --out ../$@
-images: doc/images/vaslui_slice_placed.png doc/images/vaslui_placed.png doc/images/vaslui_spine_placed.png doc/images/vaslui_routed.png \
-  doc/images/vaslui_slice_spares.png doc/images/vaslui_spares.png
+	  --settings $(call spare_settings,vaslui,$(TOP_SETTINGS)) --scale 2 --dot 2 --out ../$@
+images: $(IMAGE_DIR)/vaslui_slice_placed.png $(IMAGE_DIR)/vaslui_placed.png $(IMAGE_DIR)/vaslui_spine_placed.png $(IMAGE_DIR)/vaslui_routed.png \
+  $(IMAGE_DIR)/vaslui_slice_spares.png $(IMAGE_DIR)/vaslui_spares.png
 
 # static IR drop maps of each level at peak, from its sign-off run, with the
 # die that sign-off measured
-IR_SLICE_DIR ?= build/signoff/vaslui_slice
-IR_TOP_DIR ?= build/signoff/vaslui
+IR_SLICE_DIR ?= build/signoff/$(SLICE_NAME)
+IR_TOP_DIR ?= build/signoff/$(TOP_NAME)
 die_of = $(shell python3 -c "import json; figures = json.load(open('$(1)/report.json'))['figures']; print(figures['die_width_um'], figures['die_height_um'])")
 .PHONY: ir-maps
 ir-maps:
-	python3 flow/ir_map.py $(IR_SLICE_DIR)/ir vaslui_slice --die $(call die_of,$(IR_SLICE_DIR)) --out doc/images
-	python3 flow/ir_map.py $(IR_TOP_DIR)/ir vaslui --die $(call die_of,$(IR_TOP_DIR)) --out doc/images
+	python3 flow/ir_map.py $(IR_SLICE_DIR)/ir vaslui_slice --die $(call die_of,$(IR_SLICE_DIR)) --out $(IMAGE_DIR)
+	python3 flow/ir_map.py $(IR_TOP_DIR)/ir vaslui --die $(call die_of,$(IR_TOP_DIR)) --out $(IMAGE_DIR)
 
 # flat timing of both levels from their sign-off runs, every mode at SS and FF
 .PHONY: flat-timing flat-bad-inputs
 flat-timing:
-	PNR_TOOL=$(PNR_TOOL) tests/flat/run.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" tests/flat/run.sh
 flat-bad-inputs:
-	PNR_TOOL=$(PNR_TOOL) tests/flat/bad_inputs.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" tests/flat/bad_inputs.sh
 
 # level metrics of the routed layouts: SLVT share, slice utilization, channels
 # and routing layers
@@ -497,7 +510,7 @@ FORCE:
 # netlist simulations
 # NETLIST_SLICE and NETLIST_TOP may name any netlists of the two levels, such
 # as the routed ones. By default they are written from the placed layouts.
-NETLIST_DIR := build/netlist
+NETLIST_DIR := build/$(GRADE_DIR)netlist
 NETLIST_SLICE ?= $(NETLIST_DIR)/vaslui_slice.v
 NETLIST_TOP ?= $(NETLIST_DIR)/vaslui.v
 RESET_X_ALLOWED ?=
@@ -546,15 +559,17 @@ bist-odd-search:
 # timing, IR and BIST records of a run in runs/, from the sign-off folders of
 # both levels, the flat timing and the netlist checks of that run. The IR maps
 # are drawn again from the same folders, so the records and the maps agree.
-RECORD_SLICE_DIR ?= build/signoff/vaslui_slice
-RECORD_TOP_DIR ?= build/signoff/vaslui
-RECORD_FLAT_DIR ?= build/flat
-RECORD_NETLIST_DIR ?= build/netlist
-RECORD_NETLIST_LOG ?= build/signoff_logs/netlist_checks.log
+# Another grade's records go to runs/GRADE.
+RECORD_SLICE_DIR ?= build/signoff/$(SLICE_NAME)
+RECORD_TOP_DIR ?= build/signoff/$(TOP_NAME)
+RECORD_FLAT_DIR ?= build/$(GRADE_DIR)flat
+RECORD_NETLIST_DIR ?= $(NETLIST_DIR)
+RECORD_NETLIST_LOG ?= build/$(GRADE_DIR)signoff_logs/netlist_checks.log
 RECORD_COMMIT ?= HEAD
-RECORD_OUT ?= runs
+RECORD_OUT ?= $(patsubst %/,%,runs/$(GRADE_DIR))
 RECORD_BUILD ?= build
-record_args = --run $(RUN) --commit $(RECORD_COMMIT) --build $(RECORD_BUILD) --slice $(RECORD_SLICE_DIR) --top $(RECORD_TOP_DIR) \
+RECORD_WORK := build/$(GRADE_DIR)records
+record_args = --run $(RUN) --commit $(RECORD_COMMIT) --grade $(GRADE) --build $(RECORD_BUILD) --slice $(RECORD_SLICE_DIR) --top $(RECORD_TOP_DIR) \
   --flat $(RECORD_FLAT_DIR) --netlist $(RECORD_NETLIST_DIR) --netlist-log $(RECORD_NETLIST_LOG)
 .PHONY: records records-bad-inputs
 records:
@@ -562,9 +577,9 @@ records:
 	@for file in $(RECORD_SLICE_DIR)/report.json $(RECORD_TOP_DIR)/report.json; do \
 	  test -s $$file || { echo "records: no sign-off report $$file"; exit 1; }; \
 	done
-	mkdir -p build/records
-	$(MAKE) --no-print-directory ir-maps IR_SLICE_DIR=$(RECORD_SLICE_DIR) IR_TOP_DIR=$(RECORD_TOP_DIR) > build/records/ir_maps.log
-	python3 scripts/record_tables.py $(record_args) --ir-log build/records/ir_maps.log --out $(RECORD_OUT)
+	mkdir -p $(RECORD_WORK)
+	$(MAKE) --no-print-directory ir-maps IR_SLICE_DIR=$(RECORD_SLICE_DIR) IR_TOP_DIR=$(RECORD_TOP_DIR) > $(RECORD_WORK)/ir_maps.log
+	python3 scripts/record_tables.py $(record_args) --ir-log $(RECORD_WORK)/ir_maps.log --out $(RECORD_OUT)
 records-bad-inputs:
 	RUN=$(RUN) RECORD_COMMIT=$(RECORD_COMMIT) RECORD_BUILD=$(RECORD_BUILD) RECORD_SLICE_DIR=$(RECORD_SLICE_DIR) RECORD_TOP_DIR=$(RECORD_TOP_DIR) \
 	  RECORD_FLAT_DIR=$(RECORD_FLAT_DIR) RECORD_NETLIST_DIR=$(RECORD_NETLIST_DIR) RECORD_NETLIST_LOG=$(RECORD_NETLIST_LOG) \
@@ -577,7 +592,7 @@ ECO_FINAL_DIR ?= build/signoff
 .PHONY: eco-record eco-record-bad-inputs
 eco-record:
 	@test "$(RUN)" != unnamed || { echo "eco-record: name the run, as in make eco-record RUN=r20"; exit 1; }
-	python3 scripts/eco_record.py --run $(RUN) --commit $(RECORD_COMMIT) --base $(ECO_BASE_DIR) --final $(ECO_FINAL_DIR) \
+	python3 scripts/eco_record.py --run $(RUN) --commit $(RECORD_COMMIT) --grade $(GRADE) --base $(ECO_BASE_DIR) --final $(ECO_FINAL_DIR) \
 	  --out $(RECORD_OUT)/eco_record.rst
 eco-record-bad-inputs:
 	ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_FINAL_DIR=$(ECO_FINAL_DIR) tests/records/eco_bad_inputs.sh
