@@ -569,6 +569,8 @@ RECORD_COMMIT ?= HEAD
 RECORD_OUT ?= $(patsubst %/,%,runs/$(GRADE_DIR))
 RECORD_BUILD ?= build
 RECORD_WORK := build/$(GRADE_DIR)records
+# findings on earlier runs, kept by hand and appended to the grade's IR record
+RECORD_IR_FINDINGS := $(wildcard runs/$(GRADE_DIR)ir_findings.rst)
 record_args = --run $(RUN) --commit $(RECORD_COMMIT) --grade $(GRADE) --build $(RECORD_BUILD) --slice $(RECORD_SLICE_DIR) --top $(RECORD_TOP_DIR) \
   --flat $(RECORD_FLAT_DIR) --netlist $(RECORD_NETLIST_DIR) --netlist-log $(RECORD_NETLIST_LOG)
 .PHONY: records records-bad-inputs
@@ -579,7 +581,7 @@ records:
 	done
 	mkdir -p $(RECORD_WORK)
 	$(MAKE) --no-print-directory ir-maps IR_SLICE_DIR=$(RECORD_SLICE_DIR) IR_TOP_DIR=$(RECORD_TOP_DIR) > $(RECORD_WORK)/ir_maps.log
-	python3 scripts/record_tables.py $(record_args) --ir-log $(RECORD_WORK)/ir_maps.log --out $(RECORD_OUT)
+	python3 scripts/record_tables.py $(record_args) --ir-log $(RECORD_WORK)/ir_maps.log $(if $(RECORD_IR_FINDINGS),--ir-findings $(RECORD_IR_FINDINGS)) --out $(RECORD_OUT)
 records-bad-inputs:
 	RUN=$(RUN) RECORD_COMMIT=$(RECORD_COMMIT) RECORD_BUILD=$(RECORD_BUILD) RECORD_SLICE_DIR=$(RECORD_SLICE_DIR) RECORD_TOP_DIR=$(RECORD_TOP_DIR) \
 	  RECORD_FLAT_DIR=$(RECORD_FLAT_DIR) RECORD_NETLIST_DIR=$(RECORD_NETLIST_DIR) RECORD_NETLIST_LOG=$(RECORD_NETLIST_LOG) \

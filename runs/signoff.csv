@@ -25,3 +25,15 @@ vaslui_slice,setup_slack_ns,0.043215
 vaslui_slice,synth_cells,21488
 vaslui_slice,timed_endpoints,22708
 vaslui_slice,wire_length_um,149939
+vaslui_slice_fast,cell_area_um2,3481.44
+vaslui_slice_fast,core_area_um2,17012.7
+vaslui_slice_fast,die_area_um2,17296.3
+vaslui_slice_fast,excepted_endpoints,0
+vaslui_slice_fast,exceptions,3
+vaslui_slice_fast,hold_slack_ns,0.012951
+vaslui_slice_fast,period_ns,0.833
+vaslui_slice_fast,power_mw,21.8504
+vaslui_slice_fast,setup_slack_ns,0.034372
+vaslui_slice_fast,synth_cells,22045
+vaslui_slice_fast,timed_endpoints,22708
+vaslui_slice_fast,wire_length_um,149770

@@ -411,6 +411,9 @@ def ir_record(args, commit, compared, reports):
            "\n".join(f"- {note}" for note in notes) + "\n",
            f"The bump map of the top is ``{args.bumps}``, with {bumps['VDD']} bumps on VDD and {bumps['VSS']} "
            f"on VSS.\n"]
+    # findings on earlier runs of the grade, kept by hand beside the records
+    if args.ir_findings:
+        out.append(need(Path(args.ir_findings)).read_text())
     return "\n".join(out)
 
 
@@ -541,6 +544,7 @@ def main():
     parser.add_argument("--netlist-log", required=True, help="output of make netlist-checks")
     parser.add_argument("--ir-log", required=True, help="output of make ir-maps")
     parser.add_argument("--bumps", default="floorplan/bumps.csv")
+    parser.add_argument("--ir-findings", default=None, help="hand-kept findings appended to the IR record")
     parser.add_argument("--build", default="build", help="the run's build folder, which holds the other folders")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
