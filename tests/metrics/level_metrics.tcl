@@ -75,6 +75,7 @@ if {$grade ne "standard" && [file exists flow/settings/$grade/$level.tcl]} {
 # instances by kind
 set cells 0
 set slvt 0
+set lvt 0
 set counts {fill 0 decap 0 tap 0 macro 0}
 set areas {cell 0.0 tap 0.0 macro 0.0}
 set slices {}
@@ -100,11 +101,14 @@ foreach inst [$block getInsts] {
     dict set areas cell [expr {[dict get $areas cell] + $size}]
     if {[string match *_SL $name]} {
       incr slvt
+    } elseif {[string match *_L $name]} {
+      incr lvt
     }
   }
 }
 say "cells $cells"
 say "slvt $slvt"
+say "lvt $lvt"
 say "not counted as cells: [dict get $counts fill] fill, [dict get $counts decap] decap, [dict get $counts tap] tap, [dict get $counts macro] macro instances"
 if {$cells == 0} {
   give_up "no standard cells in $odb_file"
@@ -113,6 +117,8 @@ if {$cells == 0} {
 # slvt share
 set share [expr {100.0 * $slvt / $cells}]
 verdict slvt [expr {$share <= $slvt_limit}] "[format %.2f $share]% of $cells cells are SLVT, at most $slvt_limit%"
+# the lvt share is reported beside it and has no limit
+say "lvt share $level: [format %.2f [expr {100.0 * $lvt / $cells}]]% of $cells cells are LVT"
 
 if {$level eq "vaslui"} {
   set slice_file $out_dir/vaslui_slice.txt
@@ -122,7 +128,8 @@ if {$level eq "vaslui"} {
   set handle [open $slice_file]
   set slice_text [read $handle]
   close $handle
-  if {![regexp -line {^cells (\d+)$} $slice_text -> slice_cells] || ![regexp -line {^slvt (\d+)$} $slice_text -> slice_slvt]} {
+  if {![regexp -line {^cells (\d+)$} $slice_text -> slice_cells] || ![regexp -line {^slvt (\d+)$} $slice_text -> slice_slvt]
+      || ![regexp -line {^lvt (\d+)$} $slice_text -> slice_lvt]} {
     give_up "$slice_file gives no cell counts"
   }
   set copies 0
@@ -136,6 +143,8 @@ if {$level eq "vaslui"} {
   set total_share [expr {100.0 * $total_slvt / $total_cells}]
   verdict slvt-block [expr {$total_share <= $slvt_limit}] \
     "[format %.2f $total_share]% of $total_cells cells are SLVT ($cells top cells and $copies slices of $slice_cells), at most $slvt_limit%"
+  set total_lvt [expr {$lvt + $copies * $slice_lvt}]
+  say "lvt share block: [format %.2f [expr {100.0 * $total_lvt / $total_cells}]]% of $total_cells cells are LVT"
 }
 
 # utilization
