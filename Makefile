@@ -477,8 +477,12 @@ $(IMAGE_DIR)/vaslui_spares.png: $(TOP)/base.odb flow/spare_image.py flow/spine_i
 	mkdir -p $(IMAGE_DIR)
 	cd flow && python3 spare_image.py --def ../$(TOP)/base.def $(foreach lef,$(IMAGE_LEFS) $(abspath $(SLICE)/views/vaslui_slice.lef),--lef $(lef)) \
 	  --settings $(call spare_settings,vaslui,$(TOP_SETTINGS)) --scale 2 --dot 2 --out ../$@
+# the routed slice, cells coloured by threshold
+$(IMAGE_DIR)/vaslui_slice_thresholds.png: $(SLICE)/final.def flow/threshold_image.py flow/spine_image.py flow/image_scale.py
+	mkdir -p $(IMAGE_DIR)
+	cd flow && python3 threshold_image.py --def ../$(SLICE)/final.def $(foreach lef,$(IMAGE_LEFS),--lef $(abspath $(lef))) --out ../$@
 images: $(IMAGE_DIR)/vaslui_slice_placed.png $(IMAGE_DIR)/vaslui_placed.png $(IMAGE_DIR)/vaslui_spine_placed.png $(IMAGE_DIR)/vaslui_routed.png \
-  $(IMAGE_DIR)/vaslui_slice_spares.png $(IMAGE_DIR)/vaslui_spares.png
+  $(IMAGE_DIR)/vaslui_slice_spares.png $(IMAGE_DIR)/vaslui_spares.png $(IMAGE_DIR)/vaslui_slice_thresholds.png
 
 # static IR drop maps of each level at peak, from its sign-off run, with the
 # die that sign-off measured
