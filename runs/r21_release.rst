@@ -138,4 +138,5 @@ The figures of r21 come from its sign-off folders, its flat timing
 and its records; the spare counts are those of the placement, which equals
 r20's. The slice's static drop at peak fell from
 0.30% to 0.20%, and its worst point moved from one clock leaf buffer to
-another (IR record); the cause was not analysed.
+another. The IR record gives the cause, found later from a rebuild of r18's
+slice: r18's worst buffer stood on a rail end fed from one side.
