@@ -132,7 +132,8 @@ Before and after
      - 17,296.3 / 182,777 um2
 
 The slice's spares and its ECO added 48.8 um2 of cells. The slice's static
-drop at peak fell from 0.30% to 0.20%; the cause was not analysed. The ECO
+drop at peak fell from 0.30% to 0.20%, for the cause that the IR record
+gives (one buffer of r18 on a rail end fed from one side). The ECO
 record (``eco_record.rst``) gives every
 mode and corner before and after the ECO at each level, and each buffered
 endpoint.
