@@ -313,7 +313,8 @@ which is 2.4% at peak because the drop is linear in current. The block takes
 
 Peak power is taken on the top bench's workload (``test=workload``),
 full-rate noise texture in steady state. Of the 157.9 mW of run r21,
-150.9 mW is in the SRAMs. The maps of each rail are in ``doc/images``
+150.9 mW is in the eight slices, each of which spends 10.0 mW of its
+18.86 mW in its SRAMs. The maps of each rail are in ``doc/images``
 (``ir_vaslui_vdd.png`` and the three beside it), and the IR record of run
 r21 gives the worst points.
 
