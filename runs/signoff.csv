@@ -13,6 +13,20 @@ vaslui,setup_slack_ns,0.081973
 vaslui,synth_cells,19027
 vaslui,timed_endpoints,54407
 vaslui,wire_length_um,332611
+vaslui_fast,bench_mpixel_per_s,9579.6
+vaslui_fast,cell_area_um2,5008.35
+vaslui_fast,core_area_um2,181799
+vaslui_fast,die_area_um2,182777
+vaslui_fast,excepted_endpoints,1441
+vaslui_fast,exceptions,15
+vaslui_fast,hold_slack_ns,0.010891
+vaslui_fast,max_delays_ns,0.833
+vaslui_fast,period_ns,0.833
+vaslui_fast,power_mw,182.764
+vaslui_fast,setup_slack_ns,0.042383
+vaslui_fast,synth_cells,18914
+vaslui_fast,timed_endpoints,54407
+vaslui_fast,wire_length_um,326674
 vaslui_slice,cell_area_um2,3469.47
 vaslui_slice,core_area_um2,17012.7
 vaslui_slice,die_area_um2,17296.3
