@@ -2,7 +2,8 @@ Vaslui-SCL integration
 ======================
 
 Vaslui-SCL is a learned-filter, edge-aware 2x upscaler for 10-bit luma,
-hardened on ASAP7 for ``clk`` at 943 ps (1.06 GHz). The block ``vaslui`` is
+hardened on ASAP7 for ``clk`` at 943 ps (1.06 GHz) and, as a second speed
+grade of the same RTL, at 833 ps (1.2 GHz). The block ``vaslui`` is
 a spine of top logic with eight placed copies of one hardened slice,
 ``vaslui_slice``, and 80 SRAMs in all.
 
@@ -12,7 +13,68 @@ levels. It is the layout of release 1.1, with spare cells and one hold ECO
 at each level, and it repeats the layout of run r20 exactly. Run r18 is
 the layout of release 1.0 (commit e922d69), with the lane mux and filter
 RAM clock gates in the slice's lane channels, and run r14 the earlier
-signed-off layout.
+signed-off layout. Run r22 is ``make GRADE=fast signoff`` on the fast
+grade's layouts, which gave SIGNOFF PASS at both fast levels without the
+release bars.
+
+Speed grades
+------------
+
+The block comes in two speed grades of the same RTL, in the same outline and
+with the same pins, so a chip can take either grade without a change to its
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard grade
+     - Fast grade
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - 833 ps (1.2 GHz)
+   * - views
+     - ``views/``
+     - ``views/fast/``
+   * - hand-off folder
+     - ``build/LEVEL/handoff``
+     - ``build/fast/LEVEL/handoff``
+   * - build
+     - ``make handoff``
+     - ``make GRADE=fast handoff``
+   * - power at peak, whole block
+     - 157.9 mW (run r21)
+     - 182.8 mW (run r22)
+   * - power at peak, one slice
+     - 18.86 mW, leakage 1.38 mW (run r21)
+     - 21.85 mW, leakage 1.51 mW (run r22)
+   * - static IR drop at peak, top and slice
+     - 0.35% and 0.20% (run r21)
+     - 0.41% and 0.23% (run r22)
+   * - sustained rate on the workload
+     - 8462.2 Mpixel/s (run r21)
+     - 9579.6 Mpixel/s (run r22)
+
+Both grades' views carry the same cell names (``vaslui`` and
+``vaslui_slice``), so a chip reads the views of one grade only, from one
+folder. The fast grade's abstracts equal the standard ones in outline, pins
+and pin order (``make lef-match``). Their obstructions also cover the SLVT
+implant layers, since the fast levels hold SLVT cells.
+
+The hand-off constraints of each grade set ``clk`` at its own period. The
+budgets outside the block are the same absolute figures in both grades:
+470 ps for every ``in_`` port, ``in_ready`` included, 380 ps for every
+``out_`` port and 4 ns for the test ports against ``tck``. Inside the top
+the fast grade therefore keeps 333 ps on the ``in_`` paths (443 ps in the
+standard grade) and 423 ps on the ``out_`` paths (533 ps). The scan ports
+take 40% of the period in the functional modes, 333 ps in the fast grade
+against 377 ps. ``tck`` stays at 10 ns in both.
+
+The power grid and the bump map are the same. The fast grade's peak power
+is 16% higher, from the higher clock rate and the leakage of its LVT and
+SLVT cells, and its drop at 1.25 times its own peak stays well within the
+3% budget (0.79% for the two levels added). The SRAM power rule scales
+with the access rate, 2.83 mW for a macro accessed every 833 ps cycle.
 
 Views
 -----

@@ -128,13 +128,21 @@ def read_rail(path):
         raise SystemExit(f"ir_map.py: {path} has no rows")
     if not numpy.isfinite(points).all():
         raise SystemExit(f"ir_map.py: {path} holds values that are not numbers")
-    return points
+    names = numpy.loadtxt(path, delimiter=",", skiprows=1, usecols=(0,), dtype=str, ndmin=1)
+    if len(names) != len(points):
+        raise SystemExit(f"ir_map.py: {path} has {len(names)} names for {len(points)} rows")
+    return points, names
 
 
-def draw_map(level, rail, points, supply, die, bin_um, out):
+def draw_map(level, rail, rail_points, supply, die, bin_um, out):
+    points, names = rail_points
     x, y, volts = points.T
     drop = supply - volts if rail == "VDD" else volts
-    worst = int(numpy.argmax(drop))
+    # a fill or tap cell draws nothing, so where one ties with a working cell
+    # at the worst drop, the working cell is named, as sign-off names it
+    tied = numpy.flatnonzero(drop == drop.max())
+    working = [index for index in tied if not str(names[index]).startswith(("FILLER", "PHY_EDGE", "TAP"))]
+    worst = int(working[0] if working else tied[0])
     worst_mv = 1000 * drop[worst]
     worst_pct = 100 * drop[worst] / supply
     print(f"{level} {rail}: {len(drop)} pins, worst drop {worst_mv:.3f} mV ({worst_pct:.3f}% of {supply} V) "
