@@ -322,6 +322,72 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers, DRC and LVS pass
      - 29,134
      - 5,204
+   * - r22-v1
+     - 655923a, edited
+     - ``vaslui_slice_fast``
+     - global route, 833 ps, RVT and LVT
+     - +27.3
+     - 0
+     - +12.0 at FF
+     - 0
+     - n/a
+     - 26,532
+     - 3,649
+   * - r22-v2
+     - 655923a, edited
+     - ``vaslui_slice_fast``
+     - global route, 833 ps, RVT, LVT and SLVT
+     - +27.9
+     - 0
+     - +11.6 at FF
+     - 0
+     - n/a
+     - 25,267
+     - 3,481
+   * - r22-t1
+     - 1d2b68d, edited
+     - ``vaslui_fast``
+     - global route, with release 1.1's slice views
+     - -103.3
+     - -1,970
+     - +10.9 at FF
+     - 0
+     - n/a
+     - 27,560
+     - 4,983
+   * - r22-t2
+     - 48f7090
+     - ``vaslui_fast``
+     - global route, scan enable repair first
+     - +38.9
+     - 0
+     - +8.8 at FF
+     - 0
+     - n/a
+     - 27,386
+     - 4,973
+   * - r22
+     - 26419b5
+     - ``vaslui_slice_fast``
+     - ``make GRADE=fast signoff``, SIGNOFF PASS
+     - +34.4 (sign-off)
+     - 0
+     - +13.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 25,267
+     - 3,481
+   * - r22
+     - 26419b5
+     - ``vaslui_fast``
+     - ``make GRADE=fast signoff``, SIGNOFF PASS
+     - +42.4 (sign-off)
+     - 0
+     - +10.9 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 27,787
+     - 5,008
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
@@ -329,6 +395,7 @@ Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r09_signoff.rst``, r11 in ``r11_make_signoff.rst``, r12 in
 ``r12_clock_trunk.rst``, r13 and r14 in ``r13_r14_outline.rst``, r15 in ``r15_spine.rst``, r16 in
 ``r16_lanes.rst``, r17 in ``r17_lanes_signoff.rst``, r18 in ``r18_release.rst``, r19 in ``r19_eco.rst``, r20 in
-``r20_release.rst``, r21 in ``r21_release.rst`` with ``eco_record.rst``, and the latest release run's
+``r20_release.rst``, r21 in ``r21_release.rst`` with ``eco_record.rst``, r22 and its
+exploratory runs in ``r22_fast.rst`` with the fast grade's records in ``fast/``, and the latest release run's
 timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
 ``bist_record.rst``.
