@@ -24,8 +24,7 @@ with release 1.1's slice views. Figures are the flow's own at global route.
 The slice runs were made at commit 655923a in a worktree whose slice
 constraints took the period from the environment (833 ps), before the grade
 table existed, and r22-t1 at 1d2b68d with the threshold file that 48f7090
-then committed. None of them is a committed state, and none of their
-layouts was kept.
+then committed. None of them ran from a committed state.
 
 .. list-table::
    :header-rows: 1
