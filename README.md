@@ -1,7 +1,8 @@
 # Vaslui-SCL
 
 Vaslui-SCL is a learned-filter, edge-aware 2x upscaler for 10-bit luma, built
-on ASAP7 for 1.06 GHz (943 ps).
+on ASAP7 for 1.06 GHz (943 ps) and, as a second speed grade of the same RTL
+in the same outline and pins, for 1.2 GHz (833 ps).
 
 ![The routed top level: eight slices in two rows of four beside the routed spine](doc/images/vaslui_routed.png)
 
@@ -22,6 +23,14 @@ e922d69, run r18). Power and IR drop rest on the SRAMs' typical-only
 Liberty and are estimates. The integration notes for the chip team are in
 `doc/integration.rst`.
 
+The 1.2 GHz grade (`vaslui_slice_fast`, `vaslui_fast`, built with
+`make GRADE=fast`) is signed off without the release bars: run r22, `make
+GRADE=fast signoff` on its layouts, gave SIGNOFF PASS at both fast levels
+and passed every own check. Release 1.2, which needs clean release runs of
+both grades from one commit, is not yet named (see Status). The figures of
+this README come from runs r21 and r22, as each row says; the README's
+other text is that of commit 24ef3f9 and after.
+
 ## Targets and results
 
 Figures marked r21 are from run r21 at commit 26b288d (record in
@@ -35,29 +44,33 @@ flat figures come from the project's flat timing of both levels
 (`tests/flat`). SRAM power rests on the macros' typical-only Liberty, so
 power and IR drop are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock `clk` | 943 ps | slice setup +43.2 ps, hold +13.1 ps; top setup +82.0 ps, hold +11.0 ps (sign-off); flat setup +43.0 ps, hold +11.0 ps, inside the slices +43.0 ps and +13.1 ps | r21 |
-| Filter RAM clock slew | within 60 ps | 13.1 to 22.0 ps at SS, TT and FF in every mode (`make slice-lanes`) | r19, same slice in r21 |
-| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | 17,296.3 um2 and 182,777 um2, goals passed | r21 |
-| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r21 |
-| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r21 |
-| Slice scan pins in shift mode | timed at the top | `scan_in` setup +9,337 ps at SS, hold +88.5 ps at FF | r21 |
-| Insertion delay | at most 600 ps | 449.6 ps, flat | r21 |
-| Skew | within 100 ps | 71.6 ps, flat | r21 |
-| Top trunk and H-tree | 300 ps (plan) | 262.3 ps, placed trunk | r21 |
-| SLVT share | at most 28% | 0% at both levels | r21 |
-| Slice utilization | 52% routed | 52.22% routed, spares counted | r21 |
-| Channels between slices | at most 12 um | 9.99 um | r21 |
-| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r21 |
-| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.20%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.69% | r21 |
-| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule | r21 |
-| Latency | at most 36 cycles | 24 cycles on every window | r21 |
-| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | r21, top bench `test=workload` |
-| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21; 227,366 placed in all, spares included | r21 |
-| SRAMs | 80 | 80 (10 a slice) | |
-| BIST on the final netlist | passes | 2,632 `clk` cycles through the TAP on the routed netlists, passes, and fails on exactly the macro made faulty | r21 |
-| Hand-off models | agree with the netlist | every port within 0.51 ps (slice) and 0.68 ps (top) | r21 |
+The 833 ps column holds the fast grade's figures against the same targets
+with `clk` at 833 ps, from run r22 (record in `runs/r22_fast.rst`, with the
+grade's timing, IR, BIST and ECO records in `runs/fast/`).
+
+| Target | Specification | Measured, 943 ps | Run | Measured, 833 ps | Run |
+|---|---|---|---|---|---|
+| Clock `clk` | 943 ps | slice setup +43.2 ps, hold +13.1 ps; top setup +82.0 ps, hold +11.0 ps (sign-off); flat setup +43.0 ps, hold +11.0 ps, inside the slices +43.0 ps and +13.1 ps | r21 | 833 ps: slice setup +34.4 ps, hold +13.0 ps; top setup +42.4 ps, hold +10.9 ps (sign-off); flat setup +22.6 ps, hold +10.9 ps, inside the slices +33.6 ps and +13.1 ps | r22 |
+| Filter RAM clock slew | within 60 ps | 13.1 to 22.0 ps at SS, TT and FF in every mode (`make slice-lanes`) | r19, same slice in r21 | 13.1 to 21.3 ps at SS, TT and FF in every mode (`make GRADE=fast slice-lanes`) | r22's slice |
+| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | 17,296.3 um2 and 182,777 um2, goals passed | r21 | 17,296.3 um2 and 182,777 um2, goals passed | r22 |
+| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r21 | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r22 |
+| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r21 | pass sign-off at both levels, 333 ps inside for `in_` ports and 423 ps for `out_` ports; `in_ready` +136.2 ps | r22 |
+| Slice scan pins in shift mode | timed at the top | `scan_in` setup +9,337 ps at SS, hold +88.5 ps at FF | r21 | `scan_in` setup +9,390.2 ps at SS, hold +56.9 ps at FF | r22 |
+| Insertion delay | at most 600 ps | 449.6 ps, flat | r21 | 448.8 ps, flat | r22 |
+| Skew | within 100 ps | 71.6 ps, flat | r21 | 75.9 ps, flat | r22 |
+| Top trunk and H-tree | 300 ps (plan) | 262.3 ps, placed trunk | r21 | 255.5 ps, placed trunk | r22 |
+| SLVT share | at most 28% | 0% at both levels (LVT 30.23% slice, 20.17% top, 28.94% block, measured again on r21's layouts) | r21 | 14.44% slice, 4.34% top, 13.22% block (LVT 19.90%, 9.97%, 18.70%) | r22 |
+| Slice utilization | 52% routed | 52.22% routed, spares counted | r21 | 52.29% routed, spares counted | r22 |
+| Channels between slices | at most 12 um | 9.99 um | r21 | 9.99 um | r22 |
+| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r21 | as specified, nothing above | r22 |
+| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.20%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.69% | r21 | slice 0.23%, top 0.41% at this grade's peak; the two added and scaled to 1.25 x peak, 0.79% | r22 |
+| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule | r21 | 2.83 mW at one access a 833 ps cycle: every macro's reported power at or above its rule | r22 |
+| Latency | at most 36 cycles | 24 cycles on every window | r21 | 24 cycles on every window | r22 |
+| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | r21, top bench `test=workload` | at least 9565 Mpixel/s: 9579.6 Mpixel/s | r22, top bench `test=workload` |
+| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21; 227,366 placed in all, spares included | r21 | 22,045 and 18,914 at synthesis, `TAPS` = 21; 229,923 placed in all, spares included | r22 |
+| SRAMs | 80 | 80 (10 a slice) | | 80 (10 a slice) |  |
+| BIST on the final netlist | passes | 2,632 `clk` cycles through the TAP on the routed netlists, passes, and fails on exactly the macro made faulty | r21 | 2,632 `clk` cycles through the TAP at 833 ps on the routed netlists, passes, and fails on exactly the macro made faulty | r22 |
+| Hand-off models | agree with the netlist | every port within 0.51 ps (slice) and 0.68 ps (top) | r21 | every port within 0.34 ps (slice) and 0.56 ps (top) | r22 |
 
 `TAPS` is 21, its largest accepted value; the slice still lands below its
 estimate because `grad_tensor` shares nine multipliers over the three rows of
@@ -139,8 +152,27 @@ Closed:
   +11.0 ps (`runs/r19_eco.rst`, `runs/eco_record.rst`)
 - top mutant 10 proved equivalent (`make mutant10-proof`)
 - records name their folders inside the run's build folder
+- the 1.2 GHz grade (`make GRADE=fast`): the same RTL, `TAPS` and
+  testbench in the same outlines and pins, its period set once in the
+  constraints' grade table (`constraints/grades.tcl`) and its design
+  descriptions written from it (`scripts/grades.py`), the threshold plan in
+  the specification, and both fast levels signed off at 833 ps by run r22
+  with every own check passed (`runs/r22_fast.rst`)
+- the fast grade's views in `views/fast/`, whose LEFs equal the standard
+  ones in outline, pins and pin order (`make lef-match`, seen to fail on a
+  moved pin)
+- the design review's rows G1 to G6 of the fast grade's budget review
+  (`doc/design_review.rst`), each covered by the check or run it names
+- the cause of the slice's IR drop falling from 0.30% (r18) to 0.20% (r21),
+  in the IR record: one clock leaf buffer of r18 on a rail end fed from one
+  side
 
 Open (`signoff/pending` is empty):
+
+- release 1.2 is not named. It needs clean release runs of both grades
+  from one commit (`SIGNOFF_RELEASE=1 make signoff` and `SIGNOFF_RELEASE=1
+  make GRADE=fast signoff`), and those have not both passed yet; the runs of
+  this work are listed in `runs/index.rst`
 
 - top mutant survivor 109 stays: it moves `in_ready` by a cycle, a timing
   that the specification does not fix (`runs/r06_mutants.rst`). Survivor 10
@@ -149,6 +181,14 @@ Open (`signoff/pending` is empty):
   assumptions of the mutants record
 
 Weaknesses that no check fails:
+
+- CI takes about 21 minutes with the fast levels' lock and design checks,
+  a little over the 20 minutes it is meant to keep
+- the fast top's hold ECO buffered the endpoints under 11 ps, 1 ps over the
+  margin, as the standard top's does; the fast top ends at +10.9 ps at FF
+- the standard grade's layouts at the new commits were compared with r21's
+  by their routed bases only (equal, byte for byte, at both levels); their
+  sign-off at the new constraints is r23's
 
 - power and IR drop rest on the SRAMs' typical-only Liberty, and DRC runs on
   a sample of windows (379 of 1,891 at the top); 384,641 markers at the top
