@@ -8,6 +8,13 @@ selects ``func``, ``shift`` or ``bist``. Synthesis and layout use ``func``,
 the default, and sign-off reads each file once for every mode. Times are in
 ps and loads in fF.
 
+The period of ``clk`` is that of the speed grade, from the grade table in
+``constraints/grades.tcl`` beside the SDC files: 943 ps for the standard
+grade and 833 ps for the fast grade, chosen by the environment variable
+``GRADE`` (``standard`` when unset). Every delay below that follows from the
+period is derived from it in the SDC. The tables give the standard grade's
+values, and the fast grade's where they differ.
+
 The files are written to be read again after the clock tree with
 ``::clock_tree_built`` set to 1. The clocks are then propagated, and every
 port budget takes the reference pin that ``at_mean_arrival`` picks, so that it
@@ -30,7 +37,7 @@ Clocks
      - func, bist
      - ``clk``
      - ``clk``
-     - 943
+     - 943 (fast: 833)
      - 30, 8
    * - slice
      - shift
@@ -42,7 +49,7 @@ Clocks
      - func, bist
      - ``clk``
      - ``clk``
-     - 943
+     - 943 (fast: 833)
      - 30, 8
    * - top
      - all
@@ -129,7 +136,7 @@ check.
    * - ``scan_in``, ``scan_out``
      - func, bist
      - ``clk``
-     - 377
+     - 377 (fast: 333), 40% of the period in whole ps
    * - ``tms``, ``tdi``, ``tdo``
      - all
      - ``tck``
@@ -151,7 +158,7 @@ on the rising edge, which leaves it half a period inside the block.
 
 Every slice port but ``clk`` and ``scan_en`` is driven and captured by a flop
 on both sides, so 40% of the period lies outside the slice: 377.2 ps in func
-and bist, and 4,000 ps in shift. The slice's configuration states the same
+and bist (333.2 ps in the fast grade), and 4,000 ps in shift. The slice's configuration states the same
 share as its own port limit.
 
 Exceptions
@@ -187,12 +194,12 @@ its reason in a comment right above it.
      - the BIST select of every RAM wrapper
      - ``mbist`` drives ``bist_sel`` from ``running`` alone; func mode times
        both sides of the muxes; the slice testbench's bist run
-   * - ``rst_n``: at most 943 from the port, no hold
+   * - ``rst_n``: at most one period, 943 (fast: 833) from the port, no hold
      - top, all
      - asynchronous pin into the first stage of ``u_clk_rst.u_sync_reset``
      - sign-off's crossings check, scheme ``reset``; the top testbench's
        reset_mid and reset_cdc runs
-   * - ``trst_n``: at most 943 from the port, no hold
+   * - ``trst_n``: at most one period, 943 (fast: 833) from the port, no hold
      - top, all
      - asynchronous clear of the TAP flops; ``tms`` is high while it is
        released, so Test-Logic-Reset holds whichever ``tck`` edge sees the
@@ -200,13 +207,13 @@ its reason in a comment right above it.
      - Vaslui-SCL specification, Resets; the top testbench's reset_mid run,
        which plays the trst_mid case. Sign-off takes the crossing on its
        reason alone.
-   * - ``tck`` to ``clk``: at most 943, no hold
+   * - ``tck`` to ``clk``: at most one period, 943 (fast: 833), no hold
      - top, func and bist
      - the BIST request, through the two stages of
        ``u_row_seq.u_request_sync``
      - sign-off's crossings check, scheme ``synchroniser``; the top
        testbench's bist_mid and tap runs
-   * - ``clk`` to ``tck``: at most 943, no hold
+   * - ``clk`` to ``tck``: at most one period, 943 (fast: 833), no hold
      - top, func and bist
      - done through ``u_tap.u_done_sync``; each error flag through its own
        pair of stages in ``u_tap.g_error_sync``, and every flag is sticky
