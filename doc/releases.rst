@@ -1,6 +1,63 @@
 Vaslui-SCL releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.2 GHz grade of the block, ``vaslui_slice_fast`` and
+``vaslui_fast``, built from the RTL of release 1.1 with ``TAPS`` = 21 in the
+same outlines and with the same pins, and keeps the 943 ps grade as
+released. It is not yet named on a commit. It will be the commit from which
+clean release runs of both grades (``SIGNOFF_RELEASE=1 make signoff`` and
+``SIGNOFF_RELEASE=1 make GRADE=fast signoff``) give SIGNOFF PASS at all four
+levels and pass every step of the project's own checks.
+
+The fast grade was signed off without the release bars by run r22, at both
+levels, with every own check passed (``runs/r22_fast.rst``). Its figures
+against release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off (r22)
+     - Setup, SS
+     - Hold, FF
+     - Power at peak
+     - Static IR drop at peak
+     - SLVT share
+   * - ``vaslui_slice_fast``
+     - SIGNOFF PASS, 30 checks passed
+     - +34.4 ps (1.1: +43.2 at 943 ps)
+     - +13.0 ps (1.1: +13.1)
+     - 21.85 mW (1.1: 18.86)
+     - 0.23% (1.1: 0.20%)
+     - 14.44%
+   * - ``vaslui_fast``
+     - SIGNOFF PASS, 31 checks passed
+     - +42.4 ps (1.1: +82.0 at 943 ps)
+     - +10.9 ps (1.1: +11.0)
+     - 182.8 mW (1.1: 157.9)
+     - 0.41% (1.1: 0.35%)
+     - 4.34%
+
+Changes from 1.1:
+
+- the grade table of the constraints, one period for each grade, from
+  which the SDCs derive every delay that follows from it, and the
+  ``GRADE`` variable of the Makefile;
+- the fast grade's flow settings (``flow/settings/fast``): synthesis and
+  repair with RVT, LVT and SLVT cells, RVT first, and the scan enable
+  repair ahead of timing repair at the top;
+- the fast grade's change files (``eco/fast``), views (``views/fast``),
+  records (``runs/fast``) and pictures (``doc/images/fast``);
+- the level metrics' LVT shares, the threshold picture, ``make lef-match``,
+  and the IR maps' choice of the worst pin where a fill cell ties with a
+  working cell.
+
+The standard grade's routed bases rebuilt at the new commits are equal,
+byte for byte, to those of release 1.1.
+
 Release 1.1
 -----------
 
