@@ -695,10 +695,13 @@ Threshold plan
 
 Synthesis maps the logic for delay at the grade's period. The first
 threshold named, RVT, gives the flops and clock gates (the clock gate is
-instantiated as an RVT cell in the RTL) and the spare cells. SLVT is taken
-only where synthesis or timing repair picks it for slack, and the level
-metrics must show at most 28% SLVT cells at each level and over the whole
-block. Keeping the flops at RVT keeps the launch delay of every hold path as
+instantiated as an RVT cell in the RTL) and the spare cells. No unit or
+path is set aside for SLVT: synthesis picks it for delay, and repair for
+slack or slew, wherever it serves. The share is held by the level metrics,
+which must show at most 28% SLVT cells at each level and over the whole
+block, and is read at every placement (the flow's summary) and on the
+routed layouts. The fast grade's layouts hold 14.4% in the slice and 4.3% at
+the top (run r22). Keeping the flops at RVT keeps the launch delay of every hold path as
 in the standard grade, so an SLVT cell can shorten a hold path only inside
 its logic. Hold is repaired to the 10 ps margin after each timing repair of
 the clock tree and global route stages, and the spares serve only what

@@ -182,8 +182,9 @@ Open (`signoff/pending` is empty):
 
 Weaknesses that no check fails:
 
-- CI takes about 21 minutes with the fast levels' lock and design checks,
-  a little over the 20 minutes it is meant to keep
+- CI took 18 minutes at commit 199d87c with the fast levels' lock and
+  design checks, and 21 minutes at 26419b5 on a busier machine, around the
+  20 minutes it is meant to keep
 - the fast top's hold ECO buffered the endpoints under 11 ps, 1 ps over the
   margin, as the standard top's does; the fast top ends at +10.9 ps at FF
 - the standard grade's layouts at the new commits were compared with r21's
