@@ -388,6 +388,30 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers, DRC and LVS pass
      - 27,787
      - 5,008
+   * - r23
+     - 26419b5
+     - ``vaslui_slice``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       all 26 steps pass
+     - +43.2 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,779
+     - 3,469
+   * - r23
+     - 26419b5
+     - ``vaslui``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       all 26 steps pass
+     - +82.0 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 29,134
+     - 5,204
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
@@ -396,6 +420,7 @@ Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r12_clock_trunk.rst``, r13 and r14 in ``r13_r14_outline.rst``, r15 in ``r15_spine.rst``, r16 in
 ``r16_lanes.rst``, r17 in ``r17_lanes_signoff.rst``, r18 in ``r18_release.rst``, r19 in ``r19_eco.rst``, r20 in
 ``r20_release.rst``, r21 in ``r21_release.rst`` with ``eco_record.rst``, r22 and its
-exploratory runs in ``r22_fast.rst`` with the fast grade's records in ``fast/``, and the latest release run's
+exploratory runs in ``r22_fast.rst`` with the fast grade's records in ``fast/``, r23 in
+``r23_standard.rst``, and the latest release run's
 timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
 ``bist_record.rst``.
