@@ -55,8 +55,10 @@ Changes from 1.1:
   and the IR maps' choice of the worst pin where a fill cell ties with a
   working cell.
 
-The standard grade's routed bases rebuilt at the new commits are equal,
-byte for byte, to those of release 1.1.
+The standard grade under the grade table was run from a clean checkout of
+commit 26419b5 against the release bars (run r23): SIGNOFF PASS at both
+levels, all 26 steps passed, and layouts equal to those of release 1.1,
+byte for byte (``runs/r23_standard.rst``).
 
 Release 1.1
 -----------

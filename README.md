@@ -28,7 +28,8 @@ The 1.2 GHz grade (`vaslui_slice_fast`, `vaslui_fast`, built with
 GRADE=fast signoff` on its layouts, gave SIGNOFF PASS at both fast levels
 and passed every own check. Release 1.2, which needs clean release runs of
 both grades from one commit, is not yet named (see Status). The figures of
-this README come from runs r21 and r22, as each row says; the README's
+this README come from runs r21 and r22, as each row says (run r23 repeated
+r21's layouts and figures at commit 26419b5); the README's
 other text is that of commit 24ef3f9 and after.
 
 ## Targets and results
@@ -131,7 +132,8 @@ Closed:
   `views/`, and sign-off's rebuilt check finds them equal to the ones each
   build writes. The model check (`tests/handoff`) times each level's
   netlist against its own model, port by port
-- the timing, IR, BIST and ECO records of run r21 (`runs/timing_record.rst`,
+- the timing, IR, BIST and ECO records of run r23, equal to r21's but for
+  the run and commit (`runs/timing_record.rst`,
   `runs/ir_record.rst`, `runs/bist_record.rst`, `runs/eco_record.rst`,
   `make records`, `make eco-record`)
 - release 1.0 (commit e922d69, run r18) and release 1.1 (commit 26b288d,
@@ -163,6 +165,10 @@ Closed:
   moved pin)
 - the design review's rows G1 to G6 of the fast grade's budget review
   (`doc/design_review.rst`), each covered by the check or run it names
+- the standard grade under the grade table: run r23, a clean
+  `SIGNOFF_RELEASE=1 make signoff` of commit 26419b5, gave SIGNOFF PASS at
+  both levels and passed all 26 steps, with layouts equal to r21's, byte
+  for byte (`runs/r23_standard.rst`)
 - the cause of the slice's IR drop falling from 0.30% (r18) to 0.20% (r21),
   in the IR record: one clock leaf buffer of r18 on a rail end fed from one
   side
@@ -187,9 +193,6 @@ Weaknesses that no check fails:
   20 minutes it is meant to keep
 - the fast top's hold ECO buffered the endpoints under 11 ps, 1 ps over the
   margin, as the standard top's does; the fast top ends at +10.9 ps at FF
-- the standard grade's layouts at the new commits were compared with r21's
-  by their routed bases only (equal, byte for byte, at both levels); their
-  sign-off at the new constraints is r23's
 
 - power and IR drop rest on the SRAMs' typical-only Liberty, and DRC runs on
   a sample of windows (379 of 1,891 at the top); 384,641 markers at the top
