@@ -228,7 +228,7 @@ Vaslui-SCL interface (Top level ports).
 Clocks
 ------
 
-``clk`` is the core clock at 943 ps. ``tck`` is the test clock at 10 ns and
+``clk`` is the core clock at 943 ps, or 833 ps in the fast grade. ``tck`` is the test clock at 10 ns and
 is asynchronous to ``clk``. Both enter on the west edge. A clock mux at the
 root passes ``tck`` to the whole core when ``test_mode`` is 1, and the TAP
 runs on raw ``tck``. Inside the block, a placed trunk and H-tree reach the
@@ -264,6 +264,18 @@ pin, from the ``clk`` pin, with the derates taken off.
      - 262.3 ps
      -
      - the flow's final timing of the top, run r21
+   * - fast grade: insertion, earliest to latest
+     - 372.9 to 448.8 ps
+     - 247.8 to 303.7 ps
+     - flat timing of both fast levels, run r22
+   * - fast grade: skew
+     - 75.9 ps
+     - 55.9 ps
+     - flat timing of both fast levels, run r22
+   * - fast grade: trunk and H-tree to the slice pins
+     - 255.5 ps
+     -
+     - the flow's final timing of the fast top, run r22
 
 The specification allows at most 600 ps of insertion at SS and 100 ps of
 skew over the whole block. The flow's figures are its estimate from the top
@@ -296,7 +308,7 @@ port keeps a hold check.
      - 4,000
    * - ``scan_in``
      - ``clk``; ``tck`` in shift
-     - 377
+     - 377 (fast grade: 333)
      - 4,000
    * - ``scan_out``
      - ``tck`` in shift
@@ -308,8 +320,8 @@ port keeps a hold check.
      - 4,000
    * - ``rst_n``, ``trst_n``
      - none
-     - at most 943 to the first flop, no hold
-     - at most 943, no hold
+     - at most one period (943, fast grade 833) to the first flop, no hold
+     - at most one period, no hold
    * - ``test_mode``, ``scan_en``
      - none
      - static at 0
@@ -330,7 +342,10 @@ The budgets hold under these conditions:
 In run r21 every port budget passed sign-off at both levels in every mode
 at SS, TT and FF. In shift mode the top's sign-off also times the spine's
 paths into the slices' ``scan_in`` pins through the slice views: the worst
-has +9,337 ps of setup at SS and +88.5 ps of hold at FF.
+has +9,337 ps of setup at SS and +88.5 ps of hold at FF. In run r22 every
+port budget of the fast grade passed in the same way, ``in_ready`` with
++136.2 ps of setup at SS, and the slice ``scan_in`` paths had +9,390.2 ps
+and +56.9 ps.
 
 Supplies and power
 ------------------
