@@ -198,4 +198,6 @@ G6, each with the test or run that covers it.
      - minor
      - An RTL change is taken by both grades, and the standard grade's
        change files are written again and both grades signed off again.
+       None was needed: the fast grade closed on thresholds and the order
+       of its repair steps (run r22).
      - the clean release runs of both grades
