@@ -13,8 +13,12 @@ clean release runs of both grades (``SIGNOFF_RELEASE=1 make signoff`` and
 levels and pass every step of the project's own checks.
 
 The fast grade was signed off without the release bars by run r22, at both
-levels, with every own check passed (``runs/r22_fast.rst``). Its figures
-against release 1.1's:
+levels, with every own check passed (``runs/r22_fast.rst``). Run r24, a
+clean ``SIGNOFF_RELEASE=1 make GRADE=fast signoff`` of commit a25ae9d, gave
+SIGNOFF PASS at both fast levels against the release bars on the same
+layouts, but its records step failed on a tie at the fast slice's worst
+VSS drop, fixed in commit 24ef3f9 (``runs/r24_fast_release.rst``). Its
+figures against release 1.1's:
 
 .. list-table::
    :header-rows: 1

@@ -412,6 +412,30 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers, DRC and LVS pass
      - 29,134
      - 5,204
+   * - r24
+     - a25ae9d
+     - ``vaslui_slice_fast``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars,
+       SIGNOFF PASS; 26 of 28 steps pass, the records step fails
+     - +34.4 (sign-off)
+     - 0
+     - +13.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 25,267
+     - 3,481
+   * - r24
+     - a25ae9d
+     - ``vaslui_fast``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars,
+       SIGNOFF PASS; 26 of 28 steps pass, the records step fails
+     - +42.4 (sign-off)
+     - 0
+     - +10.9 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 27,787
+     - 5,008
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
@@ -421,6 +445,6 @@ Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r16_lanes.rst``, r17 in ``r17_lanes_signoff.rst``, r18 in ``r18_release.rst``, r19 in ``r19_eco.rst``, r20 in
 ``r20_release.rst``, r21 in ``r21_release.rst`` with ``eco_record.rst``, r22 and its
 exploratory runs in ``r22_fast.rst`` with the fast grade's records in ``fast/``, r23 in
-``r23_standard.rst``, and the latest release run's
+``r23_standard.rst``, r24 in ``r24_fast_release.rst``, and the latest release run's
 timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
 ``bist_record.rst``.

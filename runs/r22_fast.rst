@@ -188,7 +188,8 @@ threshold.
 Not run or not met
 ------------------
 
-The run used the development build and the sign-off record it wrote, so
-the release bars were not applied. The release run of the fast grade from a
-clean checkout is r24, and the standard grade's re-run at the new commits
-is r23. The fast grade's IR maps and pictures come from r22's folders.
+The run used the development build and wrote the sign-off record, so the
+release bars were not applied. Run r24 then signed off the same layouts
+from a clean checkout against the release bars, and run r23 the standard
+grade at the new commits. The fast grade's IR maps and pictures come from
+r22's folders.

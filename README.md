@@ -24,9 +24,11 @@ Liberty and are estimates. The integration notes for the chip team are in
 `doc/integration.rst`.
 
 The 1.2 GHz grade (`vaslui_slice_fast`, `vaslui_fast`, built with
-`make GRADE=fast`) is signed off without the release bars: run r22, `make
-GRADE=fast signoff` on its layouts, gave SIGNOFF PASS at both fast levels
-and passed every own check. Release 1.2, which needs clean release runs of
+`make GRADE=fast`) is signed off: run r22, `make GRADE=fast signoff` on its
+layouts, gave SIGNOFF PASS at both fast levels and passed every own check,
+and run r24, the same from a clean checkout of a25ae9d against the release
+bars, gave SIGNOFF PASS at both on the same layouts, byte for byte, with all
+steps but the records step passed (`runs/r24_fast_release.rst`). Release 1.2, which needs clean release runs of
 both grades from one commit, is not yet named (see Status). The figures of
 this README come from runs r21 and r22, as each row says (run r23 repeated
 r21's layouts and figures at commit 26419b5); the README's
@@ -177,8 +179,11 @@ Open (`signoff/pending` is empty):
 
 - release 1.2 is not named. It needs clean release runs of both grades
   from one commit (`SIGNOFF_RELEASE=1 make signoff` and `SIGNOFF_RELEASE=1
-  make GRADE=fast signoff`), and those have not both passed yet; the runs of
-  this work are listed in `runs/index.rst`
+  make GRADE=fast signoff`) with every step passed. The standard grade's
+  run r23 (26419b5) passed every step; the fast grade's run r24 (a25ae9d)
+  gave SIGNOFF PASS at both levels but its records step failed on a tie at
+  the fast slice's worst VSS drop, which commit 24ef3f9 fixes. Both runs are
+  to be repeated at one commit that holds the fix
 
 - top mutant survivor 109 stays: it moves `in_ready` by a cycle, a timing
   that the specification does not fix (`runs/r06_mutants.rst`). Survivor 10
