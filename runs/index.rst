@@ -436,6 +436,54 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers, DRC and LVS pass
      - 27,787
      - 5,008
+   * - r25
+     - cb393dd
+     - ``vaslui_slice``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       all 26 steps pass; release 1.2
+     - +43.2 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,779
+     - 3,469
+   * - r25
+     - cb393dd
+     - ``vaslui``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       all 26 steps pass; release 1.2
+     - +82.0 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 29,134
+     - 5,204
+   * - r26
+     - cb393dd
+     - ``vaslui_slice_fast``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       all 28 steps pass; release 1.2
+     - +34.4 (sign-off)
+     - 0
+     - +13.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 25,267
+     - 3,481
+   * - r26
+     - cb393dd
+     - ``vaslui_fast``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       all 28 steps pass; release 1.2
+     - +42.4 (sign-off)
+     - 0
+     - +10.9 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 27,787
+     - 5,008
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
@@ -445,6 +493,7 @@ Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r16_lanes.rst``, r17 in ``r17_lanes_signoff.rst``, r18 in ``r18_release.rst``, r19 in ``r19_eco.rst``, r20 in
 ``r20_release.rst``, r21 in ``r21_release.rst`` with ``eco_record.rst``, r22 and its
 exploratory runs in ``r22_fast.rst`` with the fast grade's records in ``fast/``, r23 in
-``r23_standard.rst``, r24 in ``r24_fast_release.rst``, and the latest release run's
+``r23_standard.rst``, r24 in ``r24_fast_release.rst``, r25 and r26 in
+``r25_r26_release.rst``, and the latest release run's
 timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
 ``bist_record.rst``.
