@@ -200,4 +200,6 @@ G6, each with the test or run that covers it.
        change files are written again and both grades signed off again.
        None was needed: the fast grade closed on thresholds and the order
        of its repair steps (run r22).
-     - the clean release runs of both grades
+     - the clean release runs of both grades, r25 and r26 at commit
+       cb393dd: the standard grade's layouts equal release 1.1's, byte for
+       byte, and every step of both runs passed

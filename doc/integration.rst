@@ -15,7 +15,11 @@ the layout of release 1.0 (commit e922d69), with the lane mux and filter
 RAM clock gates in the slice's lane channels, and run r14 the earlier
 signed-off layout. Run r22 is ``make GRADE=fast signoff`` on the fast
 grade's layouts, which gave SIGNOFF PASS at both fast levels without the
-release bars.
+release bars. Release 1.2 (commit cb393dd) holds both grades: its clean
+release runs r25 (943 ps) and r26 (833 ps) rebuilt the layouts of r21 and
+r22 byte for byte and gave SIGNOFF PASS at all four levels against the
+release bars, so the figures of r21 and r22 below are those of release
+1.2.
 
 Speed grades
 ------------

@@ -4,41 +4,45 @@ Vaslui-SCL releases
 Release 1.2
 -----------
 
-Release 1.2 adds the 1.2 GHz grade of the block, ``vaslui_slice_fast`` and
-``vaslui_fast``, built from the RTL of release 1.1 with ``TAPS`` = 21 in the
-same outlines and with the same pins, and keeps the 943 ps grade as
-released. It is not yet named on a commit. It will be the commit from which
-clean release runs of both grades (``SIGNOFF_RELEASE=1 make signoff`` and
-``SIGNOFF_RELEASE=1 make GRADE=fast signoff``) give SIGNOFF PASS at all four
-levels and pass every step of the project's own checks.
+Release 1.2 is commit cb393dd. It adds the 1.2 GHz grade of the block,
+``vaslui_slice_fast`` and ``vaslui_fast``, built from the RTL of release 1.1
+with ``TAPS`` = 21 in the same outlines and with the same pins, and keeps
+the 943 ps grade as released. Clean release runs of both grades from that
+commit, each in a fresh clone with an empty build folder and an empty
+``HOME``, gave SIGNOFF PASS at all four levels against the release bars and
+passed every step of the project's own checks (``runs/r25_r26_release.rst``):
 
-The fast grade was signed off without the release bars by run r22, at both
-levels, with every own check passed (``runs/r22_fast.rst``). Run r24, a
-clean ``SIGNOFF_RELEASE=1 make GRADE=fast signoff`` of commit a25ae9d, gave
-SIGNOFF PASS at both fast levels against the release bars on the same
-layouts, but its records step failed on a tie at the fast slice's worst
-VSS drop, fixed in commit 24ef3f9 (``runs/r24_fast_release.rst``). Its
-figures against release 1.1's:
+- r25, ``SIGNOFF_RELEASE=1 make signoff``: ``vaslui_slice`` and ``vaslui``,
+  all 26 steps passed in 140 minutes;
+- r26, ``SIGNOFF_RELEASE=1 make GRADE=fast signoff``: ``vaslui_slice_fast``
+  and ``vaslui_fast``, all 28 steps passed in 142 minutes.
+
+The layouts of r25 are those of release 1.1 (run r21), and those of r26
+are those of the fast grade's development run r22, byte for byte, and
+sign-off's record check found every recorded figure again. The commits
+after cb393dd add the runs' records and these notes, and change no layout
+and no input of sign-off. The fast grade's figures against release 1.1's
+(r26, equal to r22's):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Sign-off (r22)
+     - Sign-off (r26, release bars)
      - Setup, SS
      - Hold, FF
      - Power at peak
      - Static IR drop at peak
      - SLVT share
    * - ``vaslui_slice_fast``
-     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
      - +34.4 ps (1.1: +43.2 at 943 ps)
      - +13.0 ps (1.1: +13.1)
      - 21.85 mW (1.1: 18.86)
      - 0.23% (1.1: 0.20%)
      - 14.44%
    * - ``vaslui_fast``
-     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 32 checks passed
      - +42.4 ps (1.1: +82.0 at 943 ps)
      - +10.9 ps (1.1: +11.0)
      - 182.8 mW (1.1: 157.9)
@@ -59,10 +63,25 @@ Changes from 1.1:
   and the IR maps' choice of the worst pin where a fill cell ties with a
   working cell.
 
-The standard grade under the grade table was run from a clean checkout of
-commit 26419b5 against the release bars (run r23): SIGNOFF PASS at both
-levels, all 26 steps passed, and layouts equal to those of release 1.1,
-byte for byte (``runs/r23_standard.rst``).
+Earlier runs of the same layouts: r22, ``make GRADE=fast signoff`` on the
+development build, signed off both fast levels without the release bars
+(``runs/r22_fast.rst``); r23, a clean release run of the standard grade at
+commit 26419b5, passed all 26 steps (``runs/r23_standard.rst``); r24, a
+clean release run of the fast grade at commit a25ae9d, gave SIGNOFF PASS at
+both fast levels but failed its records step on the IR maps' tie that
+24ef3f9 fixed (``runs/r24_fast_release.rst``).
+
+Limits of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 hold for both grades: typical-only SRAM Liberty under
+power, IR drop and the macros' timing; DRC at the top on 379 of 1,891
+windows, with the markers in 16 stock rules not judged; top mutant survivor
+109; the hand-off models' clock-to-output arcs without on-chip variation;
+and the top's hold ECO, which keeps 1 ps over the 10 ps margin at FF
+(+11.0 ps at 943 ps, +10.9 ps at 833 ps). The fast grade's threshold plan,
+in the specification, was written after the exploratory runs r22-v1 to
+r22-t2 that chose it, though before the committed fast layouts were built.
 
 Release 1.1
 -----------

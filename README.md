@@ -14,25 +14,24 @@ hardened once and placed eight times beside a spine of top logic, `vaslui`,
 with 80 SRAMs in all. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-The design is signed off and released as 1.1 (`doc/releases.rst`), commit
-26b288d, from run r21: a clean `SIGNOFF_RELEASE=1 make signoff` that gave
-SIGNOFF PASS at both levels against the release bars, with all 26 steps
-passed. Release 1.1 adds spare cells to both levels and a scripted ECO
-stage with one metal-only hold ECO at each level to release 1.0 (commit
-e922d69, run r18). Power and IR drop rest on the SRAMs' typical-only
-Liberty and are estimates. The integration notes for the chip team are in
-`doc/integration.rst`.
+The design is signed off and released as 1.2 (`doc/releases.rst`), commit
+cb393dd, in two speed grades: runs r25 (`SIGNOFF_RELEASE=1 make signoff`,
+943 ps) and r26 (`SIGNOFF_RELEASE=1 make GRADE=fast signoff`, 833 ps), each
+from a clean checkout of that commit, gave SIGNOFF PASS at all four levels
+against the release bars, and every step of the project's own checks
+passed (`runs/r25_r26_release.rst`). The 943 ps grade's layouts are those of
+release 1.1 (commit 26b288d, run r21), which added spare cells and a
+scripted ECO stage with one metal-only hold ECO at each level to release
+1.0 (commit e922d69, run r18). The 1.2 GHz grade (`vaslui_slice_fast`,
+`vaslui_fast`, built with `make GRADE=fast`) was first built and signed off
+by run r22, and r26 rebuilt its layouts byte for byte. Power and IR drop
+rest on the SRAMs' typical-only Liberty and are estimates. The integration
+notes for the chip team are in `doc/integration.rst`.
 
-The 1.2 GHz grade (`vaslui_slice_fast`, `vaslui_fast`, built with
-`make GRADE=fast`) is signed off: run r22, `make GRADE=fast signoff` on its
-layouts, gave SIGNOFF PASS at both fast levels and passed every own check,
-and run r24, the same from a clean checkout of a25ae9d against the release
-bars, gave SIGNOFF PASS at both on the same layouts, byte for byte, with all
-steps but the records step passed (`runs/r24_fast_release.rst`). Release 1.2, which needs clean release runs of
-both grades from one commit, is not yet named (see Status). The figures of
-this README come from runs r21 and r22, as each row says (run r23 repeated
-r21's layouts and figures at commit 26419b5); the README's
-other text is that of commit 24ef3f9 and after.
+The figures of this README come from runs r21 and r22, as each row says;
+runs r23 and r25 (943 ps) and r24 and r26 (833 ps) rebuilt the same
+layouts and found the same figures. The README's other text is that of
+commit cb393dd and after.
 
 ## Targets and results
 
@@ -49,7 +48,11 @@ power and IR drop are estimates.
 
 The 833 ps column holds the fast grade's figures against the same targets
 with `clk` at 833 ps, from run r22 (record in `runs/r22_fast.rst`, with the
-grade's timing, IR, BIST and ECO records in `runs/fast/`).
+grade's timing, IR, BIST and ECO records in `runs/fast/`). Run r22 began
+at commit 26419b5 in the development build, on layouts built from the
+flow and change files of commits 48f7090 to 6851e64; the release runs r25 and r26 at commit cb393dd rebuilt both
+grades' layouts byte for byte and sign-off's record check found every
+recorded figure again.
 
 | Target | Specification | Measured, 943 ps | Run | Measured, 833 ps | Run |
 |---|---|---|---|---|---|
@@ -134,14 +137,18 @@ Closed:
   `views/`, and sign-off's rebuilt check finds them equal to the ones each
   build writes. The model check (`tests/handoff`) times each level's
   netlist against its own model, port by port
-- the timing, IR, BIST and ECO records of run r23, equal to r21's but for
-  the run and commit (`runs/timing_record.rst`,
+- the timing, IR, BIST and ECO records of run r25, equal to r21's but for
+  the run and commit, and those of the fast grade from run r26 in
+  `runs/fast/`, equal to r22's but for the run and commit (`runs/timing_record.rst`,
   `runs/ir_record.rst`, `runs/bist_record.rst`, `runs/eco_record.rst`,
   `make records`, `make eco-record`)
-- release 1.0 (commit e922d69, run r18) and release 1.1 (commit 26b288d,
+- release 1.0 (commit e922d69, run r18), release 1.1 (commit 26b288d,
   run r21: SIGNOFF PASS at both levels against the release bars from a
   clean checkout, all 26 steps of `make signoff` passed in 117 minutes,
-  `runs/r21_release.rst`; `doc/releases.rst`)
+  `runs/r21_release.rst`) and release 1.2 (commit cb393dd, runs r25 and
+  r26: SIGNOFF PASS at all four levels of both grades against the release
+  bars from clean checkouts, all 26 and 28 steps passed,
+  `runs/r25_r26_release.rst`); `doc/releases.rst`
 - spare cells at both levels, placed by query after global placement as
   the specification's Floorplan section plans them (40 groups in the slice,
   45 in the top; `doc/images/vaslui_slice_spares.png`,
@@ -176,14 +183,6 @@ Closed:
   side
 
 Open (`signoff/pending` is empty):
-
-- release 1.2 is not named. It needs clean release runs of both grades
-  from one commit (`SIGNOFF_RELEASE=1 make signoff` and `SIGNOFF_RELEASE=1
-  make GRADE=fast signoff`) with every step passed. The standard grade's
-  run r23 (26419b5) passed every step; the fast grade's run r24 (a25ae9d)
-  gave SIGNOFF PASS at both levels but its records step failed on a tie at
-  the fast slice's worst VSS drop, which commit 24ef3f9 fixes. Both runs are
-  to be repeated at one commit that holds the fix
 
 - top mutant survivor 109 stays: it moves `in_ready` by a cycle, a timing
   that the specification does not fix (`runs/r06_mutants.rst`). Survivor 10
