@@ -192,9 +192,10 @@ Open (`signoff/pending` is empty):
 
 Weaknesses that no check fails:
 
-- CI took 18 minutes at commit 199d87c with the fast levels' lock and
-  design checks, and 21 minutes at 26419b5 on a busier machine, around the
-  20 minutes it is meant to keep
+- CI (`.ci/run` in a fresh clone with an empty `HOME`, 13 steps with the
+  fast levels' lock and design checks) took 16 minutes at cb393dd and at
+  b248ccf, run side by side, 18 minutes at 199d87c and 21 minutes at
+  26419b5 on a busier machine, around the 20 minutes it is meant to keep
 - the fast top's hold ECO buffered the endpoints under 11 ps, 1 ps over the
   margin, as the standard top's does; the fast top ends at +10.9 ps at FF
 
