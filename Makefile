@@ -90,6 +90,8 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+include eco/codes.mk
+
 # layout stage environment
 slice_env = LEVEL=vaslui_slice BUILD_DIR=$(SLICE) VT_LIST="$(VT_LIST)" THREADS=$(THREADS) \
   MACROS="$(MACROS)" BLOCK_VIEWS="" SDC=$(SLICE_SDC)
@@ -404,6 +406,167 @@ top-eco-file: $(TOP)/base.odb
 	python3 eco/hold_fix.py --level vaslui --timing build/signoff_base/$(TOP_NAME)/timing --def $(TOP)/base.def \
 	  --spares $(TOP)/reports/base_spares.tsv --allowance 1 --out $(TOP_ECO)
 
+# release 1.3, the reserved output codes: an ECO on the released layouts of
+# the grade. The patch in eco/ is applied to a copy of the sources (eco/codes.mk);
+# the slice's change file wires spare gates into the released final layout,
+# and the top keeps its released database and takes the changed slice.
+CODES := build/$(GRADE_DIR)codes
+CODES_SLICE := $(CODES)/vaslui_slice
+CODES_TOP := $(CODES)/vaslui
+CODES_SLICE_NAME := vaslui_slice$(GRADE_SUFFIX)_codes
+CODES_TOP_NAME := vaslui$(GRADE_SUFFIX)_codes
+CODES_ECO := eco/codes/$(GRADE_DIR)vaslui_slice.eco
+CODES_SLICE_FILES = $(call json_files,designs/vaslui_slice_codes.json)
+codes_slice_env = $(slice_env) BUILD_DIR=$(CODES_SLICE)
+codes_slice_corner_env = $(codes_slice_env) CORNER=$(1)
+codes_top_corner_env = $(top_env) BUILD_DIR=$(CODES_TOP) CORNER=$(1) \
+  BLOCK_VIEWS="$(CODES_SLICE)/views/vaslui_slice.lef $(CODES_SLICE)/views/vaslui_slice_$(call lower,$(1)).lib"
+.PHONY: codes-slice-synth codes-eco-file codes-slice codes-slice-gds codes-slice-views codes-slice-handoff \
+        codes-top codes-top-gds codes-top-handoff codes-handoff codes-layout
+
+# synthesis of the patched sources, which the equivalence check compares with
+# the changed layout
+$(eval $(call stamp,$(CODES_SLICE)/stamps/synth,$(CODES_SRC_STAMP) $(SLICE_SDC) constraints/grades.tcl tools/synth.tcl tools/tools.mk,$(VT_LIST) $(MACROS) $(SDC_MODE) $(DONT_USE) $(GRADE) $(GRADE_PERIOD_PS)))
+$(CODES_SLICE)/synth.v: $(CODES_SLICE)/stamps/synth
+	@test -n "$(CODES_SLICE_FILES)" || { echo "designs/vaslui_slice_codes.json names no RTL files"; exit 1; }
+	mkdir -p $(CODES_SLICE)/synth
+	printf '%s\n' $(CODES_SLICE_FILES) > $(CODES_SLICE)/synth/files.f
+	$(call synthesize,vaslui_slice,$(CODES_SLICE)/synth,$(SLICE_SDC),$(CODES_SLICE)/synth/files.f,$(MACROS))
+	cp $(CODES_SLICE)/synth/vaslui_slice.v $@
+	$(call cell_report,$(CODES_SLICE)/synth,26000,$(CODES_SLICE)/cells.txt)
+codes-slice-synth: $(CODES_SLICE)/synth.v
+
+# the change file, written from the released layout and committed, so that
+# the ECO rebuilds from the committed change
+codes-eco-file: $(SLICE)/final.odb
+	mkdir -p $(dir $(CODES_ECO))
+	python3 eco/codes_fix.py --level vaslui_slice --netlist $(SLICE)/final.v --def $(SLICE)/final.def --out $(CODES_ECO)
+
+# the ECO on the released slice
+$(eval $(call stamp,$(CODES_SLICE)/stamps/final,$(SLICE)/final.odb $(CODES_ECO) flow/eco.tcl $(SLICE_SDC) constraints/grades.tcl $(SLICE_ROUTE_FLOW),$(VT_LIST) $(SDC_MODE) $(ROUTE_THREADS) $(GRADE) $(GRADE_PERIOD_PS)))
+$(CODES_SLICE)/final.odb: $(CODES_SLICE)/stamps/final
+	mkdir -p $(CODES_SLICE)/logs
+	$(codes_slice_env) THREADS=$(ROUTE_THREADS) ECO_START=$(SLICE)/final.odb ECO_FILE=$(CODES_ECO) \
+	  $(call layout,flow/eco.tcl,$(CODES_SLICE)/logs/eco.log)
+	grep -E '^change file:|router violations' $(CODES_SLICE)/logs/eco.log
+	for corner in SS TT FF; do \
+	  $(codes_slice_env) STAGE=final CORNER=$$corner $(call layout,flow/timing.tcl,$(CODES_SLICE)/logs/final_timing_$$corner.log); \
+	done; grep -H . $(CODES_SLICE)/reports/final_{ss,tt,ff}_summary.txt
+$(CODES_SLICE)/final.def: $(CODES_SLICE)/final.odb
+codes-slice: $(CODES_SLICE)/final.odb
+
+$(CODES_SLICE)/final.gds: $(CODES_SLICE)/final.def flow/gds.py tools/tools.mk
+	$(call stream,$(CODES_SLICE)/final.def,$(SLICE_LEFS),$(SLICE_CELL_GDS),$(subst $(space),|,$(MACROS)),$@,$(CODES_SLICE)/logs/gds.log)
+	tail -1 $(CODES_SLICE)/logs/gds.log
+codes-slice-gds: $(CODES_SLICE)/final.gds
+
+# views of the changed slice for the top, one corner a session
+CODES_SLICE_VIEWS := $(CODES_SLICE)/views/vaslui_slice.lef $(CODES_SLICE)/views/vaslui_slice_ss.lib \
+  $(CODES_SLICE)/views/vaslui_slice_tt.lib $(CODES_SLICE)/views/vaslui_slice_ff.lib
+$(eval $(call stamp,$(CODES_SLICE)/stamps/views,$(CODES_SLICE)/final.odb $(CODES_SLICE)/final.gds $(SLICE_SDC) constraints/grades.tcl flow/views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) SS FF TT func $(GRADE) $(GRADE_PERIOD_PS)))
+$(CODES_SLICE)/views/vaslui_slice.lef: $(CODES_SLICE)/stamps/views
+	mkdir -p $(CODES_SLICE)/views
+	for corner in SS FF TT; do \
+	  $(codes_slice_env) SDC_MODE=func CORNER=$$corner $(call layout,flow/views.tcl,$(CODES_SLICE)/logs/views_$$corner.log); \
+	done
+	cp $(CODES_SLICE)/final.gds $(CODES_SLICE)/views/vaslui_slice.gds
+$(filter-out %.lef,$(CODES_SLICE_VIEWS)): $(CODES_SLICE)/views/vaslui_slice.lef
+codes-slice-views: $(CODES_SLICE)/views/vaslui_slice.lef
+
+$(eval $(call stamp,$(CODES_SLICE)/stamps/handoff,$(CODES_SLICE)/final.odb $(CODES_SLICE)/final.gds $(SLICE_SDC) constraints/grades.tcl flow/handoff.tcl $(FLOW_COMMON) $(SLICE_SETTINGS),$(VT_LIST) $(HANDOFF_MODES) $(HANDOFF_CORNERS) $(GRADE) $(GRADE_PERIOD_PS)))
+$(CODES_SLICE)/handoff/vaslui_slice.v: $(CODES_SLICE)/stamps/handoff
+	rm -rf $(CODES_SLICE)/handoff $(CODES_SLICE)/handoff_work
+	mkdir -p $(CODES_SLICE)/handoff $(CODES_SLICE)/logs
+	$(call handoff_sessions,codes_slice_corner_env,$(CODES_SLICE))
+	cp $(CODES_SLICE)/final.gds $(CODES_SLICE)/handoff/vaslui_slice.gds
+	rm -rf $(CODES_SLICE)/handoff_work
+codes-slice-handoff: $(CODES_SLICE)/handoff/vaslui_slice.v
+	python3 flow/manifest.py $(CODES_SLICE)/handoff --run $(RUN)
+
+# the top: the released database, copied unchanged, with the changed slice's
+# layout merged into its GDS
+CODES_TOP_FILES := final.odb final.def final.v final.spef
+$(addprefix $(CODES_TOP)/,$(CODES_TOP_FILES)): $(CODES_TOP)/%: $(TOP)/%
+	mkdir -p $(CODES_TOP)/logs
+	cp $< $@
+codes-top: $(addprefix $(CODES_TOP)/,$(CODES_TOP_FILES))
+
+$(CODES_TOP)/gds/vaslui_slice.lef: $(CODES_SLICE)/views/vaslui_slice.lef
+	mkdir -p $(@D)
+	sed 's/^  FOREIGN vaslui_slice 0 0 ;/  ORIGIN 0 0 ;\n&/' $< > $@
+	grep -q '^  ORIGIN 0 0 ;' $@
+CODES_TOP_GDS = $(CODES_SLICE)/views/vaslui_slice.gds $(SLICE_CELL_GDS)
+$(CODES_TOP)/final.gds: $(CODES_TOP)/final.def $(CODES_TOP)/gds/vaslui_slice.lef $(CODES_SLICE)/views/vaslui_slice.lef flow/gds.py tools/tools.mk
+	$(call stream,$(CODES_TOP)/final.def,$(SLICE_LEFS) $(abspath $(CODES_TOP)/gds/vaslui_slice.lef),$(CODES_TOP_GDS),$(subst $(space),|,$(MACROS)),$@,$(CODES_TOP)/logs/gds.log)
+	tail -1 $(CODES_TOP)/logs/gds.log
+codes-top-gds: $(CODES_TOP)/final.gds
+
+$(eval $(call stamp,$(CODES_TOP)/stamps/handoff,$(CODES_TOP)/final.odb $(CODES_TOP)/final.gds $(TOP_SDC) constraints/grades.tcl flow/handoff.tcl flow/corners.tcl flow/corners_top.tcl $(CODES_SLICE_VIEWS) $(FLOW_COMMON) $(TOP_SETTINGS),$(VT_LIST) $(HANDOFF_MODES) $(HANDOFF_CORNERS) $(GRADE) $(GRADE_PERIOD_PS)))
+$(CODES_TOP)/handoff/vaslui.v: $(CODES_TOP)/stamps/handoff
+	rm -rf $(CODES_TOP)/handoff $(CODES_TOP)/handoff_work
+	mkdir -p $(CODES_TOP)/handoff $(CODES_TOP)/logs
+	$(call handoff_sessions,codes_top_corner_env,$(CODES_TOP))
+	cp $(CODES_TOP)/final.gds $(CODES_TOP)/handoff/vaslui.gds
+	rm -rf $(CODES_TOP)/handoff_work
+codes-top-handoff: $(CODES_TOP)/handoff/vaslui.v
+	python3 flow/manifest.py $(CODES_TOP)/handoff --run $(RUN)
+
+# the clamp's paths, out_pix to the registers of u_quad_out, before and after
+# the ECO, func mode at SS and FF
+CODES_CLAMP := $(foreach stage,base final,$(foreach corner,ss ff,$(CODES_SLICE)/reports/clamp_$(stage)_$(corner).tsv))
+$(CODES_CLAMP) &: $(CODES_SLICE)/final.odb $(SLICE)/final.odb flow/report_clamp.tcl
+	mkdir -p $(CODES_SLICE)/reports
+	$(codes_slice_env) SDC_MODE=func CORNER=SS CLAMP_ODB=$(SLICE)/final.odb CLAMP_OUT=$(CODES_SLICE)/reports/clamp_base_ss.tsv \
+	  $(call layout,flow/report_clamp.tcl,$(CODES_SLICE)/logs/clamp_base_ss.log)
+	$(codes_slice_env) SDC_MODE=func CORNER=FF CLAMP_ODB=$(SLICE)/final.odb CLAMP_OUT=$(CODES_SLICE)/reports/clamp_base_ff.tsv \
+	  $(call layout,flow/report_clamp.tcl,$(CODES_SLICE)/logs/clamp_base_ff.log)
+	$(codes_slice_env) SDC_MODE=func CORNER=SS CLAMP_ODB=$(CODES_SLICE)/final.odb CLAMP_OUT=$(CODES_SLICE)/reports/clamp_final_ss.tsv \
+	  $(call layout,flow/report_clamp.tcl,$(CODES_SLICE)/logs/clamp_final_ss.log)
+	$(codes_slice_env) SDC_MODE=func CORNER=FF CLAMP_ODB=$(CODES_SLICE)/final.odb CLAMP_OUT=$(CODES_SLICE)/reports/clamp_final_ff.tsv \
+	  $(call layout,flow/report_clamp.tcl,$(CODES_SLICE)/logs/clamp_final_ff.log)
+.PHONY: codes-clamp
+codes-clamp: $(CODES_CLAMP)
+
+# the released levels of the grade, rebuilt here, against release 1.2's
+# digests
+.PHONY: release-match release-match-bad-input
+release-match:
+	tests/release/base_match.sh
+release-match-bad-input:
+	tests/release/bad_input.sh
+
+# each ECO level's netlist against its own func model at SS
+.PHONY: codes-handoff-check
+codes-handoff-check:
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" MODEL_LEVEL=vaslui_slice MODEL_HANDOFF=$(CODES_SLICE)/handoff \
+	  MODEL_BUILD=$(CODES)/model_check/vaslui_slice tests/handoff/model_check.sh
+	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" MODEL_LEVEL=vaslui MODEL_HANDOFF=$(CODES_TOP)/handoff \
+	  MODEL_BUILD=$(CODES)/model_check/vaslui MODEL_SLICE_VIEWS=$(CODES_SLICE)/views tests/handoff/model_check.sh
+
+# the changed slice's committed abstracts, which its sign-off's rebuilt check
+# compares with the hand-off just built
+CODES_VIEWS_DIR := views/$(GRADE_DIR)codes
+.PHONY: codes-handoff-commit
+codes-handoff-commit:
+	mkdir -p $(CODES_VIEWS_DIR)
+	for file in vaslui_slice.lef $(foreach mode,func shift,$(foreach corner,ss tt ff,vaslui_slice_$(mode)_$(corner).lib)); do \
+	  cp $(CODES_SLICE)/handoff/$$file $(CODES_VIEWS_DIR)/$$file || exit 1; \
+	done
+	git status --short $(CODES_VIEWS_DIR)
+
+# the changed slice's abstract keeps the released outline, pins and pin order
+.PHONY: codes-lef-match
+codes-lef-match:
+	python3 tests/views/lef_match.py --reference-dir $(SLICE)/handoff $(CODES_SLICE)/handoff/vaslui_slice.lef
+
+# slice latency on the patched RTL and bench
+.PHONY: codes-latency
+codes-latency:
+	LATENCY_DESIGN=designs/vaslui_slice_codes$(GRADE_SUFFIX).json LATENCY_OUT=$(CODES)/latency tests/latency/run.sh
+
+codes-layout: $(CODES_SLICE)/synth.v $(CODES_SLICE)/final.gds $(CODES_SLICE)/views/vaslui_slice.lef $(CODES_TOP)/final.gds
+codes-handoff: codes-slice-handoff codes-top-handoff
+
 # top timing at sign-off, every mode at the slow and fast corners
 top-signoff-timing: $(TOP)/final.def $(TOP)/final.gds
 	signoff run $(TOP_CONFIG) --only slack,electrical,clocks -j $(THREADS) --out $(TOP)/so_slack
@@ -484,6 +647,14 @@ $(IMAGE_DIR)/vaslui_slice_thresholds.png: $(SLICE)/final.def flow/threshold_imag
 images: $(IMAGE_DIR)/vaslui_slice_placed.png $(IMAGE_DIR)/vaslui_placed.png $(IMAGE_DIR)/vaslui_spine_placed.png $(IMAGE_DIR)/vaslui_routed.png \
   $(IMAGE_DIR)/vaslui_slice_spares.png $(IMAGE_DIR)/vaslui_spares.png $(IMAGE_DIR)/vaslui_slice_thresholds.png
 
+# the changed slice with the spares of the clamp and of the hold fix marked
+$(IMAGE_DIR)/vaslui_slice_codes_spares.png: $(CODES_SLICE)/final.def $(SLICE_ECO) $(CODES_ECO) flow/codes_image.py flow/spine_image.py
+	mkdir -p $(IMAGE_DIR)
+	cd flow && python3 codes_image.py --def ../$(CODES_SLICE)/final.def $(foreach lef,$(IMAGE_LEFS),--lef $(lef)) \
+	  --hold ../$(SLICE_ECO) --codes ../$(CODES_ECO) --scale 4 --out ../$@
+.PHONY: codes-images
+codes-images: $(IMAGE_DIR)/vaslui_slice_codes_spares.png
+
 # static IR drop maps of each level at peak, from its sign-off run, with the
 # die that sign-off measured
 IR_SLICE_DIR ?= build/signoff/$(SLICE_NAME)
@@ -537,11 +708,12 @@ netlist-scan: $(NETLIST_SLICE) $(NETLIST_TOP)
 netlist-bist: $(NETLIST_SLICE) $(NETLIST_TOP)
 	$(netlist_env) tests/netlist/bist_tap.sh
 
-# all three, each run even when one before it fails
+# all three, each run even when one before it fails; NETLIST_WORK puts their
+# folders elsewhere, as for the ECO levels
 netlist-checks: $(NETLIST_SLICE) $(NETLIST_TOP)
 	status=0; \
 	for check in reset_x scan_shift bist_tap; do \
-	  $(netlist_env) tests/netlist/$$check.sh || status=1; \
+	  $(netlist_env) $(if $(NETLIST_WORK),WORK=$(NETLIST_WORK)/$$check) tests/netlist/$$check.sh || status=1; \
 	done; \
 	exit $$status
 
@@ -575,6 +747,7 @@ RECORD_BUILD ?= build
 RECORD_WORK := build/$(GRADE_DIR)records
 # findings on earlier runs, kept by hand and appended to the grade's IR record
 RECORD_IR_FINDINGS := $(wildcard runs/$(GRADE_DIR)ir_findings.rst)
+RECORD_CLOCK_FINDINGS := $(wildcard runs/$(GRADE_DIR)clock_findings.rst)
 record_args = --run $(RUN) --commit $(RECORD_COMMIT) --grade $(GRADE) --build $(RECORD_BUILD) --slice $(RECORD_SLICE_DIR) --top $(RECORD_TOP_DIR) \
   --flat $(RECORD_FLAT_DIR) --netlist $(RECORD_NETLIST_DIR) --netlist-log $(RECORD_NETLIST_LOG)
 .PHONY: records records-bad-inputs
@@ -585,7 +758,8 @@ records:
 	done
 	mkdir -p $(RECORD_WORK)
 	$(MAKE) --no-print-directory ir-maps IR_SLICE_DIR=$(RECORD_SLICE_DIR) IR_TOP_DIR=$(RECORD_TOP_DIR) > $(RECORD_WORK)/ir_maps.log
-	python3 scripts/record_tables.py $(record_args) --ir-log $(RECORD_WORK)/ir_maps.log $(if $(RECORD_IR_FINDINGS),--ir-findings $(RECORD_IR_FINDINGS)) --out $(RECORD_OUT)
+	python3 scripts/record_tables.py $(record_args) --ir-log $(RECORD_WORK)/ir_maps.log $(if $(RECORD_IR_FINDINGS),--ir-findings $(RECORD_IR_FINDINGS)) \
+	  $(if $(RECORD_CLOCK_FINDINGS),--clock-findings $(RECORD_CLOCK_FINDINGS)) --out $(RECORD_OUT)
 records-bad-inputs:
 	RUN=$(RUN) RECORD_COMMIT=$(RECORD_COMMIT) RECORD_BUILD=$(RECORD_BUILD) RECORD_SLICE_DIR=$(RECORD_SLICE_DIR) RECORD_TOP_DIR=$(RECORD_TOP_DIR) \
 	  RECORD_FLAT_DIR=$(RECORD_FLAT_DIR) RECORD_NETLIST_DIR=$(RECORD_NETLIST_DIR) RECORD_NETLIST_LOG=$(RECORD_NETLIST_LOG) \
@@ -602,6 +776,20 @@ eco-record:
 	  --out $(RECORD_OUT)/eco_record.rst
 eco-record-bad-inputs:
 	ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_FINAL_DIR=$(ECO_FINAL_DIR) tests/records/eco_bad_inputs.sh
+
+# the record of the reserved-codes ECO of the grade, from the sign-off folders
+# of the released and the ECO levels of one run
+CODES_BASE_RUN := $(if $(GRADE_DIR),r26,r25)
+.PHONY: codes-record codes-record-bad-inputs
+codes-record: $(CODES_CLAMP) $(IMAGE_DIR)/vaslui_slice_codes_spares.png
+	@test "$(RUN)" != unnamed || { echo "codes-record: name the run, as in make codes-record RUN=r27"; exit 1; }
+	python3 scripts/codes_record.py --run $(RUN) --commit $(RECORD_COMMIT) --grade $(GRADE) --base-run $(CODES_BASE_RUN) \
+	  --change $(CODES_ECO) --eco-log $(CODES_SLICE)/logs/eco.log --clamp $(CODES_SLICE)/reports \
+	  --slice-before build/signoff/$(SLICE_NAME) --slice-after build/signoff/$(CODES_SLICE_NAME) \
+	  --top-before build/signoff/$(TOP_NAME) --top-after build/signoff/$(CODES_TOP_NAME) \
+	  --image $(IMAGE_DIR)/vaslui_slice_codes_spares.png --out $(RECORD_OUT)/codes_record.rst
+codes-record-bad-inputs: $(CODES_CLAMP) $(IMAGE_DIR)/vaslui_slice_codes_spares.png
+	tests/records/codes_bad_inputs.sh
 
 # the top's surviving mutants: port traces of every bench run, RTL against the
 # mutant; exit 1 where a port differs

@@ -40,6 +40,15 @@ step grade_descriptions python3 scripts/grades.py --check
 step grade_descriptions_bad_inputs tests/grades/bad_inputs.sh
 step lef_match_bad_inputs tests/views/bad_inputs.sh
 
+# release 1.3: the patch applied to a copy of the sources first, then the
+# lock, design and testbench checks of its four levels
+step codes_src make codes-src
+step codes_src_bad_inputs tests/codes/src_bad_inputs.sh
+step slice_codes_function signoff_step slice_codes_function signoff/vaslui_slice_codes.toml --only lock,design,bench --out "$ci/so_slice_codes_function"
+step top_codes_function signoff_step top_codes_function signoff/vaslui_codes.toml --only lock,design,bench --out "$ci/so_top_codes_function"
+step slice_fast_codes_function signoff_step slice_fast_codes_function signoff/vaslui_slice_fast_codes.toml --only lock,design,bench --out "$ci/so_slice_fast_codes_function"
+step top_fast_codes_function signoff_step top_fast_codes_function signoff/vaslui_fast_codes.toml --only lock,design,bench --out "$ci/so_top_fast_codes_function"
+
 step slice_flow make ci-flow
 step slice_early signoff_step slice_early "$slice_config" --early "build/${grade_dir}vaslui_slice/place.def" --out "$ci/so_slice_early"
 step top_flow make top-place

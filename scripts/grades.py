@@ -2,8 +2,9 @@
 """Design descriptions of every speed grade, from the one source of the period.
 
 constraints/grades.tcl gives the clock period of each grade. The standard
-grade's descriptions, designs/vaslui_slice.json and designs/vaslui.json, are
-kept by hand except for the period of clk, which this script writes; each
+grade's descriptions, designs/vaslui_slice.json and designs/vaslui.json and
+those of the reserved-codes ECO (designs/vaslui_slice_codes.json and
+designs/vaslui_codes.json), are kept by hand except for the period of clk, which this script writes; each
 other grade's descriptions (designs/LEVEL_GRADE.json) are generated from them,
 equal but for that grade's period of clk. With --check nothing is written, and the exit
 status is 1 where a description differs from what would be written.
@@ -15,7 +16,7 @@ import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-LEVELS = ("vaslui_slice", "vaslui")
+LEVELS = ("vaslui_slice", "vaslui", "vaslui_slice_codes", "vaslui_codes")
 
 
 def grade_periods(path):

@@ -309,6 +309,9 @@ def timing_record(args, commit, compared, reports):
     out.append(heading("Flat timing", "-"))
     out.append("The top is timed again with the netlists and parasitics of its slices in place of their models.\n")
     out.append(flat_timing(args.flat))
+    # findings on the clock trees of earlier runs, kept by hand beside the records
+    if args.clock_findings:
+        out.append(need(Path(args.clock_findings)).read_text())
     out.append(heading("Worst paths", "-"))
     for report, folder in zip(reports, (args.slice, args.top)):
         out.append(worst_paths(report, folder))
@@ -545,6 +548,8 @@ def main():
     parser.add_argument("--ir-log", required=True, help="output of make ir-maps")
     parser.add_argument("--bumps", default="floorplan/bumps.csv")
     parser.add_argument("--ir-findings", default=None, help="hand-kept findings appended to the IR record")
+    parser.add_argument("--clock-findings", default=None,
+                        help="hand-kept findings on the clock trees, after the timing record's flat timing")
     parser.add_argument("--build", default="build", help="the run's build folder, which holds the other folders")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # make signoff: both levels to GDS and views, sign-off at each level, then the
-# project's own checks on the signed-off layouts. Every step runs even when
+# project's own checks on the signed-off layouts, and then the same for the
+# levels of the reserved-codes ECO on them. Every step runs even when
 # one before it fails, and the script fails unless all pass. GRADE=fast runs
 # the same steps on the fast grade's levels.
 set -uo pipefail
@@ -121,6 +122,48 @@ step ir_maps make ir-maps
 step bist_odd make bist-odd
 step bist_odd_bad_inputs make bist-odd-bad-inputs
 
+# release 1.3, the reserved-codes ECO: the released levels must be release
+# 1.2's byte for byte, and the ECO levels are built on them
+step release_match make release-match
+step release_match_bad_input make release-match-bad-input
+codes=build/${grade_dir}codes
+codes_slice_name=vaslui_slice${grade_suffix}_codes
+codes_top_name=vaslui${grade_suffix}_codes
+codes_handoff_views() {
+  local level=$1
+  echo "$codes/$level/handoff/$level.lef"
+  local mode corner
+  for mode in func shift; do
+    for corner in ss tt ff; do
+      echo "$codes/$level/handoff/${level}_${mode}_$corner.lib"
+    done
+  done
+}
+codes_slice_layout=($codes/vaslui_slice/synth.v $slice/final.def $codes/vaslui_slice/final.def $codes/vaslui_slice/final.gds
+  $(codes_handoff_views vaslui_slice))
+codes_top_layout=($top/synth.v $top/final.def $codes/vaslui/final.def $codes/vaslui/final.gds
+  $codes/vaslui_slice/views/vaslui_slice.lef $codes/vaslui_slice/views/vaslui_slice_ss.lib
+  $codes/vaslui_slice/views/vaslui_slice_tt.lib $codes/vaslui_slice/views/vaslui_slice_ff.lib $(codes_handoff_views vaslui))
+step codes_layout make codes-src codes-layout
+step codes_slice_handoff make codes-slice-handoff
+step codes_slice_signoff signoff_level "$codes_slice_name" "${codes_slice_layout[@]}"
+step codes_top_handoff make codes-top-handoff
+step codes_top_signoff signoff_level "$codes_top_name" "${codes_top_layout[@]}"
+step codes_handoff_check make codes-handoff-check
+step codes_lef_match make codes-lef-match
+step codes_src_bad_inputs make codes-src-bad-inputs
+step codes_unpatched make codes-unpatched
+step codes_unpatched_bad_input make codes-unpatched-bad-input
+step codes_mutant_proofs make codes-mutant-proofs
+step codes_mutant_proofs_bad_input make codes-mutant-proofs-bad-input
+step codes_flat_timing make flat-timing FLAT_BUILD=$codes/flat \
+  SLICE_SIGNOFF_DIR=build/signoff/$codes_slice_name TOP_SIGNOFF_DIR=build/signoff/$codes_top_name
+codes_netlists=(NETLIST_SLICE=build/signoff/$codes_slice_name/layout/final.v NETLIST_TOP=build/signoff/$codes_top_name/layout/final.v)
+step codes_netlist_checks make netlist-checks "${codes_netlists[@]}" NETLIST_WORK=$codes/netlist
+step codes_latency make codes-latency
+step codes_metrics make metrics METRICS_SLICE=$codes/vaslui_slice/final.odb METRICS_TOP=$codes/vaslui/final.odb \
+  METRICS_OUT=$codes/metrics
+
 # timing, IR and BIST records of this run, named by SIGNOFF_RUN
 run_name=${SIGNOFF_RUN:-local}
 commit=$(git rev-parse --short HEAD)
@@ -128,5 +171,7 @@ step records make records RUN="$run_name" RECORD_COMMIT="$commit"
 step records_bad_inputs make records-bad-inputs RUN="$run_name" RECORD_COMMIT="$commit"
 step eco_record make eco-record RUN="$run_name" RECORD_COMMIT="$commit"
 step eco_record_bad_inputs make eco-record-bad-inputs
+step codes_record make codes-record RUN="$run_name" RECORD_COMMIT="$commit"
+step codes_record_bad_inputs make codes-record-bad-inputs
 
 steps_verdict

@@ -13,7 +13,7 @@ export THREADS=${THREADS:-4}
 export CORNER=SS SDC_MODE=func LEVEL=$level
 export VT_LIST="${VT_LIST:-RVT LVT}" DONT_USE="${DONT_USE:-*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}"
 if [ "$level" = vaslui ]; then
-  slice_views=build/${grade_dir}vaslui_slice/views
+  slice_views=${MODEL_SLICE_VIEWS:-build/${grade_dir}vaslui_slice/views}
   export MACROS="" BLOCK_VIEWS="$slice_views/vaslui_slice.lef $slice_views/vaslui_slice_ss.lib"
   source_sdc=constraints/vaslui.sdc
 else

@@ -5,14 +5,18 @@ cd "$(dirname "$0")/../.."
 source scripts/grade.sh || exit 1
 
 bound="${LATENCY_BOUND:-36}"
-out=build/${grade_dir}bench/latency
+out=${LATENCY_OUT:-build/${grade_dir}bench/latency}
 mkdir -p "$out"
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('designs/vaslui_slice$grade_suffix.json'))['files']))")
+# the RTL and the bench of the design description, which LATENCY_DESIGN may
+# name, as for the reserved-codes ECO
+design=${LATENCY_DESIGN:-designs/vaslui_slice$grade_suffix.json}
+files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))") || exit 1
+bench=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))") || exit 1
 cells=$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
 verilator --binary --timing -Wno-fatal -j 4 --top latency_harness \
-  $files tb/models/*.v $cells tb/vaslui_slice_tb.sv tests/latency/latency_harness.sv \
+  $files tb/models/*.v $cells $bench tests/latency/latency_harness.sv \
   -Mdir "$out/obj" -o harness > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "latency: build failed"; exit 1; }
 
 worst=-1
