@@ -360,8 +360,8 @@ handoff-check:
 	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" MODEL_LEVEL=vaslui tests/handoff/model_check.sh
 handoff-bad-inputs:
 	PNR_TOOL=$(PNR_TOOL) VT_LIST="$(VT_LIST)" tests/handoff/bad_inputs.sh
-handoff: slice-handoff top-handoff
-	$(MAKE) handoff-check
+handoff: slice-handoff top-handoff codes-slice-handoff codes-top-handoff
+	$(MAKE) handoff-check codes-handoff-check
 
 # the committed abstracts, which sign-off's rebuilt check compares with the
 # hand-off just built; another grade's go to views/GRADE
@@ -527,11 +527,12 @@ $(CODES_CLAMP) &: $(CODES_SLICE)/final.odb $(SLICE)/final.odb flow/report_clamp.
 .PHONY: codes-clamp
 codes-clamp: $(CODES_CLAMP)
 
-# the released levels of the grade, rebuilt here, against release 1.2's
-# digests
+# the released levels of the grade, rebuilt here, and the ECO top's copy of
+# the released top, against release 1.2's digests
 .PHONY: release-match release-match-bad-input
 release-match:
 	tests/release/base_match.sh
+	tests/release/top_match.sh
 release-match-bad-input:
 	tests/release/bad_input.sh
 
@@ -785,6 +786,7 @@ codes-record: $(CODES_CLAMP) $(IMAGE_DIR)/vaslui_slice_codes_spares.png
 	@test "$(RUN)" != unnamed || { echo "codes-record: name the run, as in make codes-record RUN=r27"; exit 1; }
 	python3 scripts/codes_record.py --run $(RUN) --commit $(RECORD_COMMIT) --grade $(GRADE) --base-run $(CODES_BASE_RUN) \
 	  --change $(CODES_ECO) --eco-log $(CODES_SLICE)/logs/eco.log --clamp $(CODES_SLICE)/reports \
+	  --changes $(CODES_SLICE)/reports/eco_changes.tsv --def-before $(SLICE)/final.def --def-after $(CODES_SLICE)/final.def \
 	  --slice-before build/signoff/$(SLICE_NAME) --slice-after build/signoff/$(CODES_SLICE_NAME) \
 	  --top-before build/signoff/$(TOP_NAME) --top-after build/signoff/$(CODES_TOP_NAME) \
 	  --image $(IMAGE_DIR)/vaslui_slice_codes_spares.png --out $(RECORD_OUT)/codes_record.rst

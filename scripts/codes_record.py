@@ -102,6 +102,54 @@ def clamp_rows(folder):
     return out, worst
 
 
+def routes(def_file, names):
+    # routed length and layers of each named net, from the DEF's NETS section
+    text = need(def_file).read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    start = text.find("\nNETS ")
+    end = text.find("END NETS", start)
+    if not units or start < 0 or end < 0:
+        raise RecordError(f"{def_file}: no units or no NETS section")
+    scale = float(units.group(1))
+    found = {}
+    for block in re.split(r"\n\s+- ", text[start:end])[1:]:
+        name = block.split(None, 1)[0].replace("\\", "")
+        if name not in names:
+            continue
+        length = 0.0
+        layers = set()
+        for layer, x0, y0, x1, y1 in re.findall(r"(?:ROUTED|NEW)\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)", block):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            length += (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / scale
+            layers.add(layer)
+        found[name] = (length, sorted(layers))
+    return found
+
+
+def route_rows(changes, before_def, after_def):
+    # every net that the change touched, from the stage's pin-by-pin report
+    names = set()
+    with open(need(changes), newline="") as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            for key in ("old_net", "new_net"):
+                if row[key] != "-":
+                    names.add(row[key].replace("\\", ""))
+    if not names:
+        raise RecordError(f"{changes}: no net")
+    before = routes(before_def, names)
+    after = routes(after_def, names)
+    missing = sorted(name for name in names if name not in after)
+    if missing:
+        raise RecordError(f"{after_def}: no net {' '.join(missing[:5])}")
+    rows = []
+    for name in sorted(names):
+        old = f"{before[name][0]:.1f}" if name in before else "new"
+        length, layers = after[name]
+        rows.append([f"``{name}``", old, f"{length:.1f}", ", ".join(layers) or "-"])
+    return rows
+
+
 def level_rows(before, after):
     rows = []
     for mode in MODES:
@@ -139,6 +187,9 @@ def main():
     parser.add_argument("--change", required=True)
     parser.add_argument("--eco-log", required=True)
     parser.add_argument("--clamp", required=True, help="folder of the clamp path reports")
+    parser.add_argument("--changes", required=True, help="the stage's pin-by-pin change report")
+    parser.add_argument("--def-before", required=True, help="the released slice's DEF")
+    parser.add_argument("--def-after", required=True, help="the changed slice's DEF")
     parser.add_argument("--slice-before", required=True)
     parser.add_argument("--slice-after", required=True)
     parser.add_argument("--top-before", required=True)
@@ -150,6 +201,7 @@ def main():
     try:
         gates, moves, (actions, spares, rerouted), violations, groups = change_summary(args.change, args.eco_log)
         clamp, worst = clamp_rows(args.clamp)
+        touched = route_rows(args.changes, args.def_before, args.def_after)
         slice_before, slice_after = report(args.slice_before), report(args.slice_after)
         top_before, top_after = report(args.top_before), report(args.top_after)
         need(args.image)
@@ -171,6 +223,7 @@ def main():
            f"``u_quad_out``; {actions} commands in all. The stage rerouted {rerouted} nets with {violations} router "
            f"violations. The slice's wire length grew by {wire:.1f} um and its vias by {vias}.\n",
            table("Spares by group", ["Group", "Spares"], [[f"``{group}``", names] for group, names in groups]),
+           table("Touched nets, routed length (um)", ["Net", "Before", "After", "Layers after"], touched),
            f"The picture ``{args.image}`` marks the spares of the clamp in red, those of the release's hold fix in "
            "blue, ``out_pix`` in yellow and the phase and quad registers in green.\n",
            heading("Frozen layout and equivalence", "-"),

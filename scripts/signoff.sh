@@ -124,7 +124,7 @@ step bist_odd_bad_inputs make bist-odd-bad-inputs
 
 # release 1.3, the reserved-codes ECO: the released levels must be release
 # 1.2's byte for byte, and the ECO levels are built on them
-step release_match make release-match
+step release_match tests/release/base_match.sh
 step release_match_bad_input make release-match-bad-input
 codes=build/${grade_dir}codes
 codes_slice_name=vaslui_slice${grade_suffix}_codes
@@ -148,6 +148,7 @@ step codes_layout make codes-src codes-layout
 step codes_slice_handoff make codes-slice-handoff
 step codes_slice_signoff signoff_level "$codes_slice_name" "${codes_slice_layout[@]}"
 step codes_top_handoff make codes-top-handoff
+step codes_top_match tests/release/top_match.sh
 step codes_top_signoff signoff_level "$codes_top_name" "${codes_top_layout[@]}"
 step codes_handoff_check make codes-handoff-check
 step codes_lef_match make codes-lef-match
