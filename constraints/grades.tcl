@@ -4,7 +4,7 @@
 # design descriptions (written from this file by scripts/grades.py) and the
 # run records read it. GRADE in the environment names the grade; without it
 # the grade is standard, the 1.06 GHz grade of release 1.1. The fast grade
-# runs the same RTL at 1.2 GHz ("Speed grade at 1.2 GHz" in the architecture).
+# runs the same RTL at 1.2 GHz (specification, Speed grades).
 set grade_periods {standard 943 fast 833}
 
 set grade standard
