@@ -32,27 +32,32 @@ step lock signoff lock
 step slice_function signoff_step slice_function "$slice_config" --only lock,design,bench,mutants,coverage --out "$ci/so_slice_function"
 step top_function signoff_step top_function "$top_config" --only lock,design,bench,mutants,coverage --out "$ci/so_top_function"
 
-# fast grade: its locked limits, its design descriptions as written from the
-# period's source, and the abstracts' match on faulty copies
-step slice_fast_design signoff_step slice_fast_design signoff/vaslui_slice_fast.toml --only lock,design --out "$ci/so_slice_fast_design"
-step top_fast_design signoff_step top_fast_design signoff/vaslui_fast.toml --only lock,design --out "$ci/so_top_fast_design"
+# fast grade: its design descriptions as written from the period's source,
+# and the abstracts' match on faulty copies
 step grade_descriptions python3 scripts/grades.py --check
 step grade_descriptions_bad_inputs tests/grades/bad_inputs.sh
 step lef_match_bad_inputs tests/views/bad_inputs.sh
 
-# release 1.3: the patch applied to a copy of the sources first, then the
-# lock, design and testbench checks of its four levels
+# release 1.3: the patch applied to a copy of the sources first
 step codes_src make codes-src
 step codes_src_bad_inputs tests/codes/src_bad_inputs.sh
-step slice_codes_function signoff_step slice_codes_function signoff/vaslui_slice_codes.toml --only lock,design,bench --out "$ci/so_slice_codes_function"
-step top_codes_function signoff_step top_codes_function signoff/vaslui_codes.toml --only lock,design,bench --out "$ci/so_top_codes_function"
-step slice_fast_codes_function signoff_step slice_fast_codes_function signoff/vaslui_slice_fast_codes.toml --only lock,design,bench --out "$ci/so_slice_fast_codes_function"
-step top_fast_codes_function signoff_step top_fast_codes_function signoff/vaslui_fast_codes.toml --only lock,design,bench --out "$ci/so_top_fast_codes_function"
+
+# lock, design and testbench of the fast levels and of the four ECO levels,
+# run beside the flow below, since they share nothing with it
+background=(slice_fast_function top_fast_function slice_codes_function top_codes_function
+  slice_fast_codes_function top_fast_codes_function)
+configs=(signoff/vaslui_slice_fast.toml signoff/vaslui_fast.toml signoff/vaslui_slice_codes.toml
+  signoff/vaslui_codes.toml signoff/vaslui_slice_fast_codes.toml signoff/vaslui_fast_codes.toml)
+for index in "${!background[@]}"; do
+  name=${background[$index]}
+  start_step "$name" signoff_step "$name" "${configs[$index]}" --only lock,design,bench --out "$ci/so_$name"
+done
 
 step slice_flow make ci-flow
 step slice_early signoff_step slice_early "$slice_config" --early "build/${grade_dir}vaslui_slice/place.def" --out "$ci/so_slice_early"
 step top_flow make top-place
 step floorplan_check make check-floorplan
 step top_early signoff_step top_early "$top_config" --early "build/${grade_dir}vaslui/place.def" --out "$ci/so_top_early"
+finish_steps "${background[@]}"
 
 steps_verdict
