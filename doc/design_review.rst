@@ -203,3 +203,52 @@ G6, each with the test or run that covers it.
      - the clean release runs of both grades, r25 and r26 at commit
        cb393dd: the standard grade's layouts equal release 1.1's, byte for
        byte, and every step of both runs passed
+
+Reserved output codes (release 1.3)
+-----------------------------------
+
+The review of the reserved-codes change, an ECO on release 1.2's layouts
+(specification, Reserved output codes and Reserved-codes ECO), found the
+faults in rows E1 to E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Were the clamp written into the RTL in place, make would no longer
+       rebuild release 1.2's databases, and an ECO made on them could not
+       be checked against its base or rebuilt from the repository.
+     - serious
+     - The released RTL, model, cases, testbenches and scripts stay in the
+       tree, and the change is one patch that make applies to a copy. The
+       ECO levels start from the released levels, which are checked against
+       release 1.2's digests (``make release-match``).
+     - the clean release runs of both grades: base layouts byte-equal to
+       release 1.2's and SIGNOFF PASS at all eight levels (not yet run;
+       development run r27 found the layouts equal and gave SIGNOFF PASS at
+       the four ECO levels)
+   * - E2
+     - The released cases reach ``out_pix`` values of 0 and 1023 but none
+       at the new bounds, so a clamp to 3 to 1020, or one bound off by one,
+       would pass every bench run.
+     - serious
+     - The patched cases hold ``out_pix`` values of 3, 4, 1019 and 1020 at
+       the slice and at the top, the case generator stops when one is
+       missing, and the patched cases fail on the released RTL.
+     - CI's bench of all eight levels, and the recorded failing run of the
+       patched cases on the released RTL (``make codes-unpatched``)
+   * - E3
+     - With the new clamp after it, a mutant of ``out_pix``'s own bounds
+       (1023 to 1022, 0 to 1, 2 or 3) changes no port, so it survives every
+       bench run and reads as a missing test.
+     - minor
+     - Each such mutant is proved equal to the patched RTL at the slice's
+       ports and listed with that reason.
+     - the mutants check of the ECO levels and the proofs' record
+       (``make codes-mutant-proofs``)

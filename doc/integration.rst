@@ -19,7 +19,9 @@ release bars. Release 1.2 (commit cb393dd) holds both grades: its clean
 release runs r25 (943 ps) and r26 (833 ps) rebuilt the layouts of r21 and
 r22 byte for byte and gave SIGNOFF PASS at all four levels against the
 release bars, so the figures of r21 and r22 below are those of release
-1.2.
+1.2. Run r27 built release 1.3's ECO levels on those layouts in the
+development build and signed them off without the release bars; release
+1.3 is named only after its clean release runs.
 
 Speed grades
 ------------
@@ -79,6 +81,55 @@ is 16% higher, from the higher clock rate and the leakage of its LVT and
 SLVT cells, and its drop at 1.25 times its own peak stays well within the
 3% budget (0.79% for the two levels added). The SRAM power rule scales
 with the access rate, 2.83 mW for a macro accessed every 833 ps cycle.
+
+Reserved output codes (release 1.3)
+-----------------------------------
+
+Release 1.3 clamps every output pixel to 4 to 1019, so ``out_data`` (and
+each slice's ``quad_data``) never carries codes 0 to 3 or 1020 to 1023,
+which 10-bit serial video links keep for their timing reference words. The
+specification's Reserved output codes section gives the clamp. Nothing
+else changes at the ports: pins, outline, port budgets, latency (24 cycles)
+and throughput are release 1.2's. A chip takes either release, and either
+grade, and reads the views of one of them only, since all carry the cell
+names ``vaslui`` and ``vaslui_slice``.
+
+Release 1.3 is an ECO on release 1.2's layouts, made from spare cells in
+each slice. The top's database is release 1.2's, unchanged, and each
+slice keeps its placement and base layers, so a chip that has placed
+release 1.2 keeps its floorplan and takes new metal inside the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard grade, 943 ps
+     - Fast grade, 833 ps
+   * - sign-off configurations
+     - ``vaslui_slice_codes``, ``vaslui_codes``
+     - ``vaslui_slice_fast_codes``, ``vaslui_fast_codes``
+   * - slice views (LEF, func and shift Liberty)
+     - ``views/codes/``
+     - ``views/fast/codes/``
+   * - hand-off folders
+     - ``build/codes/LEVEL/handoff``
+     - ``build/fast/codes/LEVEL/handoff``
+   * - build
+     - ``make codes-layout codes-handoff``
+     - ``make GRADE=fast codes-layout codes-handoff``
+
+The slices' abstracts equal release 1.2's in outline, pins and pin order
+(``make codes-lef-match``), and the top's abstract and netlist are release
+1.2's. The clamp's own paths end inside the slice, but the changed slices'
+timing models also differ where a rerouted net of the ECO runs beside
+another one, since the extraction counts the coupling to ground. In run r27,
+in the func model at SS, 51 of the standard slice's 1,136 tables and 38 of the
+fast slice's moved by more than 0.5 ps (a median of 1.2 and 2.1 ps), the
+most on the setup and hold of ``cfg_data[60]`` (5.7 ps, standard) and
+``cfg_data[53]`` (10.4 ps, fast), and one table of the clock to
+``quad_data[21]`` (standard) was written on other load points. The tops
+were timed and signed off again on these views, and the tops' own models
+moved by hundredths of a picosecond. The GDS of each level changes in the slices' metal only.
 
 Views
 -----
@@ -568,14 +619,25 @@ compares the final layout with the base and keeps:
    * - placement, base layers
      - every cell, fill included, in its place: only wires and vias change
 
-A slice ECO changes the slice's views, so the top is laid out again on
-them, and the top's own ECO starts from that new base. The flow's notes
-describe a change with new cells and a functional change.
+A hold ECO of a slice, made before the top is laid out, changes the
+slice's views, so the top is laid out again on them, and the top's own ECO
+starts from that new base. A functional change after release starts from
+the released slice instead (the stage's ``gate`` and ``move`` commands,
+from a named start database), and the top keeps its database and is signed
+off again on the changed slice's views, as for release 1.3. The flow's
+notes describe both, and a change with new cells, which has not been run.
 
 Release 1.1 carries one ECO at each level, both for hold. The slice's puts
 27 spare buffers ahead of the endpoints that sign-off timed under 13 ps of
 hold at FF on the base, so that its hold at FF is at least 10 ps in every
 mode. The top's puts 14 ahead of those under 11 ps.
+
+Release 1.3 adds a functional ECO in each grade's slice, the output clamp
+of the Reserved output codes section above: 19 spares of seven groups
+(seven NAND2, seven NOR2, two inverters and three AO22) and 12 moved pins,
+with 43 nets rerouted and nothing placed, sized or removed. The spares that
+remain free are the slice's 40 groups less the 27 (26 at 833 ps) hold
+buffers and these 19.
 
 Sign-off and what it did not check
 ----------------------------------

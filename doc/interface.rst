@@ -161,6 +161,11 @@ are phase 0 (output row 2r, column 2c), 19:10 phase 1 (2r, 2c+1), 29:20
 phase 2 (2r+1, 2c) and 39:30 phase 3 (2r+1, 2c+1). Beats of one input row
 come in the order of the specification's Output order section.
 
+From release 1.3 every pixel of ``out_data`` (and of the slice's
+``quad_data``) lies in 4 to 1019, and codes 0 to 3 and 1020 to 1023 are never
+sent. Release 1.2 sends 0 to 1023. The specification's Reserved output codes
+section gives the clamp.
+
 Slice level ports
 -----------------
 

@@ -1,6 +1,55 @@
 Vaslui-SCL releases
 ===================
 
+Release 1.3 (in preparation)
+----------------------------
+
+Release 1.3 clamps every output pixel to 4 to 1019, the legal range of
+10-bit serial video links, which keep codes 0 to 3 and 1020 to 1023 for
+their timing reference words (specification, Reserved output codes). It is
+an ECO on release 1.2's layouts of both grades, built from spare cells in
+each slice: the floorplan, placement, base layers and the whole top
+database are release 1.2's, and only the slices' metal changes. The change
+is metal-only at both grades, and no fallback with new cells was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grade
+     - Base level (release 1.2)
+   * - ``vaslui_slice_codes``
+     - 943 ps
+     - ``vaslui_slice``
+   * - ``vaslui_codes``
+     - 943 ps
+     - ``vaslui``
+   * - ``vaslui_slice_fast_codes``
+     - 833 ps
+     - ``vaslui_slice_fast``
+   * - ``vaslui_fast_codes``
+     - 833 ps
+     - ``vaslui_fast``
+
+All four ECO levels gave SIGNOFF PASS in development run r27 at commit
+cd5031d, without the release bars (``runs/r27_codes.rst``). Release 1.3 is
+named once clean release runs of both grades from one commit give SIGNOFF
+PASS at all eight levels against the release bars and pass every step of
+the project's own checks. Those runs have not been made.
+
+Changes from 1.2:
+
+- ``eco/codes.patch``: the clamp in ``quad_out``, the reference model, the
+  cases (which hold pixels of 3, 4, 1019 and 1020 ahead of the clamp at both
+  levels, and whose generator stops when one is missing) and the
+  testbenches' case folder, applied by make to a copy of the sources;
+- the change files of both grades (``eco/codes/``), written by
+  ``eco/codes_fix.py``, and the ECO stage's functional commands (``gate``,
+  ``move``, a named start database);
+- the ECO levels' configurations, design descriptions, hand-off views
+  (``views/codes``, ``views/fast/codes``) and records, and ``make
+  release-match`` against release 1.2's digests.
+
 Release 1.2
 -----------
 

@@ -199,7 +199,39 @@ the 21:
 The output pixel is
 
 - s = sum over t of h(f, t) x p(t), with h signed 8-bit
-- o = (s + 64) >>> 7, clamped to 0 to 1023
+- o = (s + 64) >>> 7, clamped to 0 to 1023 (the register ``out_pix`` of
+  ``u_mac_tree``)
+- from release 1.3, o is then clamped to 4 to 1019 (Reserved output codes)
+
+Reserved output codes
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 every output pixel lies in 4 to 1019, the legal range of
+10-bit serial video links, which keep codes 0 to 3 and 1020 to 1023 for
+their timing reference words. A pixel below 4 is sent as 4 and one above
+1019 as 1019. Release 1.2 sends o in 0 to 1023.
+
+The clamp acts on the output of ``out_pix``, ahead of the phase registers
+and the quad register of ``u_quad_out``, so one clamp serves all four phases
+and no register is added. Since ``out_pix`` already lies in 0 to 1023, only
+three bits change. With low = bits 9 to 2 of ``out_pix`` all zero and high =
+bits 9 to 2 all one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Sent
+   * - 9 to 3
+     - ``out_pix`` bit
+   * - 2
+     - low or (bit 2 and not high)
+   * - 1, 0
+     - high or (bit and not low)
+
+``out_pix`` keeps its own clamp, so the RTL and the gate-level ECO meet
+register by register. Release 1.3 is built as an ECO on release 1.2's
+layouts (see Reserved-codes ECO).
 
 Filter storage
 ~~~~~~~~~~~~~~
@@ -596,6 +628,63 @@ inputs is on a tie net of its group and its output is open. Spares are not
 on a scan chain and load no clock. They carry a dont-touch mark, so that
 repair neither sizes nor removes them. The slice's 52% utilization counts
 the spares.
+
+Reserved-codes ECO
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes each grade's released slice with spare cells alone, so
+that the chip keeps release 1.2's floorplan, placement and base layers. The
+two eight-bit reductions take four NOR2 and four NAND2 on the bit pairs of
+``out_pix``, two NAND2 and two NOR2 on their outputs, and one NOR2 (low) and
+one NAND2 (not high) on those. Two inverters give not low and high, and three
+AO22 make the bits, each with both inputs of one pair on low or high, so no
+tie-high is needed. These 19 cells draw on seven groups, since a group has
+one NAND2 and one NOR2. The groups are those nearest the moved pins,
+the second and third levels in the nearest three. The 12 moved pins are the
+data inputs of the enable gates of the three phase registers and the quad
+register, four for each of bits 0 to 2. The clamp reads each bit of
+``out_pix`` where its buffers meet ``u_quad_out``, so the buffers from
+``out_pix`` carry the unclamped value and ``out_pix``'s own hold loop keeps
+it. ``eco/codes_fix.py`` writes the change file of each grade from that
+grade's released netlist and DEF.
+
+The released levels stay as they are in the tree, and make rebuilds them.
+The RTL, model, case and testbench changes are one patch, which make
+applies to a copy of the sources, and the ECO levels are built from that
+copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grade
+     - Base
+   * - ``vaslui_slice_codes``
+     - 943 ps
+     - ``vaslui_slice``, the released final layout, and the patched RTL
+   * - ``vaslui_codes``
+     - 943 ps
+     - ``vaslui``, unchanged, with the slices of ``vaslui_slice_codes``
+   * - ``vaslui_slice_fast_codes``
+     - 833 ps
+     - ``vaslui_slice_fast``, as for ``vaslui_slice_codes``
+   * - ``vaslui_fast_codes``
+     - 833 ps
+     - ``vaslui_fast``, with the slices of ``vaslui_slice_fast_codes``
+
+Each has its own sign-off configuration, which includes its base level's
+limits. Its frozen check compares the slice with the base's signed-off
+layout and keeps ports, pins, pin order, outline, clock tree, placement and
+base layers, and the top's whole database. Its goals allow no cell added,
+removed, resized or moved, and at the top no net rerouted. The equivalence
+check compares the changed slice with the synthesis of the patched RTL. The
+tops keep their layouts and take the changed slice's views, and the flat
+timing and the BIST run on the final netlists are repeated at both grades.
+
+Had the spares not met timing at 833 ps, the fallback was a change with new
+cells in the slice's free sites, with the frozen check keeping ports, pins,
+pin order, outline and clock tree and listing the new cells as exceptions.
+It was not needed (see Reserved-codes ECO record).
 
 Power grid and power
 --------------------
