@@ -484,6 +484,50 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers, DRC and LVS pass
      - 27,787
      - 5,008
+   * - r27
+     - cd5031d
+     - ``vaslui_slice_codes``
+     - ``signoff run --record``, development build, SIGNOFF PASS; ECO of release 1.3 on release 1.2's layout
+     - +43.2 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,779
+     - 3,469
+   * - r27
+     - 490c65a
+     - ``vaslui_codes``
+     - ``signoff run --record``, development build, SIGNOFF PASS; ECO of release 1.3 on release 1.2's layout
+     - +82.0 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 29,134
+     - 5,204
+   * - r27
+     - cd5031d
+     - ``vaslui_slice_fast_codes``
+     - ``signoff run --record``, development build, SIGNOFF PASS; ECO of release 1.3 on release 1.2's layout
+     - +34.4 (sign-off)
+     - 0
+     - +11.7 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 25,267
+     - 3,481
+   * - r27
+     - 490c65a
+     - ``vaslui_fast_codes``
+     - ``signoff run --record``, development build, SIGNOFF PASS; ECO of release 1.3 on release 1.2's layout
+     - +42.4 (sign-off)
+     - 0
+     - +10.9 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 27,787
+     - 5,008
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
@@ -494,6 +538,7 @@ Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r20_release.rst``, r21 in ``r21_release.rst`` with ``eco_record.rst``, r22 and its
 exploratory runs in ``r22_fast.rst`` with the fast grade's records in ``fast/``, r23 in
 ``r23_standard.rst``, r24 in ``r24_fast_release.rst``, r25 and r26 in
-``r25_r26_release.rst``, and the latest release run's
+``r25_r26_release.rst``, r27 in ``r27_codes.rst`` with ``codes_record.rst``
+and ``fast/codes_record.rst``, and the latest release run's
 timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
 ``bist_record.rst``.

@@ -73,11 +73,15 @@ Sign-off
        faults, record
      - as above; hold at FF +11.7 ps, was +13.0 ps
    * - ``vaslui_codes``
-     - first whole run: 28 checks passed, frozen and goals failed (below)
-     - frozen alone with the fixed table: 3 of 3 items passed
+     - SIGNOFF PASS, 30 checks passed; not applicable: antenna, rebuilt,
+       faults, record
+     - frozen against the released netlist: 0 changes in ports, netlist and
+       clock tree; the first whole run failed (below)
    * - ``vaslui_fast_codes``
-     - first whole run: 28 checks passed, frozen and goals failed (below)
-     - frozen alone with the fixed table: 3 of 3 items passed
+     - SIGNOFF PASS, 30 checks passed; not applicable: antenna, rebuilt,
+       faults, record
+     - frozen against the released netlist: 0 changes in ports, netlist and
+       clock tree; the first whole run failed (below)
 
 The record check is not applicable because the runs wrote their figures to
 ``runs/signoff.csv`` (``--record``).

@@ -13,6 +13,20 @@ vaslui,setup_slack_ns,0.081973
 vaslui,synth_cells,19027
 vaslui,timed_endpoints,54407
 vaslui,wire_length_um,332611
+vaslui_codes,bench_mpixel_per_s,8462.2
+vaslui_codes,cell_area_um2,5203.82
+vaslui_codes,core_area_um2,181799
+vaslui_codes,die_area_um2,182777
+vaslui_codes,excepted_endpoints,1441
+vaslui_codes,exceptions,15
+vaslui_codes,hold_slack_ns,0.01102
+vaslui_codes,max_delays_ns,0.943
+vaslui_codes,period_ns,0.943
+vaslui_codes,power_mw,157.992
+vaslui_codes,setup_slack_ns,0.081973
+vaslui_codes,synth_cells,19027
+vaslui_codes,timed_endpoints,54407
+vaslui_codes,wire_length_um,332611
 vaslui_fast,bench_mpixel_per_s,9579.6
 vaslui_fast,cell_area_um2,5008.35
 vaslui_fast,core_area_um2,181799
@@ -27,6 +41,20 @@ vaslui_fast,setup_slack_ns,0.042383
 vaslui_fast,synth_cells,18914
 vaslui_fast,timed_endpoints,54407
 vaslui_fast,wire_length_um,326674
+vaslui_fast_codes,bench_mpixel_per_s,9579.6
+vaslui_fast_codes,cell_area_um2,5008.35
+vaslui_fast_codes,core_area_um2,181799
+vaslui_fast_codes,die_area_um2,182777
+vaslui_fast_codes,excepted_endpoints,1441
+vaslui_fast_codes,exceptions,15
+vaslui_fast_codes,hold_slack_ns,0.010891
+vaslui_fast_codes,max_delays_ns,0.833
+vaslui_fast_codes,period_ns,0.833
+vaslui_fast_codes,power_mw,182.815
+vaslui_fast_codes,setup_slack_ns,0.042383
+vaslui_fast_codes,synth_cells,18914
+vaslui_fast_codes,timed_endpoints,54407
+vaslui_fast_codes,wire_length_um,326674
 vaslui_slice,cell_area_um2,3469.47
 vaslui_slice,core_area_um2,17012.7
 vaslui_slice,die_area_um2,17296.3
@@ -39,6 +67,18 @@ vaslui_slice,setup_slack_ns,0.043215
 vaslui_slice,synth_cells,21488
 vaslui_slice,timed_endpoints,22708
 vaslui_slice,wire_length_um,149939
+vaslui_slice_codes,cell_area_um2,3469.47
+vaslui_slice_codes,core_area_um2,17012.7
+vaslui_slice_codes,die_area_um2,17296.3
+vaslui_slice_codes,excepted_endpoints,0
+vaslui_slice_codes,exceptions,3
+vaslui_slice_codes,hold_slack_ns,0.013109
+vaslui_slice_codes,period_ns,0.943
+vaslui_slice_codes,power_mw,18.8635
+vaslui_slice_codes,setup_slack_ns,0.043218
+vaslui_slice_codes,synth_cells,21292
+vaslui_slice_codes,timed_endpoints,22708
+vaslui_slice_codes,wire_length_um,150260
 vaslui_slice_fast,cell_area_um2,3481.44
 vaslui_slice_fast,core_area_um2,17012.7
 vaslui_slice_fast,die_area_um2,17296.3
@@ -51,3 +91,15 @@ vaslui_slice_fast,setup_slack_ns,0.034372
 vaslui_slice_fast,synth_cells,22045
 vaslui_slice_fast,timed_endpoints,22708
 vaslui_slice_fast,wire_length_um,149770
+vaslui_slice_fast_codes,cell_area_um2,3481.44
+vaslui_slice_fast_codes,core_area_um2,17012.7
+vaslui_slice_fast_codes,die_area_um2,17296.3
+vaslui_slice_fast_codes,excepted_endpoints,0
+vaslui_slice_fast_codes,exceptions,3
+vaslui_slice_fast_codes,hold_slack_ns,0.01172
+vaslui_slice_fast_codes,period_ns,0.833
+vaslui_slice_fast_codes,power_mw,21.8567
+vaslui_slice_fast_codes,setup_slack_ns,0.034372
+vaslui_slice_fast_codes,synth_cells,21889
+vaslui_slice_fast_codes,timed_endpoints,22708
+vaslui_slice_fast_codes,wire_length_um,149959

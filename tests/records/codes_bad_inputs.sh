@@ -25,6 +25,8 @@ source "$root/tests/expect.sh" || exit 1
 # record ARGUMENTS...: the generator with the sound inputs, less those given
 record() {
   local -A inputs=([--change]=$change [--eco-log]=$codes/logs/eco.log [--clamp]=$codes/reports
+    [--changes]=$codes/reports/eco_changes.tsv [--def-before]=build/${grade_dir}vaslui_slice/final.def
+    [--def-after]=$codes/final.def
     [--slice-before]=$slice_before [--slice-after]=$slice_after [--top-before]=$top_before
     [--top-after]=$top_after [--image]=$image)
   while [ $# -gt 1 ]; do

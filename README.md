@@ -58,10 +58,25 @@ layout and goals of no cell added, removed, resized or moved
 Run r27 was not held to the release bars, and the clean release runs that
 would name release 1.3 have not been run yet.
 
-Both ECO slices gave SIGNOFF PASS (30 checks passed). Both ECO tops passed
-28 checks in their first whole runs and failed frozen and goals, on a
-frozen table that sign-off refuses; their whole runs with the fixed table
-had not ended at the time of this text (`runs/r27_codes.rst`).
+Figures of r27, with release 1.2's (runs r21 and r22, equal to r25 and r26)
+in parentheses. The tops' first whole runs failed their frozen check on a
+start that sign-off refuses (a DEF equal to the final one); their frozen
+table now starts from the released netlist, and the figures are those of
+the whole runs that followed.
+
+| Level | Grade | Sign-off, r27 | Setup, SS (1.2) | Hold, FF (1.2) | Power at peak (1.2) | Static IR drop at peak (1.2) | Added/removed/resized/moved, rerouted |
+|---|---|---|---|---|---|---|---|
+| `vaslui_slice_codes` | 943 ps | PASS, 30 checks passed | +43.2 ps (+43.2) | +13.1 ps (+13.1) | 18.86 mW (18.86) | 0.20% (0.20%) | 0/0/0/0 cells, 43 nets rerouted |
+| `vaslui_codes` | 943 ps | PASS, 30 checks passed | +82.0 ps (+82.0) | +11.0 ps (+11.0) | 157.99 mW (157.94) | 0.35% (0.35%) | 0/0/0 cells against the released netlist; DEF byte-equal |
+| `vaslui_slice_fast_codes` | 833 ps | PASS, 30 checks passed | +34.4 ps (+34.4) | +11.7 ps (+13.0) | 21.86 mW (21.85) | 0.23% (0.23%) | 0/0/0/0 cells, 43 nets rerouted |
+| `vaslui_fast_codes` | 833 ps | PASS, 30 checks passed | +42.4 ps (+42.4) | +10.9 ps (+10.9) | 182.82 mW (182.76) | 0.41% (0.41%) | 0/0/0 cells against the released netlist; DEF byte-equal |
+
+Every other target holds on the ECO levels as on their bases in r27: flat
+timing (+43.0 / +11.0 ps and +22.6 / +10.9 ps), insertion and skew (449.6
+and 71.6 ps, 448.8 and 75.9 ps), SLVT shares, utilization, channels,
+routing layers, die area goals, latency 24, the throughput goals (8462.2 and
+9579.6 Mpixel/s), BIST through the TAP on the final netlists, and the
+hand-off models against the netlists.
 
 The patched cases fail on the released RTL (`make codes-unpatched`,
 `runs/codes_unpatched.rst`), and the mutants of `out_pix`'s own clamp
