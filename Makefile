@@ -300,7 +300,7 @@ $(TOP)/final.odb: $(TOP)/stamps/final
 	$(top_env) THREADS=$(TOP_ROUTE_THREADS) ECO_FILE=$(TOP_ECO) $(call layout,flow/eco.tcl,$(TOP)/logs/eco.log)
 	grep -E '^change file:|router violations' $(TOP)/logs/eco.log
 	$(call top_timing,final,SS FF)
-$(TOP)/final.def: $(TOP)/final.odb
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 top-eco: $(TOP)/final.odb
 
 # top gds, the slice's layout and the cells' merged in; the slice's macros
@@ -565,7 +565,10 @@ codes-lef-match:
 codes-latency:
 	LATENCY_DESIGN=designs/vaslui_slice_codes$(GRADE_SUFFIX).json LATENCY_OUT=$(CODES)/latency tests/latency/run.sh
 
-codes-layout: $(CODES_SLICE)/synth.v $(CODES_SLICE)/final.gds $(CODES_SLICE)/views/vaslui_slice.lef $(CODES_TOP)/final.gds
+# the ECO top's copies of the released database (its netlist and parasitics
+# too, which make release-match compares) and its GDS with the changed slice
+codes-layout: $(CODES_SLICE)/synth.v $(CODES_SLICE)/final.gds $(CODES_SLICE)/views/vaslui_slice.lef \
+  $(addprefix $(CODES_TOP)/,$(CODES_TOP_FILES)) $(CODES_TOP)/final.gds
 codes-handoff: codes-slice-handoff codes-top-handoff
 
 # top timing at sign-off, every mode at the slow and fast corners
