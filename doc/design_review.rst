@@ -230,9 +230,11 @@ faults in rows E1 to E3.
        ECO levels start from the released levels, which are checked against
        release 1.2's digests (``make release-match``).
      - the clean release runs of both grades: base layouts byte-equal to
-       release 1.2's and SIGNOFF PASS at all eight levels (not yet run;
-       development run r27 found the layouts equal and gave SIGNOFF PASS at
-       the four ECO levels)
+       release 1.2's and SIGNOFF PASS at all eight levels (runs r28 and
+       r29 at e28b205 found the base layouts equal and gave SIGNOFF PASS at
+       all eight levels, but failed the ECO tops' netlist match on a copy
+       that the clean build did not make, fixed by 80e9cb0; not yet run at
+       a commit with the fix)
    * - E2
      - The released cases reach ``out_pix`` values of 0 and 1023 but none
        at the new bounds, so a clamp to 3 to 1020, or one bound off by one,

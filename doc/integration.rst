@@ -20,8 +20,10 @@ release runs r25 (943 ps) and r26 (833 ps) rebuilt the layouts of r21 and
 r22 byte for byte and gave SIGNOFF PASS at all four levels against the
 release bars, so the figures of r21 and r22 below are those of release
 1.2. Run r27 built release 1.3's ECO levels on those layouts in the
-development build and signed them off without the release bars; release
-1.3 is named only after its clean release runs.
+development build and signed them off without the release bars, and the
+release runs r28 and r29 gave SIGNOFF PASS at all eight levels against
+them but failed one own step each; release 1.3 is named only after clean
+release runs that pass every step.
 
 Speed grades
 ------------

@@ -35,7 +35,12 @@ All four ECO levels gave SIGNOFF PASS in development run r27 at commit
 cd5031d, without the release bars (``runs/r27_codes.rst``). Release 1.3 is
 named once clean release runs of both grades from one commit give SIGNOFF
 PASS at all eight levels against the release bars and pass every step of
-the project's own checks. Those runs have not been made.
+the project's own checks. The release runs r28 and r29 at commit e28b205
+gave SIGNOFF PASS at all eight levels against the release bars, but each
+failed one own step, ``codes_top_match``: no step of a clean build copied
+the released top's netlist into the ECO top's folder. Commit 80e9cb0
+fixes that (``runs/r28_r29_release.rst``); release runs of a commit with
+the fix have not been made.
 
 Changes from 1.2:
 

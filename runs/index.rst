@@ -528,6 +528,102 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers, DRC and LVS pass
      - 27,787
      - 5,008
+   * - r28
+     - e28b205
+     - ``vaslui_slice``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       46 of 47 steps pass (``codes_top_match`` fails); release 1.3 not named
+     - +43.2 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,779
+     - 3,469
+   * - r28
+     - e28b205
+     - ``vaslui``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       46 of 47 steps pass (``codes_top_match`` fails); release 1.3 not named
+     - +82.0 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 29,134
+     - 5,204
+   * - r28
+     - e28b205
+     - ``vaslui_slice_codes``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       46 of 47 steps pass (``codes_top_match`` fails); release 1.3 not named
+     - +43.2 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,779
+     - 3,469
+   * - r28
+     - e28b205
+     - ``vaslui_codes``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       46 of 47 steps pass (``codes_top_match`` fails); release 1.3 not named
+     - +82.0 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 29,134
+     - 5,204
+   * - r29
+     - e28b205
+     - ``vaslui_slice_fast``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       48 of 49 steps pass (``codes_top_match`` fails); release 1.3 not named
+     - +34.4 (sign-off)
+     - 0
+     - +13.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 25,267
+     - 3,481
+   * - r29
+     - e28b205
+     - ``vaslui_fast``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       48 of 49 steps pass (``codes_top_match`` fails); release 1.3 not named
+     - +42.4 (sign-off)
+     - 0
+     - +10.9 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 27,787
+     - 5,008
+   * - r29
+     - e28b205
+     - ``vaslui_slice_fast_codes``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       48 of 49 steps pass (``codes_top_match`` fails); release 1.3 not named
+     - +34.4 (sign-off)
+     - 0
+     - +11.7 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 25,267
+     - 3,481
+   * - r29
+     - e28b205
+     - ``vaslui_fast_codes``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       48 of 49 steps pass (``codes_top_match`` fails); release 1.3 not named
+     - +42.4 (sign-off)
+     - 0
+     - +10.9 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 27,787
+     - 5,008
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
@@ -539,6 +635,6 @@ Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 exploratory runs in ``r22_fast.rst`` with the fast grade's records in ``fast/``, r23 in
 ``r23_standard.rst``, r24 in ``r24_fast_release.rst``, r25 and r26 in
 ``r25_r26_release.rst``, r27 in ``r27_codes.rst`` with ``codes_record.rst``
-and ``fast/codes_record.rst``, and the latest release run's
+and ``fast/codes_record.rst``, r28 and r29 in ``r28_r29_release.rst``, and the latest release run's
 timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
 ``bist_record.rst``.

@@ -55,8 +55,13 @@ The four ECO levels gave SIGNOFF PASS in development run r27 at commit
 cd5031d, each with its base's limits, a frozen table against the released
 layout and goals of no cell added, removed, resized or moved
 (`runs/r27_codes.rst`, `runs/codes_record.rst`, `runs/fast/codes_record.rst`).
-Run r27 was not held to the release bars, and the clean release runs that
-would name release 1.3 have not been run yet.
+Run r27 was not held to the release bars. The release runs r28 and r29, a
+clean `SIGNOFF_RELEASE=1 make signoff` of each grade at commit e28b205,
+gave SIGNOFF PASS at all eight levels against the release bars and found
+r27's figures again, but each failed one step of the project's own
+checks, `codes_top_match`, on an ECO top netlist copy that no step of a
+clean build made (fixed by 80e9cb0; `runs/r28_r29_release.rst`). Release
+1.3 is therefore not named yet.
 
 Figures of r27, with release 1.2's (runs r21 and r22, equal to r25 and r26)
 in parentheses. The tops' first whole runs failed their frozen check on a
@@ -247,10 +252,16 @@ Closed:
 
 Open (`signoff/pending` is empty):
 
-- release 1.3 is not named: the clean release runs of both grades
-  (`SIGNOFF_RELEASE=1 make signoff` and `make GRADE=fast signoff`, now with
-  the ECO levels) have not been run. The ECO levels' figures come from the
-  development run r27, without the release bars
+- release 1.3 is not named: its release runs r28 and r29 at e28b205 gave
+  SIGNOFF PASS at all eight levels against the release bars, but each
+  failed `codes_top_match` (46 of 47 and 48 of 49 steps passed), since
+  `make codes-layout` did not copy the released top's netlist into the ECO
+  top's folder. 80e9cb0 fixes it, and with the fix the step passed on both
+  runs' builds; clean release runs of a commit with the fix have not been
+  run. In r28 and r29 the released levels' runs found no lock beside the
+  clones and did not compare it (`N/A lock`); `--only lock` runs of the same
+  checkouts passed (`runs/r28_r29_release.rst`). The ECO levels' figures
+  come from r27, and r28 and r29 found them again
 
 - top mutant survivor 109 stays: it moves `in_ready` by a cycle, a timing
   that the specification does not fix (`runs/r06_mutants.rst`). Survivor 10
