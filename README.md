@@ -272,9 +272,10 @@ Open (`signoff/pending` is empty):
 Weaknesses that no check fails:
 
 - CI (`.ci/run` in a fresh clone with an empty `HOME`) passed all 19 steps
-  at 8d67739 in 22 minutes, with the testbenches of the fast and ECO levels
-  in the background, while two sign-off runs of 6 threads each shared the
-  machine; it has not been timed on an idle machine. At 490c65a, with
+  at fc3d8d8 in 19 minutes (1,131 s) on an otherwise idle machine, with the
+  testbenches of the fast and ECO levels in the background, and at 8d67739
+  in 22 minutes while two sign-off runs of 6 threads each shared the
+  machine. At 490c65a, with
   those steps run in turn, it passed in 28 minutes under the same
   load. Before release 1.3's steps it took 16 to 21 minutes (cb393dd,
   b248ccf, 199d87c, 26419b5), around the 20 minutes it is meant to keep
