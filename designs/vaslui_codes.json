@@ -52,6 +52,7 @@
       "+test=reset_cdc",
       "+test=bist_mid",
       "+test=tap",
+      "+test=bist_requests",
       "+test=packets",
       "+test=edges"
     ]

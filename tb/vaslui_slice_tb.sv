@@ -219,6 +219,8 @@ module vaslui_slice_tb;
   bit     row_credit = 0;
   int     row_done_count = 0;
   int     row_taken_count = 0;
+  realtime first_taken_time = 0;
+  realtime last_done_time = 0;
   int     rows_sent = 0;
   int     beats_taken = 0;
   int     out_index = 0;
@@ -325,9 +327,13 @@ module vaslui_slice_tb;
     if (judging) begin
       if (row_done) begin
         row_done_count++;
+        last_done_time = $realtime;
         progress_cycle = cycle;
       end
       if (row_taken) begin
+        if (row_taken_count == 0) begin
+          first_taken_time = $realtime;
+        end
         row_taken_count++;
         if (row_credit) begin
           fail("row_taken with no row command pending");
@@ -804,7 +810,15 @@ module vaslui_slice_tb;
     load_case(case_name);
     power_up();
     case (test_name)
-      "workload", "edge0", "edge7": play_case();
+      "workload", "edge0", "edge7": begin
+        play_case();
+
+        // the rows bound the power window
+        if (test_name == "workload") begin
+          $display("FIGURE steady_from_ns %0.3f", first_taken_time);
+          $display("FIGURE steady_to_ns %0.3f", last_done_time);
+        end
+      end
       "config": begin
         // a pause after a row command lets a write front fall behind a read front that it has passed
         count_holds = 1'b0;

@@ -30,7 +30,9 @@ module vaslui_tap_host (
     end
   end
 
-  // free-running tck with a seeded start phase
+  // tck runs from a seeded start phase, and the bench can stop it low
+  bit tck_stopped = 0;
+
   initial begin
     int seed;
     int phase_ps;
@@ -45,8 +47,18 @@ module vaslui_tap_host (
       #(real'(TCK_HALF_PS) / 1000.0);
       fall_time = $realtime;
       tck = 1'b0;
+      wait (!tck_stopped);
     end
   end
+
+  task automatic stop_tck();
+    tck_stopped = 1'b1;
+    @(negedge tck);
+  endtask
+
+  task automatic start_tck();
+    tck_stopped = 1'b0;
+  endtask
 
   initial begin
     tms = 1'b1;

@@ -23,6 +23,7 @@ module vaslui_tb;
   localparam int BIST_DRAIN_CYCLES = 150;
   localparam longint BIST_TIMEOUT_CYCLES = 200000;
   localparam longint PROGRESS_LIMIT_CYCLES = 40000;
+  localparam int BIST_RUN_CYCLES = 2600;
 
   // ports
   logic        clk;
@@ -283,6 +284,7 @@ module vaslui_tb;
   logic [81:0] offered_beat;
 
   longint eol_cycle [$];
+  realtime eol_time [$];
   longint eol_beats [$];
   int     eol_segment [$];
   longint sof_beats [$];
@@ -301,6 +303,7 @@ module vaslui_tb;
     end
     if (out_eol) begin
       eol_cycle.push_back(cycle);
+      eol_time.push_back($realtime);
       eol_beats.push_back(beats_received);
       eol_segment.push_back(segment);
     end
@@ -752,7 +755,9 @@ module vaslui_tb;
     @(negedge clk);
   endtask
 
-  // throughput over whole rows of the first frame, from its third row on
+  // throughput over the steady rows of the first frame: from its third row
+  // on, without the last two, which wait for no new input line. The same
+  // rows bound the power window.
   task automatic report_rate();
     int first;
     int last;
@@ -765,6 +770,7 @@ module vaslui_tb;
            !(sof_beats.size() > 1 && eol_beats[last + 1] > sof_beats[1])) begin
       last++;
     end
+    last = last - 2;
     if (eol_cycle.size() <= first || last - first < 2) begin
       fail($sformatf("the workload gives %0d rows, too few to measure the rate", eol_cycle.size()));
       return;
@@ -775,6 +781,8 @@ module vaslui_tb;
     $display("rows %0d to %0d: %0d beats in %0d cycles, %0.2f cycles a row",
              first + 1, last, beats, cycles, real'(cycles) / real'(last - first));
     $display("FIGURE mpixel_per_s %0.1f", rate);
+    $display("FIGURE steady_from_ns %0.3f", eol_time[first]);
+    $display("FIGURE steady_to_ns %0.3f", eol_time[last]);
   endtask
 
   // reset_cdc helpers
@@ -1053,6 +1061,111 @@ module vaslui_tb;
     end
   endtask
 
+  // BIST requests that meet a stopped tck or rst_n
+  task automatic count_run(input int cycles, output int busy_cycles);
+    busy_cycles = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (!in_ready) begin
+        busy_cycles++;
+      end
+    end
+    progress_cycle = cycle;
+  endtask
+
+  task automatic expect_status(input int reads, input string context_text);
+    logic done;
+    logic [79:0] fails;
+    for (int i = 0; i < reads; i++) begin
+      read_bist_status(done, fails);
+      if (done !== 1'b1 || fails !== '0) begin
+        fail($sformatf("BIST_STATUS read %0d after %s: done %b fail %h, expected done 1", i + 1, context_text, done, fails));
+      end
+    end
+  endtask
+
+  task automatic expect_run(input int cycles, input string context_text);
+    int busy_cycles;
+    count_run(cycles, busy_cycles);
+    if (busy_cycles < BIST_RUN_CYCLES) begin
+      fail($sformatf("in_ready low for %0d cycles after %s, too few for a BIST run", busy_cycles, context_text));
+    end
+  endtask
+
+  task automatic run_bist_requests();
+    logic done;
+    logic [79:0] fails;
+    int busy_cycles;
+
+    write_bist_ctrl(1'b0);
+    write_bist_ctrl(1'b1);
+    wait_bist_done(BIST_TIMEOUT_CYCLES, done, fails);
+    if (done !== 1'b1 || fails !== '0) begin
+      fail($sformatf("first BIST run: done %b fail %h", done, fails));
+    end
+
+    // tck stopped low from the start until well after the run
+    write_bist_ctrl(1'b0);
+    write_bist_ctrl(1'b1);
+    u_tap.stop_tck();
+    expect_run(6000, "a start with tck stopped");
+    u_tap.start_tck();
+    expect_status(10, "a run with tck stopped");
+
+    // a start written while rst_n is low runs once the reset has ended
+    for (int release_delay = 0; release_delay <= 30; release_delay += 10) begin
+      write_bist_ctrl(1'b0);
+      align_to_clock();
+      rst_n = 1'b0;
+      repeat (10) begin
+        @(negedge clk);
+      end
+      write_bist_ctrl(1'b1);
+      repeat (release_delay) begin
+        @(negedge clk);
+      end
+      rst_n = 1'b1;
+      read_bist_status(done, fails);
+      if (done !== 1'b0) begin
+        fail($sformatf("BIST_STATUS shows done while the run started in reset goes on (release after %0d cycles)", release_delay));
+      end
+      expect_run(4000, $sformatf("a start written in reset, released %0d cycles after Update-DR", release_delay));
+      expect_status(6, $sformatf("a start written in reset, released %0d cycles after Update-DR", release_delay));
+    end
+
+    // 0 and then 1 written in a reset that cut a run short
+    write_bist_ctrl(1'b0);
+    write_bist_ctrl(1'b1);
+    repeat (1000) begin
+      @(negedge clk);
+    end
+    if (in_ready !== 1'b0) begin
+      fail("no BIST run 1000 cycles after its start");
+    end
+    rst_n = 1'b0;
+    write_bist_ctrl(1'b0);
+    write_bist_ctrl(1'b1);
+    rst_n = 1'b1;
+    expect_run(4000, "0 and 1 written in a reset that cut a run short");
+    expect_status(2, "0 and 1 written in a reset that cut a run short");
+
+    // a request left at 1 over a reset starts nothing
+    align_to_clock();
+    rst_n = 1'b0;
+    repeat (20) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    repeat (LEAVE_RESET_CYCLES + 2) begin
+      @(negedge clk);
+    end
+    count_run(4000, busy_cycles);
+    if (busy_cycles != 0) begin
+      fail($sformatf("in_ready low for %0d cycles after a reset with the request left at 1", busy_cycles));
+    end
+    expect_status(2, "a reset with the request left at 1");
+  endtask
+
   // watchdog: every run ends, and none sits still
   initial begin
     longint limit;
@@ -1137,6 +1250,10 @@ module vaslui_tb;
       "tap": begin
         power_up();
         run_tap();
+      end
+      "bist_requests": begin
+        power_up();
+        run_bist_requests();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
