@@ -160,8 +160,9 @@ G6, each with the test or run that covers it.
        grade's flat timing
    * - G2
      - The product needs 9.6 Gpixel/s peak and at least 9565 Mpixel/s
-       sustained, and the four priming cycles of each row cap any build at
-       9584 Mpixel/s, so only 19 Mpixel/s lie between the goal and the cap.
+       sustained, and the input line's 1,926 cycles a row cap the steady
+       rate of any build at 9574 Mpixel/s, so only 9 Mpixel/s lie between
+       the goal and the cap.
      - serious
      - No change to the row schedule; the goal is the standard grade's
        share of row gaps at 833 ps.

@@ -458,7 +458,7 @@ Resets
 ``rst_n`` resets the core and is active low. It passes two synchronizer
 flops on the core clock, so it acts only while the core clock runs, and
 both of its edges reach every flop on the same edge, four or five rising
-edges of ``clk`` after the pin changes. The core's reset flops use a
+edges of the core clock after the pin changes. The core's reset flops use a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 
 ``trst_n`` resets the TAP asynchronously and is active low. It does not
@@ -470,7 +470,8 @@ reset the ``clk`` domain.
    * - Rule
      - Value
    * - ``rst_n`` low
-     - at least 2 rising edges of ``clk``, with ``clk`` running
+     - at least 2 rising edges of the core clock (``tck`` while
+       ``test_mode`` is 1), with that clock running
    * - ``trst_n`` low
      - at least one ``tck`` period (10 ns), with ``tms`` high while it is
        released
@@ -484,7 +485,8 @@ request detector samples the TAP's request bit, which is unknown until
 ``trst_n`` has acted. ``in_ready`` and ``out_valid`` are low while the logic
 behind them is in reset, and beats accepted before the reset takes effect
 are lost. The filter RAMs and line buffers keep their contents through
-``rst_n``.
+``rst_n``, except that a filter load cut by ``rst_n`` leaves the filter
+being written undefined.
 
 Test
 ----

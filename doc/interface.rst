@@ -232,7 +232,8 @@ reset.
    * - ``row_done``
      - out
      - 1
-     - pulse: the last window of a row was issued
+     - pulse: the last window of a row was issued, high in the same cycle
+       as the line-buffer read that issues it
    * - ``quad_valid``
      - out
      - 1
@@ -272,16 +273,17 @@ reset.
    * - ``hold``
      - in
      - 1
-     - no row is started and no window is issued while high
+     - no window is issued while high, but a pending row is still taken
    * - ``flush``
      - in
      - 1
      - pulse: return the row, window and credit state to its reset value
+       and drop the pixel beats accepted but not yet written
    * - ``idle``
      - out
      - 1
      - no window in flight and, unless ``hold`` is high, no row pending or
-       active
+       active, and not defined while the slice's own BIST runs
    * - ``bist_start``
      - in
      - 1
@@ -289,12 +291,13 @@ reset.
    * - ``bist_done``
      - out
      - 1
-     - the last run has ended; cleared by ``bist_start`` and ``rst_n``
+     - the last run has ended; cleared by ``rst_n``, and by ``bist_start``
+       within three cycles
    * - ``bist_fail``
      - out
      - 10
      - failing macros of the last run, bit m for macro m; cleared by
-       ``bist_start`` and ``rst_n``
+       ``rst_n``, and by ``bist_start`` within three cycles
    * - ``scan_en``
      - in
      - 1
@@ -314,24 +317,31 @@ Slice command rules
 - The top sends a row command only while it holds the slice's row credit.
   There is one credit, returned by ``row_taken``.
 - The top sends the frame's two threshold writes before that frame's
-  ``row_first`` command. The slice copies them when that row starts and
-  applies the copy from the row's first window, so windows still in flight
-  keep the old thresholds and a later write cannot reach them.
-- A slice starts the pending row as soon as the active one has issued its
-  last window and ``hold`` is low.
+  ``row_first`` command. The slice copies them when it takes that row, at
+  its ``row_taken``, and applies the copy from the row's first window, so
+  windows still in flight keep the old thresholds and a later write cannot
+  reach them.
+- A slice takes the pending row and pulses ``row_taken`` in the same cycle
+  as the active row's ``row_done``, or at once when no row is active. It
+  does so while ``hold`` is high too. The row's first read comes two cycles
+  after ``row_taken`` at the earliest, and not while ``hold`` is high.
 - A window is issued only while the slice holds an output credit. The slice
   starts with 16, spends one a window and gets two back with each
   ``quad_free``. Each quad therefore finds a free FIFO place in ``out_pack``
   and never waits inside the slice.
 - A window's reads of its newest line wait until that column of that slot is
   written, if the slot is the one being written.
+- ``flush`` and ``bist_start`` are given only while ``hold`` and ``idle``
+  are high.
 
 Test access port
 ----------------
 
 The TAP follows the IEEE 1149.1 state machine with a four-bit instruction
 register, reset to IDCODE in Test-Logic-Reset. Every register shifts least
-significant bit first. Unknown codes select BYPASS.
+significant bit first. Unknown codes select BYPASS. Test-Logic-Reset reached
+through ``tms`` keeps the BIST request bit, done and fail. Of the TAP's two
+resets, only ``trst_n`` clears them.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +383,10 @@ Error flags, set in the ``clk`` domain and cleared only by ``rst_n``:
      - packet of an unknown kind
    * - 1
      - geometry or threshold packet whose length is not 2 or 6, or filter
-       load whose payload is not 1 + n x W words
+       load whose payload is not 1 + n x W words. A geometry or threshold
+       packet of the wrong length is skipped unread and sets no bit 3. A
+       filter load is judged when its counted words end, and one cut short
+       by another beat sets bit 2 only
    * - 2
      - payload word outside a packet, or a packet cut short by another beat
    * - 3
@@ -415,7 +428,8 @@ registers. Values after ``rst_n``:
      - 0 to 255
      - at the first row of the next frame, in each slice
    * - filters
-     - unchanged by ``rst_n``, unknown at power-up
+     - unchanged by ``rst_n``, except that a filter load cut by ``rst_n``
+       leaves the filter being written undefined; unknown at power-up
      - 512 x TAPS bytes
      - when written
 
@@ -448,22 +462,30 @@ Requests that meet
      - a partial line is completed with copies of its last pixel, and the
        frame ends with the lines begun as its height; error bit 6
    * - BIST start during traffic
-     - ``in_ready`` falls, no further window is issued, windows in flight
-       leave, a beat already offered completes; the rest of the frame is
-       abandoned, then the March runs
+     - ``in_ready`` falls on the fourth or fifth rising edge of ``clk`` after
+       the ``tck`` edge that ends Update-DR. No further window is issued,
+       windows in flight leave and a beat already offered on ``out_valid``
+       completes. The beats held at the input are cleared and the rest of
+       the frame is abandoned, then the March runs
+   * - beat still offered on ``in_valid`` when BIST starts
+     - taken after the run, outside any frame or packet, so a pixel pair
+       sets error bit 5 and a payload word bit 2
    * - pixel pairs after BIST
      - discarded until the next frame start, error bit 5
    * - two BIST starts
-     - a start while BIST runs is ignored; a new run needs the request
-       bit written 0 and then 1
+     - a start written while BIST runs is taken by the running March. The
+       TAP clears done and fail, and done rises with that March's result
+       when it ends. A new run needs the request bit written 0 and then 1
+       after the run has ended
    * - status read during BIST
      - done reads 0 until the run ends; fail is valid only with done
    * - ``rst_n`` during a status read or a BIST run
      - done and fail keep their values; a run cut short by ``rst_n`` never
        sets done
    * - ``trst_n``
-     - clears the request bit, done and fail; a BIST run in progress
-       finishes in the ``clk`` domain but does not set done
+     - clears the request bit, done and fail. A BIST run in progress
+       finishes in the ``clk`` domain and sets done only if a new start is
+       written before it ends, as for two BIST starts
    * - ``rst_n`` during traffic
      - beats accepted before the reset takes effect are lost; ``in_ready``
        and ``out_valid`` are low from the cycle in which the logic behind

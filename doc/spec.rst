@@ -93,11 +93,14 @@ A window is the 5x5 neighbourhood of one input pixel. Its taps p(y, x), with
 y and x from -2 to 2, are taken from local columns i to i + 4 for window i
 (0 to SW - 1) and from the five slots of the row. A slice reads its line
 buffer once a window, reading the window's rightmost column (its issue
-read). A row starts with five reads of columns 0 to 4, back to back; the last
-of them is window 0's issue read. Window i + 1 is issued no earlier than four
-cycles after window i. A window is issued only while the slice holds an
+read). A row starts with five reads of columns 0 to 4, back to back, and the
+last of them is window 0's issue read. Window i + 1 is issued no earlier than
+four cycles after window i. A window is issued only while the slice holds an
 output credit, the slice's ``hold`` is low, and, where the row's newest line
-is still being written into its slot, its column has been written.
+is still being written into its slot, its column has been written. For
+window 0 these are checked at the first of the five reads, and the other
+four follow without a check, so window 0 can be issued up to four cycles
+after the slice has registered ``hold``.
 
 Structure tensor
 ----------------
@@ -292,17 +295,32 @@ nothing after issue can stall. The pipeline, as built:
 
 The total is the RTL's ``WINDOW_LATENCY``, which its assertions check on
 every window, and the project's latency script measures it in simulation.
+At the slice's ports it shows as the distance from ``row_done`` to the
+``quad_eol`` that follows it.
 
 Throughput
 ----------
 
-A 3840-pixel line takes 1920 cycles at the input, and a row of a 480-pixel
-stripe takes 1920 cycles of one output pixel each, after four priming reads.
-The peak is 8 pixels a cycle, 8484 Mpixel/s. The sustained rate must be at
-least 8450 Mpixel/s, so the gaps between rows must total at most 7 cycles a
-row. Rows are sent ahead into each slice's pending-row register, so a slice
-starts each row as soon as the previous one has issued its last window, and
-the gap is the four priming cycles.
+A 3840-pixel line takes 1,920 cycles at the input, and the 480 windows of a
+stripe's row take 1,920 cycles in its slice, one output pixel a cycle. The
+peak is 8 pixels a cycle, 8484 Mpixel/s. A full-width row makes 15,360
+output pixels. The sustained rate must be at least 8450 Mpixel/s, which
+allows a row at most 15,360 / (8450 x 0.943 ns) = 1,927 cycles.
+
+Rows are sent ahead into each slice's pending-row register. A slice takes
+the pending row at the active row's last issue read and starts the new
+row's five reads two cycles later. Window 0 therefore follows the last
+window of the previous row by six cycles instead of four, and a slice's own
+gap between rows is two cycles. A row whose lines are already written takes
+the slice 480 x 4 + 2 = 1,922 cycles.
+
+Each row waits for its newest line, and the input line sets the steady
+rate. At full width and full input rate every steady row takes 1,926
+cycles, the 1,920 beats of the line and about six cycles in which a
+line-buffer write meets a read of the same word and the write stream stalls
+(interface manual, Requests that meet). This is 15,360 /
+(1,926 x 0.943 ns) = 8457 Mpixel/s. The frame's last two rows wait for no
+new line and take 1,922 cycles.
 
 Configuration timing
 --------------------
@@ -310,10 +328,10 @@ Configuration timing
 A geometry packet takes effect at the next frame start. A threshold packet is
 copied at the next frame start into that frame's thresholds, which the top
 writes to every slice ahead of the frame's first row command. A slice keeps
-the written values apart until that row starts, then holds them for the row's
-first window, from which they apply. A frame of one line can so follow
-another without either taking the other's thresholds. Of several packets before one frame
-start, the last wins.
+the written values apart until it takes that row, even while held, then holds
+them for the row's first window, from which they apply. A frame of one line
+can so follow another without either taking the other's thresholds. Of
+several packets before one frame start, the last wins.
 
 A filter load must come between frames. Its header holds ``in_ready`` low
 until every slice is idle, which after a frame's last line is about 5,800
@@ -334,11 +352,11 @@ Resets
 ``rst_n`` is asynchronous. Both of its edges pass a two-stage synchronizer in
 ``clk_rst``, then a two-stage reset pipeline to every unit of the spine and
 every slice, so that all logic enters and leaves reset on the same edge, four
-or five rising edges of ``clk`` after ``rst_n`` changes. Only the TAP's flops
-have an asynchronous reset, because no ASAP7 scan flop has one. Control flops
-and every valid have a synchronous reset; datapath registers that are only
-read along with a valid have none. Every clock-gate enable is ORed with
-reset, so gated flops are reset too.
+or five rising edges of the core clock after ``rst_n`` changes. Only the
+TAP's flops have an asynchronous reset, because no ASAP7 scan flop has one.
+Control flops and every valid have a synchronous reset; datapath registers
+that are only read along with a valid have none. Every clock-gate enable is
+ORed with reset, so gated flops are reset too.
 
 ``in_ready`` and ``out_valid`` are flops cleared by that same reset, so no
 transfer is accepted while the logic behind them is in reset, and beats
@@ -348,16 +366,17 @@ stripe router, the row sequencer, the slices' rows, windows, pipelines and
 credits, and ``out_pack``, and each slice's own BIST done and fail, so that
 they are known from power-up. It leaves the filter RAMs, the line buffers,
 the TAP, the BIST request, and the done and fail of the last run that the
-spine holds for the TAP unchanged. A BIST run in progress stops.
+spine holds for the TAP unchanged. A filter load cut by ``rst_n`` leaves the
+filter being written undefined. A BIST run in progress stops.
 
-The minimum ``rst_n`` pulse is 2 cycles of ``clk``: one cycle of sampling
-uncertainty in the synchronizer and one edge in reset at every flop. The
-clock gates add no cycle, because each gate's latch passes the reset-ORed
-enable during the low phase before that edge, and the BIST request's edge
-detector is set on the same edge. The reset pipeline delays both edges
-alike, so it does not lengthen the minimum. A slice's own ``rst_n`` is
-synchronous and needs one cycle low, which the top's pipeline always
-passes on.
+The minimum ``rst_n`` pulse is 2 rising edges of the core clock, which is
+``tck`` while ``test_mode`` is 1. One edge covers the sampling uncertainty
+of the synchronizer and one puts every flop in reset. The clock gates add no
+cycle, because each gate's latch passes the reset-ORed enable during the low
+phase before that edge, and the BIST request's edge detector is set on the
+same edge. The reset pipeline delays both edges alike, so it does not
+lengthen the minimum. A slice's own ``rst_n`` is synchronous and needs one
+cycle low, which the top's pipeline always passes on.
 
 At power-up both resets are asserted, and ``rst_n`` is released no earlier
 than ``trst_n``, because the core's BIST request edge detector samples the
@@ -366,8 +385,9 @@ TAP's request bit, which is unknown until ``trst_n`` has acted.
 ``trst_n`` resets the TAP asynchronously: the state machine to
 Test-Logic-Reset, the instruction to IDCODE, and the BIST request, done and
 fail to 0. Its minimum pulse is one ``tck`` period (10 ns), with ``tms`` high
-while it is released. It does not reset the ``clk`` domain; a BIST run then
-in progress finishes but does not set done.
+while it is released. It does not reset the ``clk`` domain. A BIST run then
+in progress finishes, and sets done only if a new start is written before it
+ends, which that run takes (interface manual, Requests that meet).
 
 Modes
 -----
@@ -744,8 +764,8 @@ other target hold for both grades.
 
 At 833 ps the peak output is 8 pixels a cycle, 9604 Mpixel/s. The same share
 of row gaps as in the standard grade gives a sustained rate of at least
-9565 Mpixel/s, and the four priming cycles of each row cap any build at
-9584 Mpixel/s.
+9565 Mpixel/s. The input line's 1,926 cycles a row cap the steady rate of
+any build at 15,360 / (1,926 x 0.833 ns) = 9574 Mpixel/s.
 
 The port budgets outside the block stay absolute, since they are wire and
 logic in the neighbours. Inside the top of the fast grade every ``in_`` port
