@@ -1125,11 +1125,18 @@ module vaslui_tb;
         @(negedge clk);
       end
       rst_n = 1'b1;
-      read_bist_status(done, fails);
-      if (done !== 1'b0) begin
-        fail($sformatf("BIST_STATUS shows done while the run started in reset goes on (release after %0d cycles)", release_delay));
-      end
-      expect_run(4000, $sformatf("a start written in reset, released %0d cycles after Update-DR", release_delay));
+
+      // a status read takes about 1,000 cycles, so it ends inside the run
+      fork
+        expect_run(4000, $sformatf("a start written in reset, released %0d cycles after Update-DR", release_delay));
+        begin
+          read_bist_status(done, fails);
+          if (done !== 1'b0) begin
+            fail($sformatf("BIST_STATUS shows done while the run started in reset goes on (release after %0d cycles)",
+                           release_delay));
+          end
+        end
+      join
       expect_status(6, $sformatf("a start written in reset, released %0d cycles after Update-DR", release_delay));
     end
 
