@@ -135,8 +135,8 @@ if {$sdc_mode eq "shift"} {
 # crossings
 # the clocks meet only at the tap. the bist request enters clk through the two stages of u_row_seq.u_request_sync,
 # done leaves through u_tap.u_done_sync and each error flag through its own pair in u_tap.g_error_sync. the fail
-# bits are held from the cycle done rises until the next start, and u_tap.fail_tck loads them only on the rising
-# edge of the synchronized done. each such path is bounded to one clk period and has no hold check.
+# bits are held from the cycle done rises until the next start, and u_tap.fail_tck loads them once, while the
+# synchronized done is 1 and its own done is 0. each such path is bounded to one clk period and has no hold check.
 if {$sdc_mode ne "shift"} {
   # tck to clk, the bist request alone
   set_max_delay $period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]

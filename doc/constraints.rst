@@ -219,7 +219,8 @@ its reason in a comment right above it.
        pair of stages in ``u_tap.g_error_sync``, and every flag is sticky
        until ``rst_n``, so the bits need no common edge; the fail bits, held
        from the cycle done rises until the next start and loaded into
-       ``u_tap.fail_tck`` only on the rising edge of the synchronized done
+       ``u_tap.fail_tck`` once, while the synchronized done is 1 and the
+       TAP's own done is 0
      - sign-off's crossings check, schemes ``synchroniser`` and
        ``qualified``; the top testbench's bist_mid and tap runs
    * - no hold check into the first stage of ``u_row_seq.u_request_sync``
@@ -327,8 +328,8 @@ In shift mode the BIST request synchronizer, ``u_row_seq.u_request_sync``,
 runs on ``tck`` like the TAP, so the path into its first stage is a path
 within one clock. Its hold check there is removed. The proof is by
 structure: the synchronizer's stages are on no scan chain, and its output is
-read only by scan flops of ``u_row_seq`` (the edge detector and the BIST
-state), which take their scan inputs while ``scan_en`` is 1, so nothing the
+read only by scan flops of ``u_row_seq`` (the edge detector, the BIST
+state and done), which take their scan inputs while ``scan_en`` is 1, so nothing the
 synchronizer captures during shift is used. The routed top missed that hold
 check by 20.8 ps at FF before the exception.
 

@@ -588,7 +588,8 @@ whole block, started through the TAP, held ``in_ready`` low for 2,632
 read 271 ``tck`` cycles after the update of BIST_CTRL. The run passed on
 the routed netlists of both levels and failed on exactly the macro made
 faulty. A run stopped by ``rst_n``
-never sets done.
+never sets done, but a start written while ``rst_n`` is low runs once the
+reset has ended. ``tck`` may be stopped during a run.
 
 ECOs and spare cells
 --------------------

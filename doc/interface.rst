@@ -479,9 +479,15 @@ Requests that meet
        after the run has ended
    * - status read during BIST
      - done reads 0 until the run ends; fail is valid only with done
+   * - ``tck`` stopped during a BIST run
+     - the run goes on, and done reads 1 once ``tck`` runs again
    * - ``rst_n`` during a status read or a BIST run
      - done and fail keep their values; a run cut short by ``rst_n`` never
        sets done
+   * - BIST start written while ``rst_n`` is low
+     - the run starts once the reset has ended, and done reads 0 until it
+       ends. So does a start written as 0 and then 1 in a reset that cut a
+       run short. A request left at 1 over a reset starts nothing
    * - ``trst_n``
      - clears the request bit, done and fail. A BIST run in progress
        finishes in the ``clk`` domain and sets done only if a new start is

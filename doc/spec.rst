@@ -373,10 +373,15 @@ The minimum ``rst_n`` pulse is 2 rising edges of the core clock, which is
 ``tck`` while ``test_mode`` is 1. One edge covers the sampling uncertainty
 of the synchronizer and one puts every flop in reset. The clock gates add no
 cycle, because each gate's latch passes the reset-ORed enable during the low
-phase before that edge, and the BIST request's edge detector is set on the
-same edge. The reset pipeline delays both edges alike, so it does not
-lengthen the minimum. A slice's own ``rst_n`` is synchronous and needs one
-cycle low, which the top's pipeline always passes on.
+phase before that edge. The reset pipeline delays both edges alike, so it
+does not lengthen the minimum. A slice's own ``rst_n`` is synchronous and
+needs one cycle low, which the top's pipeline always passes on.
+
+In reset the BIST request's edge detector keeps a request of 0 that it
+samples and otherwise holds its value. A BIST start written while ``rst_n``
+is low therefore runs once the reset has ended, with done reading 0 until
+that run ends, and so does one written as 0 and then 1 in a reset that cut
+a run short. A request left at 1 over a reset starts nothing.
 
 At power-up both resets are asserted, and ``rst_n`` is released no earlier
 than ``trst_n``, because the core's BIST request edge detector samples the
@@ -445,9 +450,12 @@ BIST changes neither the geometry, the thresholds nor the error flags:
 
 Each read compares all 64 bits. A macro fails if any compare misses. When
 every slice has ended, the ``clk`` side sets done and holds the fail bits
-until the next start. The TAP side detects the synchronized done, copies the
-fail bits as qualified data, and shows them in BIST_STATUS until the next
-start or ``trst_n``. After BIST the filters and line buffers hold test
+until the next start. It holds done only while the synchronized request is
+1, so done belongs to the present request. The TAP side sets its done from
+the synchronized level while the request is 1, copies the fail bits as
+qualified data, and shows them in BIST_STATUS until the next start or
+``trst_n``. ``tck`` need not run during the run, and a host that stops it
+reads done once it runs again. After BIST the filters and line buffers hold test
 patterns: pixel pairs are discarded until the next frame start, and the host
 must load filters first.
 

@@ -112,7 +112,7 @@ reason = "BIST done, a level from clk that passes the two stages of u_tap.u_done
 [[crossing]]
 scheme = "qualified"
 from = ["u_row_seq.bist_fail_clk*"]
-reason = "the fail bits are held in clk from the cycle done rises until the next start, and u_tap.fail_tck loads them only on the rising edge of the synchronized done"
+reason = "the fail bits are held in clk from the cycle done rises until the next start, and u_tap.fail_tck loads them once, while the synchronized done is 1 and the TAP's own done is still 0"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -126,8 +126,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched by placement after synthesis, so the chains exist only in the layout; each slice's scan_in then comes from the last flop of its spine segment, read only while scan_en is 1, and the scan shift simulation checks those paths"
 
+# peak power is that of the steady rows, whose bounds the workload run prints
 [power]
 workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 
 # abstracts for the integrator, written by make handoff and copied by make handoff-commit
 [[rebuilt]]

@@ -373,7 +373,7 @@ module pkt_decode #(
       if (take_payload && last_word && state == GEOMETRY && !geometry_ok) begin
         errors[3] <= 1'b1;
       end
-      if (take_header && header_kind == 4'd3 && header_length != 16'd0 && frame_active) begin
+      if (take_header && header_kind == 4'd3 && frame_active) begin
         errors[4] <= 1'b1;
       end
       if (take_pixel && !frame_active) begin

@@ -158,7 +158,10 @@ module row_seq (
   assign next_lines_new = next_lines + {11'd0, event_next};
   assign next_slot0_new = first_next ? line_slot : next_slot0;
 
-  assign current_done = current_valid & current_phase == SEND_ROWS & current_row >= current_height;
+  // a frame ends only once every slice has taken its last row, because a slice copies the
+  // thresholds when it takes a frame's first row, and a frame of one line can wait behind
+  // the last row of the frame before
+  assign current_done = current_valid & current_phase == SEND_ROWS & current_row >= current_height & (&credit);
   assign promote = next_valid & (~current_valid | current_done);
   assign frame_free = ~next_valid & ~(current_valid & current_phase != SEND_ROWS);
 
@@ -335,9 +338,11 @@ module row_seq (
     .q   (request_sync)
   );
 
+  // in reset the edge detector keeps a 0 that it sees, so a rise written during the reset
+  // starts a run once it ends, while a request left at 1 over the reset starts nothing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_prev <= 1'b1;
+      request_prev <= request_prev & request_sync;
     end
     else begin
       request_prev <= request_sync;
@@ -381,11 +386,15 @@ module row_seq (
     end
   end
 
-  // done and fail survive rst_n and are cleared only by the next start
+  // done and fail survive rst_n. Done is held only while the request is 1, so the TAP can
+  // take it as a level that belongs to the present request, whether or not tck ran meanwhile.
   always_ff @(posedge clk) begin
     if (start) begin
       bist_done_clk <= 1'b0;
       bist_fail_clk <= '0;
+    end
+    else if (!request_sync) begin
+      bist_done_clk <= 1'b0;
     end
     else if (complete) begin
       bist_done_clk <= 1'b1;

@@ -46,7 +46,6 @@ module tap (
   logic        done_tck;
   logic [79:0] fail_tck;
   logic        done_sync;
-  logic        done_prev;
   logic [6:0]  errors_sync;
   logic        sel_idcode;
   logic        sel_ctrl;
@@ -185,16 +184,9 @@ module tap (
     .q   (done_sync)
   );
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      done_prev <= 1'b0;
-    end
-    else begin
-      done_prev <= done_sync;
-    end
-  end
-
-  // fail bits are stable in the clk domain from done until the next start
+  // the clk side holds done only while the request is 1, and it has cleared the last run's
+  // done while the request was 0, so the level after a start is the present run's; the fail
+  // bits are stable in the clk domain from done until the next start
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_tck <= 1'b0;
@@ -204,7 +196,7 @@ module tap (
       done_tck <= 1'b0;
       fail_tck <= '0;
     end
-    else if (done_sync && !done_prev && bist_request) begin
+    else if (done_sync && !done_tck && bist_request) begin
       done_tck <= 1'b1;
       fail_tck <= bist_fail_clk;
     end
