@@ -72,8 +72,11 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched by placement after synthesis, so the chain exists only in the layout"
 
+# peak power is that of the steady rows, whose bounds the workload run prints
 [power]
 workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 
 # abstracts for the integrator, written by make handoff and copied by make handoff-commit
 [[rebuilt]]

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module sram_probe #(
   parameter string MACRO = ""
 ) (
@@ -7,6 +9,22 @@ module sram_probe #(
   input logic read_clock,
   input logic write_clock
 );
+
+  // the power window, edges after sram_from_ns up to sram_to_ns; none unless both are given
+  real    window_from = 0.0;
+  real    window_to = -1.0;
+  longint window_cycles = 0;
+  longint window_reads = 0;
+  longint window_writes = 0;
+
+  initial begin
+    real from_ns;
+    real to_ns;
+    if ($value$plusargs("sram_from_ns=%f", from_ns) && $value$plusargs("sram_to_ns=%f", to_ns)) begin
+      window_from = from_ns;
+      window_to = to_ns;
+    end
+  end
 
   longint cycles = 0;
   longint reads = 0;
@@ -33,6 +51,15 @@ module sram_probe #(
     if ($isunknown({read, write})) begin
       unknown++;
     end
+    if ($realtime > window_from && $realtime <= window_to) begin
+      window_cycles++;
+      if (read === 1'b1) begin
+        window_reads++;
+      end
+      if (write === 1'b1) begin
+        window_writes++;
+      end
+    end
   end
 
   // gated clock edges at the macro, to cross-check the enable counts
@@ -49,8 +76,9 @@ module sram_probe #(
   end
 
   final begin
-    $display("SRAM_ACCESS %m %s cycles %0d reads %0d writes %0d unknown %0d read_pulses %0d write_pulses %0d first_read %0d last_read %0d",
-             MACRO, cycles, reads, writes, unknown, read_pulses, write_pulses, first_read, last_read);
+    $display("SRAM_ACCESS %m %s cycles %0d reads %0d writes %0d unknown %0d read_pulses %0d write_pulses %0d first_read %0d last_read %0d window_cycles %0d window_reads %0d window_writes %0d",
+             MACRO, cycles, reads, writes, unknown, read_pulses, write_pulses, first_read, last_read,
+             window_cycles, window_reads, window_writes);
   end
 
 endmodule

@@ -18,7 +18,8 @@ RULE_MW = 2.5
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 PROBE = re.compile(
     r"^SRAM_ACCESS (\S+) (\S+) cycles (\d+) reads (\d+) writes (\d+) unknown (\d+) "
-    r"read_pulses (\d+) write_pulses (\d+) first_read (-?\d+) last_read (-?\d+)$")
+    r"read_pulses (\d+) write_pulses (\d+) first_read (-?\d+) last_read (-?\d+) "
+    r"window_cycles (\d+) window_reads (\d+) window_writes (\d+)$")
 
 
 class Broken(Exception):
@@ -45,11 +46,43 @@ def power_section(path):
         for key, value in load_toml(include).get("power", {}).items():
             power.setdefault(key, value)
 
-    # the probe counts the whole run, so a window would measure something else
-    for key in ("from_ns", "to_ns"):
-        if key in power:
-            raise Broken(f"{path} sets [power] {key}, and the probe counts only the whole run")
+    if ("from_ns" in power) != ("to_ns" in power):
+        raise Broken(f"{path} sets only one end of the [power] window")
     return power
+
+
+def figure(lines, name, path):
+    values = [line.split()[2] for line in lines if line.startswith("FIGURE ") and len(line.split()) == 3
+              and line.split()[1] == name]
+    if len(values) != 1:
+        raise Broken(f"{path} prints FIGURE {name} {len(values)} times, once expected")
+    try:
+        return float(values[0])
+    except ValueError:
+        raise Broken(f"{path}: FIGURE {name} {values[0]!r} is not a number")
+
+
+def power_window(config, log):
+    """the window in ns that the power check takes, or None for the whole run"""
+    power = power_section(config)
+    if "from_ns" not in power:
+        return None
+    try:
+        lines = open(log).read().splitlines()
+    except OSError as error:
+        raise Broken(f"cannot read {log}: {error}")
+    ends = []
+    for key in ("from_ns", "to_ns"):
+        value = power[key]
+        if isinstance(value, str):
+            ends.append(figure(lines, value, log))
+        elif isinstance(value, (int, float)) and not isinstance(value, bool):
+            ends.append(float(value))
+        else:
+            raise Broken(f"{config}: [power] {key} is neither a time nor a FIGURE name")
+    if not ends[0] < ends[1]:
+        raise Broken(f"{config}: the power window from {ends[0]} to {ends[1]} ns is empty")
+    return tuple(ends)
 
 
 def workload_plusargs(path):
@@ -75,7 +108,8 @@ def read_probes(path):
         if not match:
             raise Broken(f"{path}: unparsed probe line: {line}")
         path_name, macro = match.group(1), match.group(2)
-        cycles, reads, writes, unknown, read_pulses, write_pulses, first_read, last_read = map(int, match.groups()[2:])
+        (cycles, reads, writes, unknown, read_pulses, write_pulses, first_read, last_read,
+         window_cycles, window_reads, window_writes) = map(int, match.groups()[2:])
 
         # vaslui_slice_tb.dut.u_lb0.u_sram_probe is the probe beside u_lb0.u_ram
         parts = path_name.split(".")
@@ -98,10 +132,11 @@ def read_probes(path):
         if instance in probes:
             raise Broken(f"{path}: {instance} probed twice")
         probes[instance] = dict(macro=macro, cycles=cycles, reads=reads, writes=writes, unknown=unknown,
-                                read_span=last_read - first_read + 1 if reads else 0)
+                                read_span=last_read - first_read + 1 if reads else 0,
+                                window_cycles=window_cycles, window_reads=window_reads, window_writes=window_writes)
     if not probes:
         raise Broken(f"{path}: no probe line")
-    if len({probe["cycles"] for probe in probes.values()}) != 1:
+    if len({(probe["cycles"], probe["window_cycles"]) for probe in probes.values()}) != 1:
         raise Broken(f"{path}: probes disagree on the number of cycles")
     return probes
 
@@ -159,7 +194,7 @@ def rule_per_access(grade, period_ns, design_path):
 
 
 def compare(args):
-    power_section(args.config)
+    window = power_window(args.config, args.log)
     probes = read_probes(args.log)
     macros = sorted({probe["macro"] for probe in probes.values()})
     report = read_report(args.report, macros)
@@ -174,14 +209,30 @@ def compare(args):
         if report[instance][0] != probe["macro"]:
             raise Broken(f"{instance} is {report[instance][0]} in the report and {probe['macro']} in the run")
 
-    # the power run must span the same cycles as the probed run
-    cycles = next(iter(probes.values()))["cycles"]
+    # with a window the rates are those of its edges, which the probes counted with the run's own bounds
     power_cycles, period_ns = workload_cycles(args.figures, args.design)
+    first = next(iter(probes.values()))
+    if window is None:
+        cycles = first["cycles"]
+        for probe in probes.values():
+            probe["counted"] = (probe["reads"], probe["writes"])
+        span = "the whole run"
+    else:
+        cycles = first["window_cycles"]
+        edges = (window[1] - window[0]) / period_ns
+        if cycles == 0 or abs(cycles - edges) > 1.0:
+            raise Broken(f"{args.log}: the probes counted {cycles} edges in the window from {window[0]} to "
+                         f"{window[1]} ns, which holds {edges:.1f} cycles of {period_ns} ns")
+        for probe in probes.values():
+            probe["counted"] = (probe["window_reads"], probe["window_writes"])
+        span = f"the window from {window[0]:.3f} to {window[1]:.3f} ns"
+
+    # the power run must span the same cycles as the probed run
     if abs(power_cycles - cycles) > 0.01 * cycles:
         raise Broken(f"the power run spans {power_cycles:.0f} cycles of {period_ns} ns, the probed run {cycles}")
     access_mw = rule_per_access(args.grade, period_ns, args.design)
 
-    print(f"workload: {cycles} cycles probed, {power_cycles:.0f} in the power run")
+    print(f"workload: {cycles} cycles probed over {span}, {power_cycles:.0f} in the power run")
     print()
     header = ("instance", "macro", "reads/cycle", "writes/cycle", "rule mW", "sign-off mW", "shortfall mW")
     print("%-22s %-20s %11s %12s %8s %11s %12s" % header)
@@ -189,8 +240,8 @@ def compare(args):
     failed = []
     for instance in sorted(probes):
         probe = probes[instance]
-        read_rate = probe["reads"] / probe["cycles"]
-        write_rate = probe["writes"] / probe["cycles"]
+        read_rate = probe["counted"][0] / cycles
+        write_rate = probe["counted"][1] / cycles
         rule_mw = access_mw * (read_rate + write_rate)
         signoff_mw = report[instance][1]
         short = max(0.0, rule_mw - signoff_mw)
@@ -226,6 +277,9 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     plusargs = commands.add_parser("plusargs")
     plusargs.add_argument("config")
+    window = commands.add_parser("window")
+    window.add_argument("config")
+    window.add_argument("log")
     check = commands.add_parser("compare")
     for name in ("log", "report", "figures", "config", "design"):
         check.add_argument("--" + name, required=True)
@@ -234,6 +288,10 @@ def main():
     try:
         if args.command == "plusargs":
             print(workload_plusargs(args.config))
+            return 0
+        if args.command == "window":
+            ends = power_window(args.config, args.log)
+            print("none" if ends is None else f"+sram_from_ns={ends[0]} +sram_to_ns={ends[1]}")
             return 0
         return compare(args)
     except Broken as error:

@@ -31,18 +31,30 @@ list=$work/files.f
   echo "$here/sram_probe.sv"
 } > "$list" || { echo "FAIL sram rule: cannot write $list"; exit 1; }
 
+# the run, and again with the power window's bounds, which the first run prints
+run_workload() {
+  local log=$1
+  shift
+  local status=0
+  rm -f "$log"
+  THREADS=${THREADS:-2} timeout 600 "$netsim" "$log" "$top" "$list" $plusargs "$@" "+period_ns=$period_ns" || status=$?
+  if [ $status -ne 0 ]; then
+    grep -E '^(BENCH|ERROR|FATAL|error)' "$log" 2>/dev/null | head -5
+    echo "FAIL sram rule: simulation exit $status ($log)"
+    exit 1
+  fi
+  if ! grep -q "^test .*, clock period $grade_period_ps ps$" "$log"; then
+    echo "FAIL sram rule: the workload run did not run clk at the grade's $grade_period_ps ps ($log)"
+    exit 1
+  fi
+}
+
 log=$work/workload.log
-rm -f "$log"
-status=0
-THREADS=${THREADS:-2} timeout 600 "$netsim" "$log" "$top" "$list" $plusargs "+period_ns=$period_ns" || status=$?
-if [ $status -ne 0 ]; then
-  grep -E '^(BENCH|ERROR|FATAL|error)' "$log" 2>/dev/null | head -5
-  echo "FAIL sram rule: simulation exit $status ($log)"
-  exit 1
-fi
-if ! grep -q "^test .*, clock period $grade_period_ps ps$" "$log"; then
-  echo "FAIL sram rule: the workload run did not run clk at the grade's $grade_period_ps ps ($log)"
-  exit 1
+run_workload "$log"
+window=$(python3 "$here/sram_rule.py" window "$config" "$log") || { echo "$window"; exit 1; }
+if [ "$window" != none ]; then
+  log=$work/window.log
+  run_workload "$log" $window
 fi
 
 python3 "$here/sram_rule.py" compare --log "$log" --report "$report" --figures "$figures" --config "$config" --design "$design" \
