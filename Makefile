@@ -406,10 +406,11 @@ top-eco-file: $(TOP)/base.odb
 	python3 eco/hold_fix.py --level vaslui --timing build/signoff_base/$(TOP_NAME)/timing --def $(TOP)/base.def \
 	  --spares $(TOP)/reports/base_spares.tsv --allowance 1 --out $(TOP_ECO)
 
-# release 1.3, the reserved output codes: an ECO on the released layouts of
-# the grade. The patch in eco/ is applied to a copy of the sources (eco/codes.mk);
-# the slice's change file wires spare gates into the released final layout,
-# and the top keeps its released database and takes the changed slice.
+# the reserved output codes (release 1.3): an ECO on the grade's layouts. The
+# patch in eco/ is applied to a copy of the sources (eco/codes.mk); the
+# slice's change file wires spare gates into the slice's final layout, which
+# is release 1.2's, and the top keeps the grade's top database and takes the
+# changed slice.
 CODES := build/$(GRADE_DIR)codes
 CODES_SLICE := $(CODES)/vaslui_slice
 CODES_TOP := $(CODES)/vaslui
@@ -483,8 +484,8 @@ $(CODES_SLICE)/handoff/vaslui_slice.v: $(CODES_SLICE)/stamps/handoff
 codes-slice-handoff: $(CODES_SLICE)/handoff/vaslui_slice.v
 	python3 flow/manifest.py $(CODES_SLICE)/handoff --run $(RUN)
 
-# the top: the released database, copied unchanged, with the changed slice's
-# layout merged into its GDS
+# the top: the grade's top database, copied unchanged, with the changed
+# slice's layout merged into its GDS
 CODES_TOP_FILES := final.odb final.def final.v final.spef
 $(addprefix $(CODES_TOP)/,$(CODES_TOP_FILES)): $(CODES_TOP)/%: $(TOP)/%
 	mkdir -p $(CODES_TOP)/logs
@@ -527,8 +528,8 @@ $(CODES_CLAMP) &: $(CODES_SLICE)/final.odb $(SLICE)/final.odb flow/report_clamp.
 .PHONY: codes-clamp
 codes-clamp: $(CODES_CLAMP)
 
-# the released levels of the grade, rebuilt here, and the ECO top's copy of
-# the released top, against release 1.2's digests
+# the grade's slice, rebuilt here, against release 1.2's digests, and the ECO
+# top's copy of the top against the top
 .PHONY: release-match release-match-bad-input
 release-match:
 	tests/release/base_match.sh
@@ -565,8 +566,8 @@ codes-lef-match:
 codes-latency:
 	LATENCY_DESIGN=designs/vaslui_slice_codes$(GRADE_SUFFIX).json LATENCY_OUT=$(CODES)/latency tests/latency/run.sh
 
-# the ECO top's copies of the released database (its netlist and parasitics
-# too, which make release-match compares) and its GDS with the changed slice
+# the ECO top's copies of the top's database (its netlist and parasitics too,
+# which make release-match compares) and its GDS with the changed slice
 codes-layout: $(CODES_SLICE)/synth.v $(CODES_SLICE)/final.gds $(CODES_SLICE)/views/vaslui_slice.lef \
   $(addprefix $(CODES_TOP)/,$(CODES_TOP_FILES)) $(CODES_TOP)/final.gds
 codes-handoff: codes-slice-handoff codes-top-handoff

@@ -215,7 +215,8 @@ def main():
     kinds = ", ".join(f"{len(names)} {kind}" for kind, names in sorted(gates.items()))
     out = [heading(f"Reserved-codes ECO record, run {args.run}", "="),
            f"Run {args.run} at commit {args.commit}, grade {args.grade} ({period:.0f} ps). The ECO starts from the "
-           f"released layouts of that grade, which this run rebuilt equal to those of run {args.base_run}, and sign-off "
+           f"layouts of that grade: its slice, which this run rebuilt equal to that of run {args.base_run}, and its top "
+           f"database, and sign-off "
            f"gave ``{slice_after['name']}`` {slice_after['verdict']} and ``{top_after['name']}`` "
            f"{top_after['verdict']}.\n",
            heading("Change", "-"),

@@ -1,4 +1,4 @@
-# release 1.3: the released top of vaslui, unchanged, with the slices of
+# the reserved codes: the top of vaslui, unchanged, with the slices of
 # signoff/vaslui_slice_codes.toml
 include = "signoff/vaslui.limits.toml"
 design = "designs/vaslui_codes.json"
@@ -14,12 +14,12 @@ gds = "build/codes/vaslui/final.gds"
 
 # ECO
 # nothing at the top changes. Sign-off refuses a start DEF that equals the
-# final one, so the start is the released netlist, and make release-match
-# holds the DEF (placement and base layers) byte-equal to release 1.2's
+# final one, so the start is the top's netlist, and make release-match holds
+# the DEF (placement and base layers) byte-equal to the top's
 [frozen]
 start = "build/vaslui/final.v"
 keep = ["ports", "netlist", "clock_tree"]
-reason = "the top takes the ECO in its slices alone, so its netlist and layout are the released ones"
+reason = "the top takes the ECO in its slices alone, so its netlist and layout are those of the grade's top"
 
 [[goal]]
 figure = "cells_added"
