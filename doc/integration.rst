@@ -50,18 +50,24 @@ floorplan.
    * - build
      - ``make handoff``
      - ``make GRADE=fast handoff``
+   * - power at peak, one slice
+     - 20.69 mW, leakage 1.37 mW (run r32)
+     - 24.02 mW, leakage 1.50 mW (run r32)
+   * - static IR drop at peak, slice
+     - 0.21% (run r32)
+     - 0.23% (run r32)
    * - power at peak, whole block
+     - not yet measured on the present tops
+     - not yet measured on the present tops
+   * - power over the whole workload run, whole block
      - 157.9 mW (run r21)
      - 182.8 mW (run r22)
-   * - power at peak, one slice
-     - 18.86 mW, leakage 1.38 mW (run r21)
-     - 21.85 mW, leakage 1.51 mW (run r22)
-   * - static IR drop at peak, top and slice
-     - 0.35% and 0.20% (run r21)
-     - 0.41% and 0.23% (run r22)
+   * - static IR drop over the whole workload run, top
+     - 0.35% (run r21)
+     - 0.41% (run r22)
    * - sustained rate on the workload
-     - 8462.2 Mpixel/s (run r21)
-     - 9579.6 Mpixel/s (run r22)
+     - 8457.1 Mpixel/s (run r32)
+     - 9573.9 Mpixel/s (run r32)
 
 Both grades' views carry the same cell names (``vaslui`` and
 ``vaslui_slice``), so a chip reads the views of one grade only, from one
@@ -446,9 +452,13 @@ which is 2.4% at peak because the drop is linear in current. The block takes
      - 18.86 mW
 
 Peak power is taken on the top bench's workload (``test=workload``),
-full-rate noise texture in steady state. Of the 157.9 mW of run r21,
-150.9 mW is in the eight slices, each of which spends 10.0 mW of its
-18.86 mW in its SRAMs. The maps of each rail are in ``doc/images``
+full-rate noise texture, over its steady rows, which the bench prints as
+the bounds of the power window. Runs r18 and r21 took the whole run, which
+also holds the reset, the filter load, the lines before the first row and
+the idle end, so their figures lie below peak. Of the 157.9 mW of run
+r21, 150.9 mW is in the eight slices, each of which spends 10.0 mW of its
+18.86 mW in its SRAMs. Over the steady rows a slice takes 20.69 mW, with a
+drop of 0.21% (run r32, on the same slice layout). The maps of each rail are in ``doc/images``
 (``ir_vaslui_vdd.png`` and the three beside it), and the IR record of run
 r21 gives the worst points.
 

@@ -624,6 +624,30 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers, DRC and LVS pass
      - 27,787
      - 5,008
+   * - r32
+     - 06b612a
+     - ``vaslui``
+     - routed from the mended spine RTL, hold ECO of 9 spare buffers; not
+       signed off
+     - +79.8 (flow)
+     - 0
+     - +11.2 at FF (flow)
+     - 0
+     - 0 router markers
+     - 28,177
+     - 5,084
+   * - r32
+     - 06b612a
+     - ``vaslui_fast``
+     - routed from the mended spine RTL, hold ECO of 7 spare buffers; not
+       signed off
+     - +31.4 (flow)
+     - 0
+     - +11.1 at FF (flow)
+     - 0
+     - 0 router markers
+     - 28,725
+     - 5,073
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
@@ -635,6 +659,6 @@ Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 exploratory runs in ``r22_fast.rst`` with the fast grade's records in ``fast/``, r23 in
 ``r23_standard.rst``, r24 in ``r24_fast_release.rst``, r25 and r26 in
 ``r25_r26_release.rst``, r27 in ``r27_codes.rst`` with ``codes_record.rst``
-and ``fast/codes_record.rst``, r28 and r29 in ``r28_r29_release.rst``, and the latest release run's
+and ``fast/codes_record.rst``, r28 and r29 in ``r28_r29_release.rst``, r32 in ``r32_spine.rst``, and the latest release run's
 timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
 ``bist_record.rst``.

@@ -4,7 +4,10 @@ Vaslui-SCL is a learned-filter, edge-aware 2x upscaler for 10-bit luma, built
 on ASAP7 for 1.06 GHz (943 ps) and, as a second speed grade of the same RTL
 in the same outline and pins, for 1.2 GHz (833 ps). Release 1.2 sends output
 pixels of 0 to 1023; release 1.3 clamps them to 4 to 1019 for serial video
-links, as a spare-cell ECO on release 1.2's layouts of both grades.
+links, as a spare-cell ECO on release 1.2's layouts of both grades. The
+present commit mends four rules that the spine's RTL broke, and both tops
+are laid out again from it on release 1.2's slices; those layouts are not
+yet signed off (The mended spine, below).
 
 ![The routed top level: eight slices in two rows of four beside the routed spine](doc/images/vaslui_routed.png)
 
@@ -33,16 +36,19 @@ notes for the chip team are in `doc/integration.rst`.
 
 The figures of this README come from runs r21 and r22, as each row says;
 runs r23 and r25 (943 ps) and r24 and r26 (833 ps) rebuilt the same
-layouts and found the same figures. The README's other text is that of
+layouts and found the same figures. Rows that name r32 come from the
+development runs of the mended spine at commits f6360a9 to 06b612a. The README's other text is that of
 commit cb393dd and after.
 
 ## Release 1.3: reserved output codes
 
 Release 1.3 clamps every output pixel to 4 to 1019, because 10-bit serial
 video links keep codes 0 to 3 and 1020 to 1023 for their timing reference
-words (specification, Reserved output codes). It is an ECO on release 1.2:
-the tree keeps release 1.2's RTL, model, cases, testbenches and levels, and
-make rebuilds them byte-equal to release 1.2's (`make release-match`). The
+words (specification, Reserved output codes). It is an ECO on release 1.2.
+Up to commit f43f2b7 the tree kept release 1.2's RTL, model, cases,
+testbenches and levels, and make rebuilt them byte-equal to release 1.2's.
+From the mended spine on, `make release-match` compares only the slices
+with release 1.2's, and the ECO tops take the grade's new top. The
 change is one patch (`eco/codes.patch`) that make applies to a copy of the
 sources, and a change file of each grade (`eco/codes/`) that wires 19 spare
 gates of seven groups into the released slice and moves 12 pins of
@@ -69,7 +75,7 @@ start that sign-off refuses (a DEF equal to the final one); their frozen
 table now starts from the released netlist, and the figures are those of
 the whole runs that followed.
 
-| Level | Grade | Sign-off, r27 | Setup, SS (1.2) | Hold, FF (1.2) | Power at peak (1.2) | Static IR drop at peak (1.2) | Added/removed/resized/moved, rerouted |
+| Level | Grade | Sign-off, r27 | Setup, SS (1.2) | Hold, FF (1.2) | Power, whole workload run (1.2) | Static IR drop, whole run (1.2) | Added/removed/resized/moved, rerouted |
 |---|---|---|---|---|---|---|---|
 | `vaslui_slice_codes` | 943 ps | PASS, 30 checks passed | +43.2 ps (+43.2) | +13.1 ps (+13.1) | 18.86 mW (18.86) | 0.20% (0.20%) | 0/0/0/0 cells, 43 nets rerouted |
 | `vaslui_codes` | 943 ps | PASS, 30 checks passed | +82.0 ps (+82.0) | +11.0 ps (+11.0) | 157.99 mW (157.94) | 0.35% (0.35%) | 0/0/0 cells against the released netlist; DEF byte-equal |
@@ -80,12 +86,51 @@ Every other target holds on the ECO levels as on their bases in r27: flat
 timing (+43.0 / +11.0 ps and +22.6 / +10.9 ps), insertion and skew (449.6
 and 71.6 ps, 448.8 and 75.9 ps), SLVT shares, utilization, channels,
 routing layers, die area goals, latency 24, the throughput goals (8462.2 and
-9579.6 Mpixel/s), BIST through the TAP on the final netlists, and the
-hand-off models against the netlists.
+9579.6 Mpixel/s as then measured, with the frame's last two rows), BIST
+through the TAP on the final netlists, and the hand-off models against the
+netlists.
 
 The patched cases fail on the released RTL (`make codes-unpatched`,
 `runs/codes_unpatched.rst`), and the mutants of `out_pix`'s own clamp
 bounds are proved equal at the slice's ports (`runs/codes_mutants.rst`).
+
+## The mended spine
+
+Tests at the top's ports found four rules that the spine broke, and commit
+f6360a9 mends them (`runs/r32_spine.rst`):
+
+- a frame of one line straight after a busy frame, or a frame cut in its
+  first line, took the next frame's thresholds, because its one row could
+  wait in a slice behind the last row of the frame before while the next
+  frame's threshold writes went out. A frame now ends once every slice has
+  taken its last row;
+- BIST done was lost when `tck` was stopped through the end of a run. The
+  `clk` side now holds done only while the request is 1, and the TAP takes
+  it as a level;
+- a BIST start written while `rst_n` was low was lost, and done read 0 for
+  ever. The request's edge detector now keeps a 0 that it sees in reset;
+- a filter load header of no words inside a frame set error bit 1 but not
+  bit 4.
+
+The top bench's `test=packets` (parts 13 to 15) and `test=bist_requests`
+failed on the RTL before the mends and pass after them, and the whole bench
+passes at both periods (run r32). The throughput figure now leaves out the
+frame's last two rows, which wait for no input line: 1,926 cycles a row,
+8457.1 Mpixel/s at 943 ps and 9573.9 Mpixel/s at 833 ps, both above their
+goals. Power is now taken over the workload's steady rows at every level
+and grade, as the requirements define peak power. On release 1.2's slices
+that gives 20.69 mW (943 ps) and 24.02 mW (833 ps), where the whole run
+gave 18.86 and 21.85 mW, with static drops of 0.21% and 0.23%, and the SRAM
+power rule holds over the same window (r32, sign-off's power check alone).
+
+The mends change the top's netlist, and the top has no spare flops, so
+both tops were laid out again from the mended RTL on release 1.2's slices,
+each with its own hold ECO of spare buffers (9 at 943 ps, 7 at 833 ps).
+Both routed with no router violation, and the flow's timing of the final
+tops gives setup +79.8 ps and +31.4 ps at SS and hold +11.2 ps and
++11.1 ps at FF. Their sign-off, and that of the ECO levels on them, has
+not been run, so the figures below stay those of release 1.2's layouts
+unless a row names r32.
 
 ## Targets and results
 
@@ -123,10 +168,10 @@ recorded figure again.
 | Slice utilization | 52% routed | 52.22% routed, spares counted | r21 | 52.29% routed, spares counted | r22 |
 | Channels between slices | at most 12 um | 9.99 um | r21 | 9.99 um | r22 |
 | Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r21 | as specified, nothing above | r22 |
-| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.20%, top 0.35% at peak, fed from the bump map; the two added and scaled to 1.25 x peak, 0.69% | r21 | slice 0.23%, top 0.41% at this grade's peak; the two added and scaled to 1.25 x peak, 0.79% | r22 |
-| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule | r21 | 2.83 mW at one access a 833 ps cycle: every macro's reported power at or above its rule | r22 |
+| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.20%, top 0.35% over the whole workload run, which lies below peak, fed from the bump map; the two added and scaled by 1.25, 0.69%. Slice 0.21% over the steady rows (r32); the top's over the steady rows is open | r21, r32 | slice 0.23%, top 0.41% over the whole workload run; the two added and scaled by 1.25, 0.79%. Slice 0.23% over the steady rows (r32); the top's is open | r22, r32 |
+| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule, over the whole run (r21) and over the steady rows (r32) | r21, r32 | 2.83 mW at one access a 833 ps cycle: every macro's reported power at or above its rule, over the whole run (r22) and over the steady rows (r32) | r22, r32 |
 | Latency | at most 36 cycles | 24 cycles on every window | r21 | 24 cycles on every window | r22 |
-| Throughput | at least 8450 Mpixel/s | 8462.2 Mpixel/s | r21, top bench `test=workload` | at least 9565 Mpixel/s: 9579.6 Mpixel/s | r22, top bench `test=workload` |
+| Throughput | at least 8450 Mpixel/s | 8457.1 Mpixel/s over the steady rows, 1,926 cycles a row | r32, top bench `test=workload` at f6360a9 | at least 9565 Mpixel/s: 9573.9 Mpixel/s | r32, top bench `test=workload` at f6360a9 |
 | Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21; 227,366 placed in all, spares included | r21 | 22,045 and 18,914 at synthesis, `TAPS` = 21; 229,923 placed in all, spares included | r22 |
 | SRAMs | 80 | 80 (10 a slice) | | 80 (10 a slice) |  |
 | BIST on the final netlist | passes | 2,632 `clk` cycles through the TAP on the routed netlists, passes, and fails on exactly the macro made faulty | r21 | 2,632 `clk` cycles through the TAP at 833 ps on the routed netlists, passes, and fails on exactly the macro made faulty | r22 |
@@ -137,9 +182,10 @@ estimate because `grad_tensor` shares nine multipliers over the three rows of
 a window. The top is above its estimate because the eight 16-quad output
 FIFOs in `out_pack`, which the latency bound needs, take about 9,700 cells.
 
-Static IR drop at peak, each rail at each level (`make ir-maps`):
+Static IR drop over the whole workload run of r21, each rail at each level
+(`make ir-maps`):
 
-![Static IR drop of the top's VDD at peak](doc/images/ir_vaslui_vdd.png)
+![Static IR drop of the top's VDD over the workload run](doc/images/ir_vaslui_vdd.png)
 
 The other three maps are `doc/images/ir_vaslui_vss.png`,
 `ir_vaslui_slice_vdd.png` and `ir_vaslui_slice_vss.png`.
@@ -249,8 +295,21 @@ Closed:
   ECO levels' views (`views/codes`, `views/fast/codes`), records and
   pictures (`doc/images/vaslui_slice_codes_spares.png`), and the design
   review's rows E1 to E3
+- the four spine mends (f6360a9): a frame ends once every slice has taken
+  its last row, BIST done is a level of the present request, a BIST start
+  written in reset runs after it, and a filter load header of no words in a
+  frame sets bit 4, each with a bench run that failed before the mend and
+  passes after it at both periods (`runs/r32_spine.rst`)
+- the throughput figure over the steady rows, and power taken over the
+  workload's steady rows in every level's configuration, with the SRAM
+  power rule over the same window (`tests/power`)
 
 Open (`signoff/pending` is empty):
+
+- the new tops of both grades, laid out from the mended RTL (06b612a), and
+  the ECO levels on them are not signed off, and the project's own checks
+  have not run on them. The block's power and static drop over the steady rows, and the drop of both
+  levels at 1.25 x peak, wait for that sign-off
 
 - release 1.3 is not named: its release runs r28 and r29 at e28b205 gave
   SIGNOFF PASS at all eight levels against the release bars, but each
