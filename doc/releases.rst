@@ -55,6 +55,31 @@ Changes from 1.2:
   (``views/codes``, ``views/fast/codes``) and records, and ``make
   release-match`` against release 1.2's digests.
 
+Known defects of releases 1.0 to 1.3
+------------------------------------
+
+The spine's RTL of every release breaks four rules of the specification
+and the interface manual. Commit f6360a9 mends them after release 1.3, and
+the tops laid out from it are not released:
+
+- a frame of one line straight after a frame of two or more lines, and a
+  frame cut in its first line, are filtered with the next frame's
+  thresholds;
+- BIST done is lost when ``tck`` is stopped low through the end of a run,
+  so a host that polls BIST_STATUS never sees it. A ``tck`` that keeps
+  running, at a period from 10 ns to 1 us, shows it;
+- a BIST start written while ``rst_n`` is low starts no run, and done then
+  reads 0 until the next start. A start written while ``rst_n`` is high
+  runs;
+- a filter load header of no words inside a frame sets error bit 1 but not
+  bit 4.
+
+The power and static IR drop that these notes give for each release were
+taken over the whole workload run, which also holds the reset, the filter
+load, the lines before the first row and the idle end, so they lie below
+peak. Over the steady rows release 1.2's slice takes 20.69 mW at 943 ps
+and 24.02 mW at 833 ps (run r32).
+
 Release 1.2
 -----------
 
@@ -85,8 +110,8 @@ and no input of sign-off. The fast grade's figures against release 1.1's
      - Sign-off (r26, release bars)
      - Setup, SS
      - Hold, FF
-     - Power at peak
-     - Static IR drop at peak
+     - Power over the whole workload run
+     - Static IR drop over the whole workload run
      - SLVT share
    * - ``vaslui_slice_fast``
      - SIGNOFF PASS, 31 checks passed
@@ -159,8 +184,8 @@ sign-off. The figures below are those of r21.
      - Sign-off (release bars)
      - Setup, SS
      - Hold, FF
-     - Power at peak
-     - Static IR drop at peak
+     - Power over the whole workload run
+     - Static IR drop over the whole workload run
      - Die area
    * - ``vaslui_slice``
      - SIGNOFF PASS, 31 checks passed
@@ -219,8 +244,8 @@ named by their commit; no tag is kept in the repository.
      - Sign-off (release bars)
      - Setup, SS
      - Hold, FF
-     - Power at peak
-     - Static IR drop at peak
+     - Power over the whole workload run
+     - Static IR drop over the whole workload run
      - Die area
    * - ``vaslui_slice``
      - SIGNOFF PASS, 30 checks passed
