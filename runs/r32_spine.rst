@@ -156,10 +156,21 @@ At 833 ps one of the hold buffers sits on ``in_valid``'s path to
 ``u_in_stage.u_skid.skid_data[20]`` and takes 33.7 ps of its setup slack,
 which ends at +31.4 ps.
 
+The slice's whole sign-off
+--------------------------
+
+``signoff run signoff/vaslui_slice.toml -j 4 --record``, on release 1.2's
+slice with the windowed configuration, gave ``SIGNOFF PASS vaslui_slice: 30
+passed; not applicable: antenna, levels, faults, record`` in 1,615 s and
+wrote its figures to ``runs/signoff.csv``. They equal the recorded ones
+but for the power, 20.6906 mW where 18.8572 mW stood, and the two window
+bounds, which are new. The same run of ``vaslui_slice_fast`` was stopped
+part way, to keep the memory of the release runs r30 and r31 safe.
+
 Not run in r32
 --------------
 
 Sign-off of the new tops and of the ECO levels on them, the flat timing,
 BIST on their netlists and the other own checks, so the new layouts are
-not signed off. The slices' whole sign-off with the windowed power
-configuration was not run either.
+not signed off, and the whole sign-off of ``vaslui_slice_fast`` with the
+windowed configuration.

@@ -55,6 +55,8 @@ vaslui_fast_codes,setup_slack_ns,0.042383
 vaslui_fast_codes,synth_cells,18914
 vaslui_fast_codes,timed_endpoints,54407
 vaslui_fast_codes,wire_length_um,326674
+vaslui_slice,bench_steady_from_ns,2161.83
+vaslui_slice,bench_steady_to_ns,13036.5
 vaslui_slice,cell_area_um2,3469.47
 vaslui_slice,core_area_um2,17012.7
 vaslui_slice,die_area_um2,17296.3
@@ -62,7 +64,7 @@ vaslui_slice,excepted_endpoints,0
 vaslui_slice,exceptions,3
 vaslui_slice,hold_slack_ns,0.013109
 vaslui_slice,period_ns,0.943
-vaslui_slice,power_mw,18.8572
+vaslui_slice,power_mw,20.6906
 vaslui_slice,setup_slack_ns,0.043215
 vaslui_slice,synth_cells,21488
 vaslui_slice,timed_endpoints,22708
