@@ -21,10 +21,12 @@ or run that covers it. Rows S1 to S3 come from a second reading of the plan.
        filtered (up to about 5,800 cycles after its last line).
      - serious
      - Thresholds and height are copied per frame and apply from each
-       slice's first row of the next frame. A filter load holds
-       ``in_ready`` low until every slice is idle.
-     - top bench run ``test=config_change``; slice bench run
-       ``test=config``
+       slice's first row of the next frame. A frame ends only once every
+       slice has taken its last row, so a frame of one line that waits
+       behind the last row of the frame before keeps its own thresholds. A
+       filter load holds ``in_ready`` low until every slice is idle.
+     - top bench runs ``test=config_change`` and ``test=packets`` (parts
+       13 and 14); slice bench run ``test=config``
    * - R2
      - After a long output stall, windows wait in the slice and exceed the
        36-cycle latency; stripe 7's quads also wait for their turn in
