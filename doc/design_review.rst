@@ -228,16 +228,17 @@ faults in rows E1 to E3.
        rebuild release 1.2's databases, and an ECO made on them could not
        be checked against its base or rebuilt from the repository.
      - serious
-     - The released RTL, model, cases, testbenches and scripts stay in the
-       tree, and the change is one patch that make applies to a copy. The
-       ECO levels start from the released levels, which are checked against
-       release 1.2's digests (``make release-match``).
+     - In release 1.3 the released RTL, model, cases, testbenches and
+       scripts stay in the tree, and the change is one patch that make
+       applies to a copy. The ECO levels start from the released levels,
+       which are checked against release 1.2's digests (``make
+       release-match``).
      - the clean release runs of both grades: base layouts byte-equal to
        release 1.2's and SIGNOFF PASS at all eight levels (runs r28 and
        r29 at e28b205 found the base layouts equal and gave SIGNOFF PASS at
        all eight levels, but failed the ECO tops' netlist match on a copy
-       that the clean build did not make, fixed by 80e9cb0; not yet run at
-       a commit with the fix)
+       that the clean build did not make, fixed by 80e9cb0; runs r30 and
+       r31 at f43f2b7 passed every step)
    * - E2
      - The released cases reach ``out_pix`` values of 0 and 1023 but none
        at the new bounds, so a clamp to 3 to 1020, or one bound off by one,

@@ -21,9 +21,9 @@ r22 byte for byte and gave SIGNOFF PASS at all four levels against the
 release bars, so the figures of r21 and r22 below are those of release
 1.2. Run r27 built release 1.3's ECO levels on those layouts in the
 development build and signed them off without the release bars, and the
-release runs r28 and r29 gave SIGNOFF PASS at all eight levels against
-them but failed one own step each; release 1.3 is named only after clean
-release runs that pass every step.
+release runs r30 and r31 at commit f43f2b7 gave SIGNOFF PASS at all eight
+levels against the release bars and passed every own step, so release 1.3
+is commit f43f2b7.
 
 Speed grades
 ------------

@@ -1,8 +1,8 @@
 Vaslui-SCL releases
 ===================
 
-Release 1.3 (in preparation)
-----------------------------
+Release 1.3
+-----------
 
 Release 1.3 clamps every output pixel to 4 to 1019, the legal range of
 10-bit serial video links, which keep codes 0 to 3 and 1020 to 1023 for
@@ -31,16 +31,26 @@ is metal-only at both grades, and no fallback with new cells was needed.
      - 833 ps
      - ``vaslui_fast``
 
-All four ECO levels gave SIGNOFF PASS in development run r27 at commit
-cd5031d, without the release bars (``runs/r27_codes.rst``). Release 1.3 is
-named once clean release runs of both grades from one commit give SIGNOFF
-PASS at all eight levels against the release bars and pass every step of
-the project's own checks. The release runs r28 and r29 at commit e28b205
-gave SIGNOFF PASS at all eight levels against the release bars, but each
-failed one own step, ``codes_top_match``: no step of a clean build copied
-the released top's netlist into the ECO top's folder. Commit 80e9cb0
-fixes that (``runs/r28_r29_release.rst``); release runs of a commit with
-the fix have not been made.
+Release 1.3 is commit f43f2b7. Clean release runs of both grades from that
+commit, each in a fresh clone with an empty build folder and an empty
+``HOME``, gave SIGNOFF PASS at all eight levels against the release bars,
+with the lock compared at each, and passed every step of the project's own
+checks (``runs/r30_r31_release.rst``):
+
+- r30, ``SIGNOFF_RELEASE=1 make signoff``: the 943 ps grade's four levels,
+  47 of 47 steps passed;
+- r31, ``SIGNOFF_RELEASE=1 make GRADE=fast signoff``: the 833 ps grade's
+  four levels, 49 of 49 steps passed.
+
+The released levels equal release 1.2's digests, and sign-off's record
+check found every recorded figure again: release 1.2's at the released
+levels and those of development run r27 (commit cd5031d) at the ECO
+levels. The first start of r30 lost its top sign-off to the machine's
+out-of-memory killer, and the same command then finished the run in the
+same clone. The earlier release runs r28 and r29 at e28b205 each failed
+one own step, ``codes_top_match``, which 80e9cb0 fixed
+(``runs/r28_r29_release.rst``). The commits after f43f2b7 that change the
+spine are not part of this release (Known defects, below).
 
 Changes from 1.2:
 

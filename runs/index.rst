@@ -624,6 +624,102 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers, DRC and LVS pass
      - 27,787
      - 5,008
+   * - r30
+     - f43f2b7
+     - ``vaslui_slice``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       47 of 47 steps pass (second start); release 1.3
+     - +43.2 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,779
+     - 3,469
+   * - r30
+     - f43f2b7
+     - ``vaslui``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       47 of 47 steps pass (second start); release 1.3
+     - +82.0 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 29,134
+     - 5,204
+   * - r30
+     - f43f2b7
+     - ``vaslui_slice_codes``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       47 of 47 steps pass (second start); release 1.3
+     - +43.2 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,779
+     - 3,469
+   * - r30
+     - f43f2b7
+     - ``vaslui_codes``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       47 of 47 steps pass (second start); release 1.3
+     - +82.0 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 29,134
+     - 5,204
+   * - r31
+     - f43f2b7
+     - ``vaslui_slice_fast``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       49 of 49 steps pass; release 1.3
+     - +34.4 (sign-off)
+     - 0
+     - +13.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 25,267
+     - 3,481
+   * - r31
+     - f43f2b7
+     - ``vaslui_fast``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       49 of 49 steps pass; release 1.3
+     - +42.4 (sign-off)
+     - 0
+     - +10.9 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 27,787
+     - 5,008
+   * - r31
+     - f43f2b7
+     - ``vaslui_slice_fast_codes``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       49 of 49 steps pass; release 1.3
+     - +34.4 (sign-off)
+     - 0
+     - +11.7 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 25,267
+     - 3,481
+   * - r31
+     - f43f2b7
+     - ``vaslui_fast_codes``
+     - ``make GRADE=fast signoff`` from a clean checkout, release bars, SIGNOFF PASS,
+       49 of 49 steps pass; release 1.3
+     - +42.4 (sign-off)
+     - 0
+     - +10.9 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 27,787
+     - 5,008
    * - r32
      - 06b612a
      - ``vaslui``
@@ -659,6 +755,7 @@ Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 exploratory runs in ``r22_fast.rst`` with the fast grade's records in ``fast/``, r23 in
 ``r23_standard.rst``, r24 in ``r24_fast_release.rst``, r25 and r26 in
 ``r25_r26_release.rst``, r27 in ``r27_codes.rst`` with ``codes_record.rst``
-and ``fast/codes_record.rst``, r28 and r29 in ``r28_r29_release.rst``, r32 in ``r32_spine.rst``, and the latest release run's
+and ``fast/codes_record.rst``, r28 and r29 in ``r28_r29_release.rst``, r30 and r31 in
+``r30_r31_release.rst``, r32 in ``r32_spine.rst``, and the latest release run's
 timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
 ``bist_record.rst``.

@@ -20,8 +20,8 @@ with 80 SRAMs in all. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`.
 
 The design is signed off and released as 1.2 (`doc/releases.rst`), commit
-cb393dd, in two speed grades, and release 1.3 is built on it but not yet
-released (see Release 1.3 below). Release 1.2:  runs r25 (`SIGNOFF_RELEASE=1 make signoff`,
+cb393dd, in two speed grades, and release 1.3, its reserved-codes ECO, is
+commit f43f2b7 (see Release 1.3 below). Release 1.2:  runs r25 (`SIGNOFF_RELEASE=1 make signoff`,
 943 ps) and r26 (`SIGNOFF_RELEASE=1 make GRADE=fast signoff`, 833 ps), each
 from a clean checkout of that commit, gave SIGNOFF PASS at all four levels
 against the release bars, and every step of the project's own checks
@@ -66,8 +66,14 @@ clean `SIGNOFF_RELEASE=1 make signoff` of each grade at commit e28b205,
 gave SIGNOFF PASS at all eight levels against the release bars and found
 r27's figures again, but each failed one step of the project's own
 checks, `codes_top_match`, on an ECO top netlist copy that no step of a
-clean build made (fixed by 80e9cb0; `runs/r28_r29_release.rst`). Release
-1.3 is therefore not named yet.
+clean build made (fixed by 80e9cb0; `runs/r28_r29_release.rst`). The
+release runs r30 and r31 at commit f43f2b7, which holds the fix, gave
+SIGNOFF PASS at all eight levels against the release bars, found r27's
+figures again and passed every step of the project's own checks (47 of 47 and
+49 of 49), so release 1.3 is commit f43f2b7 (`runs/r30_r31_release.rst`).
+r30's first top sign-off was ended by the machine's out-of-memory killer
+while development work ran beside it, and the same command then finished
+the run in the same clone.
 
 Figures of r27, with release 1.2's (runs r21 and r22, equal to r25 and r26)
 in parentheses. The tops' first whole runs failed their frozen check on a
@@ -138,7 +144,9 @@ unless a row names r32.
 
 Figures marked r21 are from run r21 at commit 26b288d (record in
 `runs/r21_release.rst`, with the timing, IR, BIST and ECO records beside
-it and the sign-off excerpts in `signoff/reports`), with the flat figures
+it; the sign-off excerpts in `signoff/reports` are those of the release
+runs r25 and r26 for the released levels and r30 and r31 for the ECO
+levels), with the flat figures
 from the project's flat timing of r21's layouts. Runs r19 and r20 built the
 same layouts; figures marked r18 are from run r18 at commit e922d69
 (`runs/r18_release.rst`). Timing is at SS, 0.63 V, 100 C with 5% OCV and the SDC's uncertainty, with
@@ -297,6 +305,10 @@ Closed:
   ECO levels' views (`views/codes`, `views/fast/codes`), records and
   pictures (`doc/images/vaslui_slice_codes_spares.png`), and the design
   review's rows E1 to E3
+- release 1.3, commit f43f2b7: runs r30 and r31, clean release runs of both
+  grades, gave SIGNOFF PASS at all eight levels against the release bars,
+  with the lock compared at each, and passed all 47 and 49 steps of
+  the project's own checks (`runs/r30_r31_release.rst`, `doc/releases.rst`)
 - the four spine mends (f6360a9): a frame ends once every slice has taken
   its last row, BIST done is a level of the present request, a BIST start
   written in reset runs after it, and a filter load header of no words in a
@@ -313,17 +325,6 @@ Open (`signoff/pending` is empty):
   have not run on them. The 833 ps slice has not had a whole sign-off with
   power over the steady rows. The block's power and static drop over the steady rows, and the drop of both
   levels at 1.25 x peak, wait for that sign-off
-
-- release 1.3 is not named: its release runs r28 and r29 at e28b205 gave
-  SIGNOFF PASS at all eight levels against the release bars, but each
-  failed `codes_top_match` (46 of 47 and 48 of 49 steps passed), since
-  `make codes-layout` did not copy the released top's netlist into the ECO
-  top's folder. 80e9cb0 fixes it, and with the fix the step passed on both
-  runs' builds; clean release runs of a commit with the fix have not been
-  run. In r28 and r29 the released levels' runs found no lock beside the
-  clones and did not compare it (`N/A lock`); `--only lock` runs of the same
-  checkouts passed (`runs/r28_r29_release.rst`). The ECO levels' figures
-  come from r27, and r28 and r29 found them again
 
 - top mutant survivor 109 stays: it moves `in_ready` by a cycle, a timing
   that the specification does not fix (`runs/r06_mutants.rst`). Survivor 10
