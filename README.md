@@ -360,10 +360,10 @@ Weaknesses that no check fails:
   top's 225 spare buffers
 - the ECO stage takes metal-only changes alone. A change with new cells is
   described in the flow's notes but has not been run
-- the ECO tops' frozen table starts from the released netlist, because
+- the ECO tops' frozen table starts from their top's netlist, because
   sign-off refuses a start DEF equal to the final one; their placement and
-  base layers are held by the digest match of their DEF with release 1.2's
-  (`make release-match`) instead
+  base layers are held by the match of their DEF with the top's, release
+  1.2's up to f43f2b7 (`make release-match`), instead
 - the clamp mutants of release 1.3 are proved with the open equivalence
   commands (induction over two cycles), since the equivalence checker gave
   no answer on them (`tools/README.rst`); the proofs strip the units'
@@ -397,7 +397,7 @@ is downloaded.
     make records RUN=name   # timing, IR and BIST records of a run in runs/
     make codes-src       # release 1.3: eco/codes.patch applied to a copy of the sources in build/codes/src
     make codes-layout codes-handoff   # release 1.3's ECO levels of the grade, on its released layouts
-    make release-match   # the grade's released levels, and the ECO top, against release 1.2's digests
+    make release-match   # the grade's slice against release 1.2's digests, and the ECO top against the grade's top
     make ci              # the test command that CI runs
 
 `make signoff` runs outside CI. It took 117 minutes in run r21 on this
