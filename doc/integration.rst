@@ -24,9 +24,11 @@ development build and signed them off without the release bars, and the
 release runs r30 and r31 at commit f43f2b7 gave SIGNOFF PASS at all eight
 levels against the release bars and passed every own step, so release 1.3
 is commit f43f2b7. Later commits mend four defects of the spine (release
-notes, Known defects) and lay both tops out again; those tops are not yet
-signed off, and the views and figures here stay those of the releases
-unless a row names run r32.
+notes, Known defects) and lay both tops out again. Those tops are not yet
+signed off, and their Liberty views replace the releases' in ``views/`` and
+``views/fast/``, so a chip takes the views of release 1.2 or 1.3 from that
+release's commit. The figures here stay those of the releases unless a row
+names run r32.
 
 Speed grades
 ------------
