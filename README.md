@@ -322,8 +322,9 @@ Open (`signoff/pending` is empty):
 
 - the new tops of both grades, laid out from the mended RTL (06b612a), and
   the ECO levels on them are not signed off, and the project's own checks
-  have not run on them. The 833 ps slice has not had a whole sign-off with
-  power over the steady rows. The block's power and static drop over the steady rows, and the drop of both
+  have not run on them, while their Liberty already stands in `views/` and
+  `views/fast/` (a release's views are those of its commit). The 833 ps
+  slice has not had a whole sign-off with power over the steady rows. The block's power and static drop over the steady rows, and the drop of both
   levels at 1.25 x peak, wait for that sign-off
 
 - top mutant survivor 109 stays: it moves `in_ready` by a cycle, a timing
