@@ -164,13 +164,14 @@ slice with the windowed configuration, gave ``SIGNOFF PASS vaslui_slice: 30
 passed; not applicable: antenna, levels, faults, record`` in 1,615 s and
 wrote its figures to ``runs/signoff.csv``. They equal the recorded ones
 but for the power, 20.6906 mW where 18.8572 mW stood, and the two window
-bounds, which are new. The same run of ``vaslui_slice_fast`` was stopped
-part way, to keep the memory of the release runs r30 and r31 safe.
+bounds, which are new. The same run of ``vaslui_slice_fast`` was first
+stopped part way, to keep the memory of the release runs r30 and r31 safe,
+and once they had ended it gave ``SIGNOFF PASS vaslui_slice_fast: 30
+passed`` in 1,247 s, with power 24.0212 mW where 21.8504 mW stood.
 
 Not run in r32
 --------------
 
 Sign-off of the new tops and of the ECO levels on them, the flat timing,
 BIST on their netlists and the other own checks, so the new layouts are
-not signed off, and the whole sign-off of ``vaslui_slice_fast`` with the
-windowed configuration.
+not signed off.

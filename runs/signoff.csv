@@ -81,6 +81,8 @@ vaslui_slice_codes,setup_slack_ns,0.043218
 vaslui_slice_codes,synth_cells,21292
 vaslui_slice_codes,timed_endpoints,22708
 vaslui_slice_codes,wire_length_um,150260
+vaslui_slice_fast,bench_steady_from_ns,1909.65
+vaslui_slice_fast,bench_steady_to_ns,11515.8
 vaslui_slice_fast,cell_area_um2,3481.44
 vaslui_slice_fast,core_area_um2,17012.7
 vaslui_slice_fast,die_area_um2,17296.3
@@ -88,7 +90,7 @@ vaslui_slice_fast,excepted_endpoints,0
 vaslui_slice_fast,exceptions,3
 vaslui_slice_fast,hold_slack_ns,0.012951
 vaslui_slice_fast,period_ns,0.833
-vaslui_slice_fast,power_mw,21.8504
+vaslui_slice_fast,power_mw,24.0212
 vaslui_slice_fast,setup_slack_ns,0.034372
 vaslui_slice_fast,synth_cells,22045
 vaslui_slice_fast,timed_endpoints,22708
