@@ -16,10 +16,17 @@ source "$root/tests/expect.sh" || exit 1
 expect pass sound "^model check: [0-9]+ passed, 0 failed$" \
   env MODEL_BUILD="$work/sound" "$here/model_check.sh"
 
-# the setup arc of the port with the least setup slack, a fifth longer
+# the arc that sets the setup slack of the port with the least of it, a
+# fifth longer: an input's setup arc, or an output's clock-to-output arc
 port=$(awk 'NR > 1 && $1 == "setup" { print $2; exit }' "$work/sound.out")
 pin=${port:-in_valid}
-python3 tests/handoff/liberty_arcs.py scale "$handoff/vaslui_func_ss.lib" "$work/scaled.lib" "$pin" setup_rising 1.2 || exit 1
+direction=$(python3 tests/handoff/liberty_arcs.py show "$handoff/vaslui_func_ss.lib" "$pin" | awk '{ print $2 }') || exit 1
+case $direction in
+  input) arc=(setup_rising) ;;
+  output) arc=(rising_edge --related clk) ;;
+  *) echo "FAIL pin $pin of $handoff/vaslui_func_ss.lib has direction '$direction'"; exit 1 ;;
+esac
+python3 tests/handoff/liberty_arcs.py scale "$handoff/vaslui_func_ss.lib" "$work/scaled.lib" "$pin" "${arc[0]}" 1.2 "${arc[@]:1}" || exit 1
 expect fail scaled_arc "^FAIL setup slack of " \
   env MODEL_BUILD="$work/scaled" MODEL_LIBERTY="$work/scaled.lib" "$here/model_check.sh"
 
