@@ -1,7 +1,7 @@
-Reserved-codes ECO record, run r27
+Reserved-codes ECO record, run r33
 ==================================
 
-Run r27 at commit cd5031d (slices) and 490c65a (tops), grade standard (943 ps). The ECO starts from the released layouts of that grade, which this run rebuilt equal to those of run r25, and sign-off gave ``vaslui_slice_codes`` PASS and ``vaslui_codes`` PASS.
+Run r33 at commit b0756cd, grade standard (943 ps). The ECO starts from the layouts of that grade: its slice, which this run rebuilt equal to that of run r25, and its top database, and sign-off gave ``vaslui_slice_codes`` PASS and ``vaslui_codes`` PASS.
 
 Change
 ------
@@ -265,11 +265,11 @@ Frozen figures of the slice: cells_added 0, cells_removed 0, cells_resized 0, ce
    * - ``vaslui_codes``
      - equiv
      - pass
-     - ports: the same port bits as the synthesised netlist; outputs: 85 of 85 outputs proved equal to the synthesised netlist; registers: 8385 of 8385 registers' next states proved equal to the synthesised netlist; clocks: 8385 of 8385 registers' clocks and edges proved equal to the synthesised netlist; resets: 8385 of 8385 registers' resets and sets proved equal to the synthesised netlist; macros: 1328 of 1328 macro inputs proved equal to the synthesised netlist
+     - ports: the same port bits as the synthesised netlist; outputs: 85 of 85 outputs proved equal to the synthesised netlist; registers: 8384 of 8384 registers' next states proved equal to the synthesised netlist; clocks: 8384 of 8384 registers' clocks and edges proved equal to the synthesised netlist; resets: 8384 of 8384 registers' resets and sets proved equal to the synthesised netlist; macros: 1328 of 1328 macro inputs proved equal to the synthesised netlist
    * - ``vaslui_codes``
      - rtl
      - pass
-     - ports: the same port bits as the RTL; outputs: 85 of 85 outputs proved equal to the RTL; registers: 8385 of 8385 registers' next states proved equal to the RTL; clocks: 8385 of 8385 registers' clocks and edges proved equal to the RTL; resets: 8385 of 8385 registers' resets and sets proved equal to the RTL; macros: 1328 of 1328 macro inputs proved equal to the RTL
+     - ports: the same port bits as the RTL; outputs: 85 of 85 outputs proved equal to the RTL; registers: 8384 of 8384 registers' next states proved equal to the RTL; clocks: 8384 of 8384 registers' clocks and edges proved equal to the RTL; resets: 8384 of 8384 registers' resets and sets proved equal to the RTL; macros: 1328 of 1328 macro inputs proved equal to the RTL
    * - ``vaslui_codes``
      - frozen
      - pass
@@ -403,11 +403,11 @@ Levels before and after
      - +13.1
      - +13.1
    * - power (mW)
-     - 18.86
-     - 18.86
+     - 20.69
+     - 20.70
    * - IR drop at peak (%)
-     - 0.204
-     - 0.204
+     - 0.210
+     - 0.210
    * - placed cells
      - 24,779
      - 24,779
@@ -440,86 +440,86 @@ Levels before and after
      - Before
      - After
    * - setup, func, SS (ps)
-     - +82.0
-     - +82.0
+     - +86.5
+     - +86.5
    * - hold, func, SS (ps)
-     - +35.8
-     - +35.8
+     - +33.5
+     - +33.5
    * - setup, func, TT (ps)
-     - +185.0
-     - +185.0
+     - +189.0
+     - +189.0
    * - hold, func, TT (ps)
-     - +20.5
-     - +20.5
+     - +21.1
+     - +21.1
    * - setup, func, FF (ps)
-     - +239.0
-     - +239.0
+     - +243.8
+     - +243.8
    * - hold, func, FF (ps)
      - +11.0
      - +11.0
    * - setup, shift, SS (ps)
-     - +297.2
-     - +297.2
+     - +398.3
+     - +398.3
    * - hold, shift, SS (ps)
-     - +35.8
-     - +35.8
+     - +33.5
+     - +33.5
    * - setup, shift, TT (ps)
-     - +492.3
-     - +492.3
+     - +540.7
+     - +540.7
    * - hold, shift, TT (ps)
-     - +20.5
-     - +20.5
+     - +21.1
+     - +21.1
    * - setup, shift, FF (ps)
-     - +600.1
-     - +600.1
+     - +619.2
+     - +619.2
    * - hold, shift, FF (ps)
      - +11.0
      - +11.0
    * - setup, bist, SS (ps)
-     - +82.0
-     - +82.0
+     - +86.5
+     - +86.5
    * - hold, bist, SS (ps)
-     - +35.8
-     - +35.8
+     - +33.5
+     - +33.5
    * - setup, bist, TT (ps)
-     - +185.0
-     - +185.0
+     - +189.0
+     - +189.0
    * - hold, bist, TT (ps)
-     - +20.5
-     - +20.5
+     - +21.1
+     - +21.1
    * - setup, bist, FF (ps)
-     - +239.0
-     - +239.0
+     - +243.8
+     - +243.8
    * - hold, bist, FF (ps)
      - +11.0
      - +11.0
    * - power (mW)
-     - 157.94
-     - 157.99
+     - 173.38
+     - 173.44
    * - IR drop at peak (%)
-     - 0.352
-     - 0.352
+     - 0.387
+     - 0.387
    * - placed cells
-     - 29,134
-     - 29,134
+     - 28,177
+     - 28,177
    * - logic cells
-     - 19,025
-     - 19,025
+     - 19,044
+     - 19,044
    * - wire length (um)
-     - 332,611.1
-     - 332,611.1
+     - 333,570.6
+     - 333,570.6
    * - vias
-     - 310,319
-     - 310,319
+     - 305,617
+     - 305,617
    * - utilization (%)
-     - 79.17
-     - 79.17
+     - 79.10
+     - 79.10
    * - clock insertion at SS (ns)
-     - 0.4564
-     - 0.4564
+     - 0.4416
+     - 0.4416
    * - clock skew (ns)
-     - 0.1114
-     - 0.1114
+     - 0.0647
+     - 0.0647
    * - verdict
      - PASS
      - PASS

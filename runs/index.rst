@@ -744,6 +744,78 @@ first reading. Overflow is that of global routing. Area is standard-cell area wi
      - 0 router markers
      - 28,725
      - 5,073
+   * - r33
+     - cf14171
+     - ``vaslui``
+     - ``make signoff`` in the development build, ``--record``, SIGNOFF PASS,
+       46 of 47 steps pass (``handoff_bad_inputs`` fails, mended by b0756cd); mended spine
+     - +86.5 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 28,177
+     - 5,084
+   * - r33
+     - cf14171
+     - ``vaslui_slice_codes``
+     - ``make signoff`` in the development build, ``--record``, SIGNOFF PASS,
+       46 of 47 steps pass (``handoff_bad_inputs`` fails, mended by b0756cd); mended spine
+     - +43.2 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 24,779
+     - 3,469
+   * - r33
+     - cf14171
+     - ``vaslui_codes``
+     - ``make signoff`` in the development build, ``--record``, SIGNOFF PASS,
+       46 of 47 steps pass (``handoff_bad_inputs`` fails, mended by b0756cd); mended spine
+     - +86.5 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 28,177
+     - 5,084
+   * - r34
+     - cf14171
+     - ``vaslui_fast``
+     - ``make GRADE=fast signoff`` in the development build, ``--record``, SIGNOFF PASS,
+       49 of 49 steps pass; mended spine
+     - +39.9 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 28,725
+     - 5,072
+   * - r34
+     - cf14171
+     - ``vaslui_slice_fast_codes``
+     - ``make GRADE=fast signoff`` in the development build, ``--record``, SIGNOFF PASS,
+       49 of 49 steps pass; mended spine
+     - +34.4 (sign-off)
+     - 0
+     - +11.7 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 25,267
+     - 3,481
+   * - r34
+     - cf14171
+     - ``vaslui_fast_codes``
+     - ``make GRADE=fast signoff`` in the development build, ``--record``, SIGNOFF PASS,
+       49 of 49 steps pass; mended spine
+     - +39.9 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 28,725
+     - 5,072
 
 Records: r02 in ``r02_slice_place.rst``, r03 and r05 in
 ``r03_top_place.rst``, r06 (mutants) in ``r06_mutants.rst``, r07 in
@@ -756,6 +828,7 @@ exploratory runs in ``r22_fast.rst`` with the fast grade's records in ``fast/``,
 ``r23_standard.rst``, r24 in ``r24_fast_release.rst``, r25 and r26 in
 ``r25_r26_release.rst``, r27 in ``r27_codes.rst`` with ``codes_record.rst``
 and ``fast/codes_record.rst``, r28 and r29 in ``r28_r29_release.rst``, r30 and r31 in
-``r30_r31_release.rst``, r32 in ``r32_spine.rst``, and the latest release run's
+``r30_r31_release.rst``, r32 in ``r32_spine.rst``, r33 and r34 in
+``r33_r34_spine.rst``, and the latest run's
 timing, IR and BIST records in ``timing_record.rst``, ``ir_record.rst`` and
 ``bist_record.rst``.

@@ -1,7 +1,7 @@
-Reserved-codes ECO record, run r27
+Reserved-codes ECO record, run r34
 ==================================
 
-Run r27 at commit cd5031d (slices) and 490c65a (tops), grade fast (833 ps). The ECO starts from the released layouts of that grade, which this run rebuilt equal to those of run r26, and sign-off gave ``vaslui_slice_fast_codes`` PASS and ``vaslui_fast_codes`` PASS.
+Run r34 at commit b0756cd, grade fast (833 ps). The ECO starts from the layouts of that grade: its slice, which this run rebuilt equal to that of run r26, and its top database, and sign-off gave ``vaslui_slice_fast_codes`` PASS and ``vaslui_fast_codes`` PASS.
 
 Change
 ------
@@ -265,11 +265,11 @@ Frozen figures of the slice: cells_added 0, cells_removed 0, cells_resized 0, ce
    * - ``vaslui_fast_codes``
      - equiv
      - pass
-     - ports: the same port bits as the synthesised netlist; outputs: 85 of 85 outputs proved equal to the synthesised netlist; registers: 8385 of 8385 registers' next states proved equal to the synthesised netlist; clocks: 8385 of 8385 registers' clocks and edges proved equal to the synthesised netlist; resets: 8385 of 8385 registers' resets and sets proved equal to the synthesised netlist; macros: 1328 of 1328 macro inputs proved equal to the synthesised netlist
+     - ports: the same port bits as the synthesised netlist; outputs: 85 of 85 outputs proved equal to the synthesised netlist; registers: 8384 of 8384 registers' next states proved equal to the synthesised netlist; clocks: 8384 of 8384 registers' clocks and edges proved equal to the synthesised netlist; resets: 8384 of 8384 registers' resets and sets proved equal to the synthesised netlist; macros: 1328 of 1328 macro inputs proved equal to the synthesised netlist
    * - ``vaslui_fast_codes``
      - rtl
      - pass
-     - ports: the same port bits as the RTL; outputs: 85 of 85 outputs proved equal to the RTL; registers: 8385 of 8385 registers' next states proved equal to the RTL; clocks: 8385 of 8385 registers' clocks and edges proved equal to the RTL; resets: 8385 of 8385 registers' resets and sets proved equal to the RTL; macros: 1328 of 1328 macro inputs proved equal to the RTL
+     - ports: the same port bits as the RTL; outputs: 85 of 85 outputs proved equal to the RTL; registers: 8384 of 8384 registers' next states proved equal to the RTL; clocks: 8384 of 8384 registers' clocks and edges proved equal to the RTL; resets: 8384 of 8384 registers' resets and sets proved equal to the RTL; macros: 1328 of 1328 macro inputs proved equal to the RTL
    * - ``vaslui_fast_codes``
      - frozen
      - pass
@@ -403,11 +403,11 @@ Levels before and after
      - +13.0
      - +11.7
    * - power (mW)
-     - 21.85
-     - 21.86
+     - 24.02
+     - 24.03
    * - IR drop at peak (%)
-     - 0.226
-     - 0.226
+     - 0.231
+     - 0.231
    * - placed cells
      - 25,267
      - 25,267
@@ -440,86 +440,86 @@ Levels before and after
      - Before
      - After
    * - setup, func, SS (ps)
-     - +42.4
-     - +42.4
+     - +39.9
+     - +39.9
    * - hold, func, SS (ps)
-     - +34.5
-     - +34.5
+     - +33.2
+     - +33.2
    * - setup, func, TT (ps)
-     - +118.1
-     - +118.1
+     - +119.0
+     - +119.0
    * - hold, func, TT (ps)
-     - +21.0
-     - +21.0
+     - +22.7
+     - +22.7
    * - setup, func, FF (ps)
-     - +158.8
-     - +158.8
+     - +160.7
+     - +160.7
    * - hold, func, FF (ps)
-     - +10.9
-     - +10.9
+     - +11.0
+     - +11.0
    * - setup, shift, SS (ps)
-     - +334.9
-     - +334.9
+     - +358.1
+     - +358.1
    * - hold, shift, SS (ps)
-     - +25.2
-     - +25.2
+     - +26.2
+     - +26.2
    * - setup, shift, TT (ps)
-     - +477.9
-     - +477.9
+     - +467.2
+     - +467.2
    * - hold, shift, TT (ps)
-     - +18.5
-     - +18.5
+     - +19.4
+     - +19.4
    * - setup, shift, FF (ps)
-     - +550.0
-     - +550.0
+     - +525.1
+     - +525.1
    * - hold, shift, FF (ps)
-     - +10.9
-     - +10.9
+     - +11.0
+     - +11.0
    * - setup, bist, SS (ps)
-     - +42.4
-     - +42.4
+     - +39.9
+     - +39.9
    * - hold, bist, SS (ps)
-     - +34.5
-     - +34.5
+     - +33.2
+     - +33.2
    * - setup, bist, TT (ps)
-     - +118.1
-     - +118.1
+     - +119.0
+     - +119.0
    * - hold, bist, TT (ps)
-     - +21.0
-     - +21.0
+     - +22.7
+     - +22.7
    * - setup, bist, FF (ps)
-     - +158.8
-     - +158.8
+     - +160.7
+     - +160.7
    * - hold, bist, FF (ps)
-     - +10.9
-     - +10.9
+     - +11.0
+     - +11.0
    * - power (mW)
-     - 182.76
-     - 182.82
+     - 201.04
+     - 201.10
    * - IR drop at peak (%)
-     - 0.408
-     - 0.408
+     - 0.449
+     - 0.449
    * - placed cells
-     - 27,787
-     - 27,787
+     - 28,725
+     - 28,725
    * - logic cells
-     - 18,912
-     - 18,912
+     - 18,993
+     - 18,993
    * - wire length (um)
-     - 326,674.3
-     - 326,674.3
+     - 332,298.9
+     - 332,298.9
    * - vias
-     - 304,835
-     - 304,835
+     - 316,176
+     - 316,176
    * - utilization (%)
-     - 79.06
-     - 79.06
+     - 79.09
+     - 79.09
    * - clock insertion at SS (ns)
-     - 0.4470
-     - 0.4470
+     - 0.4517
+     - 0.4517
    * - clock skew (ns)
-     - 0.0915
-     - 0.0915
+     - 0.1057
+     - 0.1057
    * - verdict
      - PASS
      - PASS
