@@ -24,11 +24,15 @@ development build and signed them off without the release bars, and the
 release runs r30 and r31 at commit f43f2b7 gave SIGNOFF PASS at all eight
 levels against the release bars and passed every own step, so release 1.3
 is commit f43f2b7. Later commits mend four defects of the spine (release
-notes, Known defects) and lay both tops out again. Those tops are not yet
-signed off, and their Liberty views replace the releases' in ``views/`` and
-``views/fast/``, so a chip takes the views of release 1.2 or 1.3 from that
-release's commit. The figures here stay those of the releases unless a row
-names run r32.
+notes, Known defects) and lay both tops out again on release 1.2's slices.
+Runs r33 (943 ps) and r34 (833 ps), ``make signoff`` and ``make GRADE=fast
+signoff`` at commit cf14171 in the development build, gave SIGNOFF PASS at
+all eight levels of both grades on those tops, without the release bars.
+No release holds them yet. Their Liberty views replace the releases' in
+``views/`` and ``views/fast/``, so a chip that takes release 1.2 or 1.3
+takes the views from that release's commit. Run r32 is the development work
+on the mended spine before r33 and r34. Figures that name r33, r34 or r32
+are those of the present tops; the others are those of the releases.
 
 Speed grades
 ------------
@@ -62,17 +66,20 @@ floorplan.
      - 0.21% (run r32)
      - 0.23% (run r32)
    * - power at peak, whole block
-     - not yet measured on the present tops
-     - not yet measured on the present tops
-   * - power over the whole workload run, whole block
+     - 173.38 mW (run r33)
+     - 201.04 mW (run r34)
+   * - static IR drop at peak, top
+     - 0.39% (run r33)
+     - 0.45% (run r34)
+   * - static IR drop at 1.25 times peak, top and slice added
+     - 0.75% (runs r33 and r32)
+     - 0.85% (runs r34 and r32)
+   * - power over the whole workload run, whole block, released tops
      - 157.9 mW (run r21)
      - 182.8 mW (run r22)
-   * - static IR drop over the whole workload run, top
-     - 0.35% (run r21)
-     - 0.41% (run r22)
    * - sustained rate on the workload
-     - 8457.1 Mpixel/s (run r32)
-     - 9573.9 Mpixel/s (run r32)
+     - 8457.1 Mpixel/s (runs r32 and r33)
+     - 9573.9 Mpixel/s (runs r32 and r34)
 
 Both grades' views carry the same cell names (``vaslui`` and
 ``vaslui_slice``), so a chip reads the views of one grade only, from one
@@ -90,9 +97,10 @@ take 40% of the period in the functional modes, 333 ps in the fast grade
 against 377 ps. ``tck`` stays at 10 ns in both.
 
 The power grid and the bump map are the same. The fast grade's peak power
-is 16% higher, from the higher clock rate and the leakage of its LVT and
-SLVT cells, and its drop at 1.25 times its own peak stays well within the
-3% budget (0.79% for the two levels added). The SRAM power rule scales
+is 16% higher (201.04 against 173.38 mW, runs r34 and r33), from the
+higher clock rate and the leakage of its LVT and SLVT cells, and its drop
+at 1.25 times its own peak stays well within the 3% budget (0.85% for the
+two levels added). The SRAM power rule scales
 with the access rate, 2.83 mW for a macro accessed every 833 ps cycle.
 
 Reserved output codes (release 1.3)
@@ -206,8 +214,8 @@ slack must agree within 5 ps at every data port. Clock ports are compared
 through the arcs of the data ports, and the top's ``rst_n`` and ``trst_n``
 are left out, since their bound (one period without clock latency) cannot be
 written against arcs that count from the clock port. On the views of run
-r21 every port agreed: 446 checks at the slice within 0.51 ps, and 238 at
-the top within 0.68 ps (r18: 0.41 and 1.09 ps).
+r33 every port agreed: 446 checks at the slice within 0.51 ps, and 238 at
+the top within 1.11 ps (r34: 0.34 and 1.00 ps; r21: 0.51 and 0.68 ps).
 
 Outline and pins
 ----------------
@@ -313,37 +321,37 @@ pin, from the ``clk`` pin, with the derates taken off.
      - FF
      - Source
    * - insertion, earliest to latest
-     - 378.0 to 449.6 ps
-     - 251.9 to 296.2 ps
-     - flat timing of both levels, run r21
+     - 370.5 to 434.6 ps
+     - 242.4 to 289.7 ps
+     - flat timing of both levels, run r33
    * - skew
-     - 71.6 ps
-     - 44.3 ps
-     - flat timing of both levels, run r21
+     - 64.1 ps
+     - 47.3 ps
+     - flat timing of both levels, run r33
    * - insertion, latest
-     - 436.2 ps
+     - 424.7 ps
      -
-     - the flow's final timing of the top, run r21
+     - the flow's final timing of the top (r32's layout)
    * - skew
-     - 76.6 ps
+     - 67.5 ps
      -
-     - the flow's final timing of the top, run r21
+     - the flow's final timing of the top (r32's layout)
    * - trunk and H-tree to the slice pins
-     - 262.3 ps
+     - 258.9 ps
      -
-     - the flow's final timing of the top, run r21
+     - the flow's final timing of the top (r32's layout)
    * - fast grade: insertion, earliest to latest
-     - 372.9 to 448.8 ps
-     - 247.8 to 303.7 ps
-     - flat timing of both fast levels, run r22
+     - 358.1 to 443.3 ps
+     - 238.9 to 298.6 ps
+     - flat timing of both fast levels, run r34
    * - fast grade: skew
-     - 75.9 ps
-     - 55.9 ps
-     - flat timing of both fast levels, run r22
+     - 85.2 ps
+     - 59.7 ps
+     - flat timing of both fast levels, run r34
    * - fast grade: trunk and H-tree to the slice pins
-     - 255.5 ps
+     - 256.7 ps
      -
-     - the flow's final timing of the fast top, run r22
+     - the flow's final timing of the fast top (r32's layout)
 
 The specification allows at most 600 ps of insertion at SS and 100 ps of
 skew over the whole block. The flow's figures are its estimate from the top
@@ -407,13 +415,13 @@ The budgets hold under these conditions:
 - 5% early and late derates on cells and nets
 - transitions of at most 200 ps on every net
 
-In run r21 every port budget passed sign-off at both levels in every mode
-at SS, TT and FF. In shift mode the top's sign-off also times the spine's
-paths into the slices' ``scan_in`` pins through the slice views: the worst
-has +9,337 ps of setup at SS and +88.5 ps of hold at FF. In run r22 every
-port budget of the fast grade passed in the same way, ``in_ready`` with
-+136.2 ps of setup at SS, and the slice ``scan_in`` paths had +9,390.2 ps
-and +56.9 ps.
+In run r33 every port budget passed sign-off at both levels in every mode
+at SS, TT and FF (the slice's in r32). In shift mode the top's sign-off
+also times the spine's paths into the slices' ``scan_in`` pins through the
+slice views: the worst has +9,309.4 ps of setup at SS and +72.5 ps of hold
+at FF. In run r34 every port budget of the fast grade passed in the same
+way, ``in_ready`` with +132.3 ps of setup at SS, and the slice ``scan_in``
+paths had +9,371.4 ps and +66.0 ps.
 
 Supplies and power
 ------------------
@@ -437,35 +445,49 @@ which is 2.4% at peak because the drop is linear in current. The block takes
 
    * - Figure
      - Budget at peak
-     - Run r18
-     - Run r21
+     - Peak, 943 ps (runs r33, r32)
+     - Peak, 833 ps (runs r34, r32)
+     - Whole run, release 1.2 (r21, r22)
    * - static IR drop, top
      - 1.6%
-     - 0.35%
-     - 0.35%
+     - 0.39%
+     - 0.45%
+     - 0.35%, 0.41%
    * - static IR drop, inside a slice
      - 0.8%
-     - 0.30%
-     - 0.20%
+     - 0.21%
+     - 0.23%
+     - 0.20%, 0.23%
+   * - both added, at 1.25 times peak
+     - 3% (at 1.25 times peak)
+     - 0.75%
+     - 0.85%
+     - 0.69%, 0.79%
    * - power, whole block
      -
-     - 158.9 mW
-     - 157.9 mW
+     - 173.38 mW
+     - 201.04 mW
+     - 157.9 mW, 182.8 mW
    * - power, one slice
      -
-     - 18.97 mW
-     - 18.86 mW
+     - 20.69 mW
+     - 24.02 mW
+     - 18.86 mW, 21.85 mW
 
 Peak power is taken on the top bench's workload (``test=workload``),
 full-rate noise texture, over its steady rows, which the bench prints as
-the bounds of the power window. Runs r18 and r21 took the whole run, which
-also holds the reset, the filter load, the lines before the first row and
-the idle end, so their figures lie below peak. Of the 157.9 mW of run
-r21, 150.9 mW is in the eight slices, each of which spends 10.0 mW of its
-18.86 mW in its SRAMs. Over the steady rows a slice takes 20.69 mW, with a
-drop of 0.21% (run r32, on the same slice layout). The maps of each rail are in ``doc/images``
-(``ir_vaslui_vdd.png`` and the three beside it), and the IR record of run
-r21 gives the worst points.
+the bounds of the power window; the slice's own run has a window of its
+own, from its first row taken to its last row done. The release runs took
+the whole run, which also holds the reset, the filter load, the lines
+before the first row and the idle end, so their figures lie below peak.
+Of the 173.38 mW of run r33, 165.52 mW is in the eight slices, each of
+which spends 11.08 mW of its 20.69 mW in its SRAMs (run r32); at 833 ps
+192.17 of 201.04 mW, and 12.37 of 24.02 mW. The drops add the worse rail
+of each level. The maps of each rail at peak are in ``doc/images``
+(``ir_vaslui_vdd.png`` and the three beside it; the fast grade's in
+``doc/images/fast``), and the IR records of runs r33 and r34
+(``runs/ir_record.rst``, ``runs/fast/ir_record.rst``) give the worst
+points.
 
 Resets
 ------
@@ -534,15 +556,16 @@ each chain inverts the data. The TAP and the synchronizers are on no chain.
    :header-rows: 1
 
    * - Chain
-     - Scan flops (run r21)
+     - Scan flops (runs r21 and r33)
    * - 0 to 6
      - 4,357 each
    * - 7
      - 4,353
 
 The chain lengths were measured by shifting 256 bits through every chain of
-the routed netlists in run r21; spare cells hold no flops, so they are
-those of release 1.0.
+the routed netlists in run r21, and again on the mended spine's tops in
+runs r33 and r34; spare cells hold no flops, so they are those of release
+1.0.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -597,7 +620,8 @@ BIST runs at speed on ``clk``, with ``test_mode`` and ``scan_en`` at 0
 
 On the start the block drops ``in_ready``, lets the windows in flight leave,
 abandons the frame and runs March C- on every slice's ten macros at once. In
-run r21 a slice's routed netlist set done after 2,564 ``clk`` cycles. The
+runs r21, r33 and r34 a slice's routed netlist set done after 2,564 ``clk``
+cycles. The
 whole block, started through the TAP, held ``in_ready`` low for 2,632
 ``clk`` cycles (the drain of the spine and the March), and done could be
 read 271 ``tck`` cycles after the update of BIST_CTRL. The run passed on
@@ -662,10 +686,14 @@ buffers and these 19.
 Sign-off and what it did not check
 ----------------------------------
 
-The block rests on run r21: SIGNOFF PASS at both levels against the release
-bars, then flat timing of both levels in every mode at SS and FF, the model
-check of both levels' hand-off, the netlist checks of reset, scan and BIST,
-latency and the SRAM power rule, all passing on the same layouts.
+The released block rests on run r21: SIGNOFF PASS at both levels against
+the release bars, then flat timing of both levels in every mode at SS and
+FF, the model check of both levels' hand-off, the netlist checks of reset,
+scan and BIST, latency and the SRAM power rule, all passing on the same
+layouts. The mended spine's tops rest on runs r33 and r34, which gave
+SIGNOFF PASS at every level in the development build, without the release
+bars, and passed the same own checks (r33 all but one faulty-input step,
+mended after the run and then passed alone).
 
 .. list-table::
    :header-rows: 1
@@ -673,43 +701,65 @@ latency and the SRAM power rule, all passing on the same layouts.
    * - Figure
      - Run r18 (release 1.0)
      - Run r21 (release 1.1)
+     - Run r33 (mended spine)
+     - Run r34 (mended spine, 833 ps)
    * - slice setup, SS (sign-off)
      - +42.4 ps
      - +43.2 ps
+     - +43.2 ps (r32)
+     - +34.4 ps (r32)
    * - slice hold, FF (sign-off)
      - +5.5 ps
      - +13.1 ps
+     - +13.1 ps (r32)
+     - +13.0 ps (r32)
    * - top setup, SS (sign-off)
      - +76.6 ps
      - +82.0 ps
+     - +86.5 ps
+     - +39.9 ps
    * - top hold, FF (sign-off)
      - +8.9 ps
+     - +11.0 ps
+     - +11.0 ps
      - +11.0 ps
    * - flat setup, SS
      - +42.0 ps
      - +43.0 ps
+     - +43.0 ps
+     - +28.6 ps
    * - flat hold, FF
      - +8.9 ps
      - +11.0 ps
+     - +11.0 ps
+     - +11.1 ps
    * - flat hold inside the slices, FF
      - +9.7 ps
+     - +13.1 ps
+     - +13.1 ps
      - +13.1 ps
    * - flat hold from the input ports, FF
      - +28.7 ps
      - +24.9 ps
+     - +39.6 ps
+     - +28.4 ps
    * - flat hold to the output ports, FF
      - +67.5 ps
      - +61.6 ps
+     - +71.1 ps
+     - +36.9 ps
 
-The timing record of run r21 gives every mode at SS and FF for both levels
-and the three worst paths of each.
+The timing records of runs r33 and r34 (``runs/timing_record.rst``,
+``runs/fast/timing_record.rst``) give every mode at SS and FF for both
+levels and the three worst paths of each.
 
 These points were not checked, and the chip team must allow for them:
 
 - The SRAMs' Liberty is typical only. Power and IR drop are therefore
   estimates, and flat timing puts a 10% derate on the SRAMs.
 - DRC at the top ran on 379 of 1,891 windows in r21 and left out 384,641
-  markers in 16 rules that stock blocks break too.
+  markers in 16 rules that stock blocks break too (r33: the same windows,
+  384,439 markers; r34: 384,741).
 - The top's hold ECO buffered the endpoints under 11 ps of hold at FF, so
   the top keeps 1 ps over the 10 ps margin where the slice keeps 3; the
   top's hold at FF is +11.0 ps at sign-off and in flat timing.

@@ -88,7 +88,12 @@ The power and static IR drop that these notes give for each release were
 taken over the whole workload run, which also holds the reset, the filter
 load, the lines before the first row and the idle end, so they lie below
 peak. Over the steady rows release 1.2's slice takes 20.69 mW at 943 ps
-and 24.02 mW at 833 ps (run r32).
+and 24.02 mW at 833 ps (run r32), with static drops of 0.21% and 0.23%.
+The released tops were not measured over the steady rows. The mended
+spine's tops on the same slices take 173.38 mW and 201.04 mW for the
+whole block, with top drops of 0.39% and 0.45% (runs r33 and r34, not a
+release); added to the slice's and scaled to 1.25 times peak, 0.75% and
+0.85% against the 3% budget.
 
 Release 1.2
 -----------

@@ -6,8 +6,10 @@ in the same outline and pins, for 1.2 GHz (833 ps). Release 1.2 sends output
 pixels of 0 to 1023; release 1.3 clamps them to 4 to 1019 for serial video
 links, as a spare-cell ECO on release 1.2's layouts of both grades. The
 present commit mends four rules that the spine's RTL broke, and both tops
-are laid out again from it on release 1.2's slices; those layouts are not
-yet signed off (The mended spine, below).
+are laid out again from it on release 1.2's slices. Development runs r33
+(943 ps) and r34 (833 ps) gave SIGNOFF PASS at all eight levels of both
+grades on those tops, without the release bars; no release holds them yet
+(The mended spine, below).
 
 ![The routed top level: eight slices in two rows of four beside the routed spine](doc/images/vaslui_routed.png)
 
@@ -34,11 +36,12 @@ by run r22, and r26 rebuilt its layouts byte for byte. Power and IR drop
 rest on the SRAMs' typical-only Liberty and are estimates. The integration
 notes for the chip team are in `doc/integration.rst`.
 
-The figures of this README come from runs r21 and r22, as each row says;
-runs r23 and r25 (943 ps) and r24 and r26 (833 ps) rebuilt the same
-layouts and found the same figures. Rows that name r32 come from the
-development runs of the mended spine at commits f6360a9 to 06b612a. The README's other text is that of
-commit cb393dd and after.
+The figures of this README come from the runs that each row names. Runs
+r33 and r34 are `make signoff` and `make GRADE=fast signoff` at commit
+cf14171 in the development build, on the mended spine's tops; r32 is the
+development work on the mended spine at commits f6360a9 to 06b612a. Rows
+that name r21 and r22 hold the released slices' figures, which runs r23
+and r25 (943 ps) and r24 and r26 (833 ps) found again on the same layouts.
 
 ## Release 1.3: reserved output codes
 
@@ -88,6 +91,9 @@ the whole runs that followed.
 | `vaslui_slice_fast_codes` | 833 ps | PASS, 30 checks passed | +34.4 ps (+34.4) | +11.7 ps (+13.0) | 21.86 mW (21.85) | 0.23% (0.23%) | 0/0/0/0 cells, 43 nets rerouted |
 | `vaslui_fast_codes` | 833 ps | PASS, 30 checks passed | +42.4 ps (+42.4) | +10.9 ps (+10.9) | 182.82 mW (182.76) | 0.41% (0.41%) | 0/0/0 cells against the released netlist; DEF byte-equal |
 
+Runs r33 and r34 signed off the four ECO levels again on the mended
+spine's tops (The mended spine, below).
+
 Every other target holds on the ECO levels as on their bases in r27: flat
 timing (+43.0 / +11.0 ps and +22.6 / +10.9 ps), insertion and skew (449.6
 and 71.6 ps, 448.8 and 75.9 ps), SLVT shares, utilization, channels,
@@ -103,7 +109,7 @@ bounds are proved equal at the slice's ports (`runs/codes_mutants.rst`).
 ## The mended spine
 
 Tests at the top's ports found four rules that the spine broke, and commit
-f6360a9 mends them (`runs/r32_spine.rst`):
+f6360a9 mends them (`runs/r32_spine.rst`, `runs/r33_r34_spine.rst`):
 
 - a frame of one line straight after a busy frame, or a frame cut in its
   first line, took the next frame's thresholds, because its one row could
@@ -134,68 +140,91 @@ checks each).
 The mends change the top's netlist, and the top has no spare flops, so
 both tops were laid out again from the mended RTL on release 1.2's slices,
 each with its own hold ECO of spare buffers (9 at 943 ps, 7 at 833 ps).
-Both routed with no router violation, and the flow's timing of the final
-tops gives setup +79.8 ps and +31.4 ps at SS and hold +11.2 ps and
-+11.1 ps at FF. Their sign-off, and that of the ECO levels on them, has
-not been run, so the figures below stay those of release 1.2's layouts
-unless a row names r32.
+Both routed with no router violation. Runs r33 (943 ps) and r34 (833 ps),
+`make signoff` and `make GRADE=fast signoff` at commit cf14171 in the
+development build, signed off both new tops and release 1.3's ECO levels
+on them, with the power window at every level, and ran the project's own
+checks on them (`runs/r33_r34_spine.rst`). Each level was run with
+`--record`, not against the release bars:
+
+| Level | Grade | Sign-off | Setup, SS | Hold, FF | Power at peak | Static IR drop at peak |
+|---|---|---|---|---|---|---|
+| `vaslui_slice` | 943 ps | PASS, 30 checks passed (r32, same inputs) | +43.2 ps | +13.1 ps | 20.69 mW | 0.21% |
+| `vaslui` | 943 ps | PASS, 31 checks passed (r33) | +86.5 ps | +11.0 ps | 173.38 mW | 0.39% |
+| `vaslui_slice_codes` | 943 ps | PASS, 30 checks passed (r33) | +43.2 ps | +13.1 ps | 20.70 mW | 0.21% |
+| `vaslui_codes` | 943 ps | PASS, 30 checks passed (r33) | +86.5 ps | +11.0 ps | 173.44 mW | 0.39% |
+| `vaslui_slice_fast` | 833 ps | PASS, 30 checks passed (r32, same inputs) | +34.4 ps | +13.0 ps | 24.02 mW | 0.23% |
+| `vaslui_fast` | 833 ps | PASS, 31 checks passed (r34) | +39.9 ps | +11.0 ps | 201.04 mW | 0.45% |
+| `vaslui_slice_fast_codes` | 833 ps | PASS, 30 checks passed (r34) | +34.4 ps | +11.7 ps | 24.03 mW | 0.23% |
+| `vaslui_fast_codes` | 833 ps | PASS, 30 checks passed (r34) | +39.9 ps | +11.0 ps | 201.10 mW | 0.45% |
+
+The top's power is the block's: sign-off counts each slice with the
+power of its own run. Added, the worst rail of each level and scaled to
+1.25 x peak, the static drop is 0.75% at 943 ps and 0.85% at 833 ps,
+against 3%. The slices' rows are the whole sign-off runs of r32, which
+`make signoff` did not repeat in r33 and r34 because their inputs were
+unchanged. The ECO levels' frozen checks and their goals of no cell added,
+removed, resized or moved passed. r34 passed all 49 steps of
+`make GRADE=fast signoff`. r33 passed 46 of its 47: `handoff_bad_inputs`
+stopped before its faulty input ran, because the port with the least setup
+slack of the new top is an output (`out_valid`), whose arc the step could
+not scale. Commit b0756cd makes the step scale an output's clock-to-output
+arc; run again alone on r33's hand-off, it passed, and its faulty inputs
+failed as they should.
 
 ## Targets and results
 
-Figures marked r21 are from run r21 at commit 26b288d (record in
-`runs/r21_release.rst`, with the timing, IR, BIST and ECO records beside
-it; the sign-off excerpts in `signoff/reports` are those of the release
-runs r25 and r26 for the released levels and r30 and r31 for the ECO
-levels), with the flat figures
-from the project's flat timing of r21's layouts. Runs r19 and r20 built the
-same layouts; figures marked r18 are from run r18 at commit e922d69
-(`runs/r18_release.rst`). Timing is at SS, 0.63 V, 100 C with 5% OCV and the SDC's uncertainty, with
-hold also at FF. Sign-off times the top with the slice's Liberty views; the
-flat figures come from the project's flat timing of both levels
-(`tests/flat`). SRAM power rests on the macros' typical-only Liberty, so
-power and IR drop are estimates.
-
-The 833 ps column holds the fast grade's figures against the same targets
-with `clk` at 833 ps, from run r22 (record in `runs/r22_fast.rst`, with the
-grade's timing, IR, BIST and ECO records in `runs/fast/`). Run r22 began
-at commit 26419b5 in the development build, on layouts built from the
-flow and change files of commits 48f7090 to 6851e64; the release runs r25 and r26 at commit cb393dd rebuilt both
-grades' layouts byte for byte and sign-off's record check found every
-recorded figure again.
+The slices are release 1.2's: their figures marked r21 are from run r21 at
+commit 26b288d (record in `runs/r21_release.rst`) and those marked r22 from
+run r22 (`runs/r22_fast.rst`), and r32's whole sign-off of each slice with
+the power window found the same timing. The tops' and the block's figures
+are from runs r33 (943 ps) and r34 (833 ps) at commit cf14171
+(`runs/r33_r34_spine.rst`, with the timing, IR, BIST and ECO records that
+those runs wrote in `runs/` and `runs/fast/`), the flat figures from the
+project's flat timing of both levels in the same runs (`tests/flat`). The
+sign-off excerpts in `signoff/reports` are those of the release runs r25
+and r26 for release 1.2's levels and r30 and r31 for release 1.3's, and
+`signoff/reports/r33_r34/` holds those of r33 and r34. Timing
+is at SS, 0.63 V, 100 C with 5% OCV and the SDC's uncertainty, with hold
+also at FF. Sign-off times the top with the slice's Liberty views. SRAM
+power rests on the macros' typical-only Liberty, so power and IR drop are
+estimates.
 
 | Target | Specification | Measured, 943 ps | Run | Measured, 833 ps | Run |
 |---|---|---|---|---|---|
-| Clock `clk` | 943 ps | slice setup +43.2 ps, hold +13.1 ps; top setup +82.0 ps, hold +11.0 ps (sign-off); flat setup +43.0 ps, hold +11.0 ps, inside the slices +43.0 ps and +13.1 ps | r21 | 833 ps: slice setup +34.4 ps, hold +13.0 ps; top setup +42.4 ps, hold +10.9 ps (sign-off); flat setup +22.6 ps, hold +10.9 ps, inside the slices +33.6 ps and +13.1 ps | r22 |
+| Clock `clk` | 943 ps | slice setup +43.2 ps, hold +13.1 ps; top setup +86.5 ps, hold +11.0 ps (sign-off); flat setup +43.0 ps, hold +11.0 ps | r21 slice, r33 | 833 ps: slice setup +34.4 ps, hold +13.0 ps; top setup +39.9 ps, hold +11.0 ps (sign-off); flat setup +28.6 ps, hold +11.1 ps | r22 slice, r34 |
 | Filter RAM clock slew | within 60 ps | 13.1 to 22.0 ps at SS, TT and FF in every mode (`make slice-lanes`) | r19, same slice in r21 | 13.1 to 21.3 ps at SS, TT and FF in every mode (`make GRADE=fast slice-lanes`) | r22's slice |
-| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | 17,296.3 um2 and 182,777 um2, goals passed | r21 | 17,296.3 um2 and 182,777 um2, goals passed | r22 |
-| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r21 | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r22 |
-| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r21 | pass sign-off at both levels, 333 ps inside for `in_` ports and 423 ps for `out_` ports; `in_ready` +136.2 ps | r22 |
-| Slice scan pins in shift mode | timed at the top | `scan_in` setup +9,337 ps at SS, hold +88.5 ps at FF | r21 | `scan_in` setup +9,390.2 ps at SS, hold +56.9 ps at FF | r22 |
-| Insertion delay | at most 600 ps | 449.6 ps, flat | r21 | 448.8 ps, flat | r22 |
-| Skew | within 100 ps | 71.6 ps, flat | r21 | 75.9 ps, flat | r22 |
-| Top trunk and H-tree | 300 ps (plan) | 262.3 ps, placed trunk | r21 | 255.5 ps, placed trunk | r22 |
-| SLVT share | at most 28% | 0% at both levels (LVT 30.23% slice, 20.17% top, 28.94% block, measured again on r21's layouts) | r21 | 14.44% slice, 4.34% top, 13.22% block (LVT 19.90%, 9.97%, 18.70%) | r22 |
-| Slice utilization | 52% routed | 52.22% routed, spares counted | r21 | 52.29% routed, spares counted | r22 |
-| Channels between slices | at most 12 um | 9.99 um | r21 | 9.99 um | r22 |
-| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r21 | as specified, nothing above | r22 |
-| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | slice 0.20%, top 0.35% over the whole workload run, which lies below peak, fed from the bump map; the two added and scaled by 1.25, 0.69%. Slice 0.21% over the steady rows (r32); the top's over the steady rows is open | r21, r32 | slice 0.23%, top 0.41% over the whole workload run; the two added and scaled by 1.25, 0.79%. Slice 0.23% over the steady rows (r32); the top's is open | r22, r32 |
-| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule, over the whole run (r21) and over the steady rows (r32) | r21, r32 | 2.83 mW at one access a 833 ps cycle: every macro's reported power at or above its rule, over the whole run (r22) and over the steady rows (r32) | r22, r32 |
-| Latency | at most 36 cycles | 24 cycles on every window | r21 | 24 cycles on every window | r22 |
-| Throughput | at least 8450 Mpixel/s | 8457.1 Mpixel/s over the steady rows, 1,926 cycles a row | r32, top bench `test=workload` at f6360a9 | at least 9565 Mpixel/s: 9573.9 Mpixel/s | r32, top bench `test=workload` at f6360a9 |
-| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,027 at synthesis, `TAPS` = 21; 227,366 placed in all, spares included | r21 | 22,045 and 18,914 at synthesis, `TAPS` = 21; 229,923 placed in all, spares included | r22 |
+| Die area goals | slice at most 17,300 um2, top at most 182,800 um2 | 17,296.3 um2 and 182,777 um2, goals passed | r32 slice, r33 | 17,296.3 um2 and 182,777 um2, goals passed | r32 slice, r34 |
+| Modes | func, shift, bist | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r32 slice, r33 | all three pass sign-off's slack at SS, TT and FF at both levels, and flat timing at SS and FF | r32 slice, r34 |
+| Port budgets | 470 ps in, 380 ps out, 4 ns test | pass sign-off at both levels | r32 slice, r33 | pass sign-off at both levels, 333 ps inside for `in_` ports and 423 ps for `out_` ports | r32 slice, r34 |
+| Slice scan pins in shift mode | timed at the top | `scan_in` setup +9,309.4 ps at SS, hold +72.5 ps at FF | r33 | `scan_in` setup +9,371.4 ps at SS, hold +66.0 ps at FF | r34 |
+| Insertion delay | at most 600 ps | 434.6 ps, flat | r33 | 443.3 ps, flat | r34 |
+| Skew | within 100 ps | 64.1 ps, flat | r33 | 85.2 ps, flat | r34 |
+| Top trunk and H-tree | 300 ps (plan) | 258.9 ps, placed trunk, the flow's final timing | r32 layout | 256.7 ps, placed trunk, the flow's final timing | r32 layout |
+| SLVT share | at most 28% | 0% slice, 0% top, 0% block | r33 | 14.44% slice, 8.94% top, 13.75% block | r34 |
+| Slice utilization | 52% routed | 52.22% routed, spares counted | r21, r33 | 52.29% routed, spares counted | r22, r34 |
+| Channels between slices | at most 12 um | 9.99 um | r33 | 9.99 um | r34 |
+| Routing layers | slices M1 to M6, top M1 to M7 | as specified, nothing above | r33 | as specified, nothing above | r34 |
+| Static IR drop | 3% at 1.25 x peak (0.8% slice, 1.6% top) | at peak, fed from the bump map: slice 0.21%, top 0.39%; the two added and scaled by 1.25, 0.75% | r32 slice, r33 | slice 0.23%, top 0.45%; the two added and scaled by 1.25, 0.85% | r32 slice, r34 |
+| Peak power | no limit; the base of the IR budget | slice 20.69 mW, block 173.38 mW | r32 slice, r33 | slice 24.02 mW, block 201.04 mW | r32 slice, r34 |
+| SRAM power rule | 2.5 mW at one access a cycle | every macro's reported power at or above its rule over the steady rows | r32, r33 | 2.83 mW at one access a 833 ps cycle: every macro's reported power at or above its rule over the steady rows | r32, r34 |
+| Latency | at most 36 cycles | 24 cycles on every window | r33 | 24 cycles on every window | r34 |
+| Throughput | at least 8450 Mpixel/s | 8457.1 Mpixel/s over the steady rows, 1,926 cycles a row, goal passed | r33 | at least 9565 Mpixel/s: 9573.9 Mpixel/s, goal passed | r34 |
+| Cells | estimates 26,000 a slice, 12,000 top | 21,488 and 19,046 at synthesis, `TAPS` = 21; 226,409 placed in all, spares included | r21 slice, r33 | 22,045 and 18,995 at synthesis, `TAPS` = 21; 230,861 placed in all, spares included | r22 slice, r34 |
 | SRAMs | 80 | 80 (10 a slice) | | 80 (10 a slice) |  |
-| BIST on the final netlist | passes | 2,632 `clk` cycles through the TAP on the routed netlists, passes, and fails on exactly the macro made faulty | r21 | 2,632 `clk` cycles through the TAP at 833 ps on the routed netlists, passes, and fails on exactly the macro made faulty | r22 |
-| Hand-off models | agree with the netlist | every port within 0.51 ps (slice) and 0.68 ps (top) | r21 | every port within 0.34 ps (slice) and 0.56 ps (top) | r22 |
+| BIST on the final netlist | passes | 2,632 `clk` cycles through the TAP on the routed netlists, passes, and fails on exactly the macro made faulty | r33 | 2,632 `clk` cycles through the TAP at 833 ps on the routed netlists, passes, and fails on exactly the macro made faulty | r34 |
+| Hand-off models | agree with the netlist | every port within 0.51 ps (slice) and 1.11 ps (top) | r33 | every port within 0.34 ps (slice) and 1.00 ps (top) | r34 |
 
 `TAPS` is 21, its largest accepted value; the slice still lands below its
 estimate because `grad_tensor` shares nine multipliers over the three rows of
 a window. The top is above its estimate because the eight 16-quad output
 FIFOs in `out_pack`, which the latency bound needs, take about 9,700 cells.
 
-Static IR drop over the whole workload run of r21, each rail at each level
-(`make ir-maps`):
+Static IR drop at peak, over the workload's steady rows, each rail at each
+level (`make ir-maps`; the top from run r33, the slice from r32's sign-off
+of it; the fast grade's maps, from r34 and r32, in `doc/images/fast/`):
 
-![Static IR drop of the top's VDD over the workload run](doc/images/ir_vaslui_vdd.png)
+![Static IR drop of the top's VDD at peak](doc/images/ir_vaslui_vdd.png)
 
 The other three maps are `doc/images/ir_vaslui_vss.png`,
 `ir_vaslui_slice_vdd.png` and `ir_vaslui_slice_vss.png`.
@@ -247,11 +276,12 @@ Closed:
   `views/`, and sign-off's rebuilt check finds them equal to the ones each
   build writes. The model check (`tests/handoff`) times each level's
   netlist against its own model, port by port
-- the timing, IR, BIST and ECO records of run r25, equal to r21's but for
-  the run and commit, and those of the fast grade from run r26 in
-  `runs/fast/`, equal to r22's but for the run and commit (`runs/timing_record.rst`,
-  `runs/ir_record.rst`, `runs/bist_record.rst`, `runs/eco_record.rst`,
-  `make records`, `make eco-record`)
+- the timing, IR, BIST and ECO records, written by run r33 and, for the
+  fast grade in `runs/fast/`, by run r34, on the mended spine's tops and
+  release 1.2's slices (`runs/timing_record.rst`, `runs/ir_record.rst`,
+  `runs/bist_record.rst`, `runs/eco_record.rst`, `make records`,
+  `make eco-record`); release 1.2's were those of runs r25 and r26, at
+  commit cb393dd
 - release 1.0 (commit e922d69, run r18), release 1.1 (commit 26b288d,
   run r21: SIGNOFF PASS at both levels against the release bars from a
   clean checkout, all 26 steps of `make signoff` passed in 117 minutes,
@@ -317,15 +347,25 @@ Closed:
 - the throughput figure over the steady rows, and power taken over the
   workload's steady rows in every level's configuration, with the SRAM
   power rule over the same window (`tests/power`)
+- the mended spine's tops of both grades, laid out again on release 1.2's
+  slices (06b612a), and release 1.3's ECO levels on them: SIGNOFF PASS at
+  all eight levels in development runs r33 and r34 (commit cf14171,
+  `--record`, without the release bars), with the project's own checks on
+  them, and the block's power and static drop at peak
+  (`runs/r33_r34_spine.rst`). Release 1.2's top hold ECO files belong to
+  layouts that the present RTL no longer builds; they stay in
+  `eco/release_1_2/`, outside the build and CI, and run at commit f43f2b7
 
 Open (`signoff/pending` is empty):
 
-- the new tops of both grades, laid out from the mended RTL (06b612a), and
-  the ECO levels on them are not signed off, and the project's own checks
-  have not run on them, while their Liberty already stands in `views/` and
-  `views/fast/` (a release's views are those of its commit). The
-  block's power and static drop over the steady rows, and the drop of both
-  levels at 1.25 x peak, wait for that sign-off
+- no release holds the mended spine: r33 and r34 ran in the development
+  build and not against the release bars, so a chip takes release 1.2's or
+  1.3's views from that release's commit, while `views/` and `views/fast/`
+  hold the present tops' Liberty
+- the released tops' block power and drop at peak were not measured: their
+  configurations (release 1.2 and 1.3) take the whole workload run, 157.9
+  and 182.8 mW with top drops of 0.35% and 0.41%, below peak
+  (`doc/releases.rst`, Known defects)
 
 - top mutant survivor 109 stays: it moves `in_ready` by a cycle, a timing
   that the specification does not fix (`runs/r06_mutants.rst`). Survivor 10
@@ -346,26 +386,26 @@ Weaknesses that no check fails:
   those steps run in turn, it passed in 28 minutes under the same
   load. Before release 1.3's steps it took 16 to 21 minutes (cb393dd,
   b248ccf, 199d87c, 26419b5), around the 20 minutes it is meant to keep
-- the fast top's hold ECO buffered the endpoints under 11 ps, 1 ps over the
-  margin, as the standard top's does; the fast top ends at +10.9 ps at FF
-
 - power and IR drop rest on the SRAMs' typical-only Liberty, and DRC runs on
-  a sample of windows (379 of 1,891 at the top); 384,641 markers at the top
-  in 16 rules that stock blocks break too are not judged (r21)
+  a sample of windows (379 of 1,891 at the top); 384,439 markers at the top
+  (384,741 at 833 ps) in 16 rules that stock blocks break too are not
+  judged (r33, r34)
 - the hand-off models' clock-to-output arcs carry no on-chip variation, so
   the integrator must derate them as the top does (`doc/integration.rst`)
 - the odd-count BIST run with odd counts both at the start and at the flush
   holds for two start cycles only, and it holds the input by a force inside
   the design
-- the top's hold ECO buffered the endpoints under 11 ps, 1 ps over the
-  margin, where the slice's took 3 ps; 3 ps would have used 176 of the
-  top's 225 spare buffers
+- each top's hold ECO (9 spare buffers at 943 ps, 7 at 833 ps) buffered
+  the endpoints under 11 ps, 1 ps over the margin, where the slice's took
+  3 ps; both tops end at +11.0 ps at FF in sign-off (r33, r34). At 833 ps
+  one of those buffers sits on `in_valid`'s path into the input skid
+  buffer, whose setup slack then sets the top's +39.9 ps
 - the ECO stage takes metal-only changes alone. A change with new cells is
   described in the flow's notes but has not been run
 - the ECO tops' frozen table starts from their top's netlist, because
   sign-off refuses a start DEF equal to the final one; their placement and
-  base layers are held by the match of their DEF with the top's, release
-  1.2's up to f43f2b7 (`make release-match`), instead
+  base layers are held by the match of their DEF with the grade's top
+  (release 1.2's up to f43f2b7; `make release-match`), instead
 - the clamp mutants of release 1.3 are proved with the open equivalence
   commands (induction over two cycles), since the equivalence checker gave
   no answer on them (`tools/README.rst`); the proofs strip the units'
@@ -373,9 +413,9 @@ Weaknesses that no check fails:
   (`runs/codes_mutants.rst`)
 - the case generator's checks of release 1.3's clamp values run after it
   writes the files
-- in run r27 the fast ECO slice's hold at FF is +11.7 ps, 1.3 ps under its
-  base's, where rerouted clamp nets changed a neighbouring input net's
-  capacitance (`runs/r27_codes.rst`)
+- in runs r27 and r34 the fast ECO slice's hold at FF is +11.7 ps, 1.3 ps
+  under its base's, where rerouted clamp nets changed a neighbouring input
+  net's capacitance (`runs/r27_codes.rst`)
 - the mutant 10 proof reads the RTL without the units' own assertions,
   covers func mode only, and only its main task was seen to fail on a bad
   input
