@@ -443,8 +443,10 @@ is downloaded.
     make ci              # the test command that CI runs
 
 `make signoff` runs outside CI. It took 117 minutes in run r21 on this
-machine (14 threads), most of it in the top's DRC, and repeats a level's sign-off only when its
-sources or layout change. `make ci` runs
+machine (14 threads), most of it in the top's DRC; with the ECO levels, r33
+and r34 side by side on 7 threads each took about four hours each, with
+the slices' sign-off not repeated. It repeats a level's sign-off only when
+its sources or layout change. `make ci` runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 `scripts/grades.py --check` and its faulty inputs, the faulty inputs of
 `make lef-match`, `make codes-src` with its faulty patches,
