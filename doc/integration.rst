@@ -627,8 +627,11 @@ whole block, started through the TAP, held ``in_ready`` low for 2,632
 read 271 ``tck`` cycles after the update of BIST_CTRL. The run passed on
 the routed netlists of both levels and failed on exactly the macro made
 faulty. A run stopped by ``rst_n``
-never sets done, but a start written while ``rst_n`` is low runs once the
-reset has ended. ``tck`` may be stopped during a run.
+never sets done. A start whose Update-DR ends at least 4 cycles of ``clk``
+after ``rst_n`` falls, with ``rst_n`` still low, runs once the reset has
+ended; one whose Update-DR ends earlier may be taken before the reset acts
+and cut by it, and then needs 0 and then 1 written again after the reset
+(specification, Resets). ``tck`` may be stopped during a run.
 
 ECOs and spare cells
 --------------------

@@ -485,9 +485,13 @@ Requests that meet
      - done and fail keep their values; a run cut short by ``rst_n`` never
        sets done
    * - BIST start written while ``rst_n`` is low
-     - the run starts once the reset has ended, and done reads 0 until it
-       ends. So does a start written as 0 and then 1 in a reset that cut a
-       run short. A request left at 1 over a reset starts nothing
+     - a start whose Update-DR ends at least 4 cycles of ``clk`` after
+       ``rst_n`` falls runs once the reset has ended, and done reads 0
+       until that run ends. So does a start written as 0 and then 1 in a
+       reset that cut a run short. A start whose Update-DR ends earlier may
+       be taken before the reset acts, and is then a run that the reset
+       cuts, which never sets done and needs 0 and then 1 written again
+       after the reset. A request left at 1 over a reset starts nothing
    * - ``trst_n``
      - clears the request bit, done and fail. A BIST run in progress
        finishes in the ``clk`` domain and sets done only if a new start is

@@ -378,10 +378,25 @@ does not lengthen the minimum. A slice's own ``rst_n`` is synchronous and
 needs one cycle low, which the top's pipeline always passes on.
 
 In reset the BIST request's edge detector keeps a request of 0 that it
-samples and otherwise holds its value. A BIST start written while ``rst_n``
-is low therefore runs once the reset has ended, with done reading 0 until
-that run ends, and so does one written as 0 and then 1 in a reset that cut
-a run short. A request left at 1 over a reset starts nothing.
+samples and otherwise holds its value, and it takes no start. The request
+reaches the detector through the two stages of its own synchronizer, and
+the row sequencer's reset comes through the reset synchronizer's two stages
+and the pipeline's two. Each synchronizer's first stage takes its input's
+change on the first or the second rising edge of ``clk`` after it. A start
+is held for after the reset when the request's first stage takes it at
+least two edges after the reset's first stage takes the fall of ``rst_n``;
+one edge more covers the sampling uncertainty of both synchronizers, and
+one period more the paths from ``rst_n`` and from the TAP's request bit to
+those first stages, which the constraints bound to one period each. So:
+
+- a start whose Update-DR ends at least 4 cycles of ``clk`` after
+  ``rst_n`` falls, with ``rst_n`` still low, runs once the reset has
+  ended, and done reads 0 until that run ends. So does a start written as
+  0 and then 1 in a reset that cut a run short;
+- a start whose Update-DR ends earlier may be taken before the reset acts.
+  The reset then cuts its run, which never sets done, and a run needs the
+  request written 0 and then 1 after the reset;
+- a request left at 1 over a reset starts nothing.
 
 At power-up both resets are asserted, and ``rst_n`` is released no earlier
 than ``trst_n``, because the core's BIST request edge detector samples the

@@ -1112,7 +1112,8 @@ module vaslui_tb;
     u_tap.start_tck();
     expect_status(10, "a run with tck stopped");
 
-    // a start written while rst_n is low runs once the reset has ended
+    // a start written while rst_n is low, its Update-DR more than 10 clk cycles after the fall, runs once the
+    // reset has ended
     for (int release_delay = 0; release_delay <= 30; release_delay += 10) begin
       write_bist_ctrl(1'b0);
       align_to_clock();
