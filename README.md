@@ -376,7 +376,8 @@ Open (`signoff/pending` is empty):
 Weaknesses that no check fails:
 
 - CI (`.ci/run` in a fresh clone with an empty `HOME`) passed all 19 steps
-  at 1dbd681 in 14 minutes (828 s) on an otherwise idle machine, at
+  at 51cb5db in 13 minutes (769 s) and at 1dbd681 in 14 minutes (828 s),
+  each on an otherwise idle machine, at
   906291c in 15 minutes (877 s) beside one slice sign-off, and at
   b8037c1, with the mended spine and the ten top bench runs, in 19
   minutes (1,139 s) while two release runs of 7 threads each shared the
